@@ -38,6 +38,25 @@ package ciip_pkg;
   localparam int ERR_MERGE    = 4;
   localparam int ERR_TAG      = 5;
 
+  // Commit loop and queues
+  localparam int CM_UPDATE  = 2;
+  localparam int COMMIT_MAX = 6;
+  localparam int REC_QUEUE  = 16;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_STATUS     = 12'h004;
+  localparam logic [11:0] ADDR_ERROR      = 12'h008;
+  localparam logic [11:0] ADDR_QROUND     = 12'h00C;
+  localparam logic [11:0] ADDR_RATE0      = 12'h010;
+  localparam logic [11:0] ADDR_RATE1      = 12'h014;
+  localparam logic [11:0] ADDR_LAMBDA     = 12'h100;
+  localparam int          LAMBDA_ENTRIES  = 76;
+  localparam logic [31:0] ID_VALUE        = 32'h4349_4950;
+  localparam logic [8:0]  QROUND_RESET    = 9'd171;
+  localparam logic [31:0] RATE0_RESET     = 32'h0804_2010;
+  localparam logic [23:0] RATE1_RESET     = 24'h10_1018;
+
   // Block sideband of every datapath stream
   typedef struct packed {
     logic       first;

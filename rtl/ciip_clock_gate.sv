@@ -1,0 +1,19 @@
+// ============================================================================
+// ciip_clock_gate.sv  Root clock gate around the kit ICG cell
+// ============================================================================
+
+module ciip_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .GCLK (gated_clk)
+  );
+
+endmodule

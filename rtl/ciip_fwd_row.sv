@@ -1,0 +1,367 @@
+// ============================================================================
+// ciip_fwd_row.sv  Forward row pass into the transpose ring
+// ============================================================================
+
+module ciip_fwd_row
+  import ciip_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic                          res_valid,
+  input  ciip_blk_t                     res_blk,
+  input  logic [LANES-1:0][RESID_W-1:0] res_data,
+
+  // Ring writes, one word a cycle
+  output logic                          wr_valid,
+  output logic [7:0]                    wr_index,
+  output logic [63:0]                   wr_data,
+  output logic [3:0]                    wr_seq,
+  output logic [3:0]                    wr_row,
+  output logic [1:0]                    wr_group,
+
+  // Block and count of the words written so far
+  output logic [3:0]                    done_seq,
+  output logic [6:0]                    done_count,
+
+  // Word entering the engine, written two cycles later
+  output logic                          pr_valid,
+  output logic [3:0]                    pr_seq,
+  output logic [3:0]                    pr_row,
+  output logic [1:0]                    pr_group,
+
+  // New block at the engine input
+  output logic                          blk_push,
+  output logic [3:0]                    blk_seq,
+  output logic [7:0]                    blk_base,
+  output ciip_blk_t                     blk_info,
+
+  output logic                          busy
+);
+
+  localparam int X_W = RESID_W;
+  localparam int O_W = RESID_W + 1;
+  localparam int V_W = RESID_W + 3;
+
+  // --------------------------------------------------------------------------
+  // Input block tracking
+  // --------------------------------------------------------------------------
+
+  logic       in_block;
+  logic [1:0] in_beat;
+  logic [3:0] in_row;
+  logic       in_wlog;
+  logic       in_hlog;
+  logic [3:0] in_seq;
+  logic [7:0] in_base;
+  logic [7:0] next_base;
+  logic [3:0] next_seq;
+  logic       beat_wlog;
+  logic       beat_hlog;
+  logic [1:0] beat_index;
+  logic [3:0] beat_row;
+  logic [3:0] beat_seq;
+  logic [7:0] beat_base;
+  logic       row_end;
+
+  // Block fields come from the first beat and hold to the last
+  assign beat_wlog  = res_blk.first ? res_blk.wlog : in_wlog;
+  assign beat_hlog  = res_blk.first ? res_blk.hlog : in_hlog;
+  assign beat_index = res_blk.first ? 2'd0 : in_beat;
+  assign beat_row   = res_blk.first ? 4'd0 : in_row;
+  assign beat_seq   = res_blk.first ? next_seq : in_seq;
+  assign beat_base  = res_blk.first ? next_base : in_base;
+  assign row_end    = res_valid && beat_index == (beat_wlog ? 2'd3 : 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_block  <= 1'b0;
+      in_beat   <= '0;
+      in_row    <= '0;
+      in_wlog   <= 1'b0;
+      in_hlog   <= 1'b0;
+      in_seq    <= '0;
+      in_base   <= '0;
+      next_seq  <= '0;
+      next_base <= '0;
+    end else if (res_valid) begin
+      in_block <= !res_blk.last;
+      in_wlog  <= beat_wlog;
+      in_hlog  <= beat_hlog;
+      in_seq   <= beat_seq;
+      in_base  <= beat_base;
+      in_beat  <= row_end ? 2'd0 : beat_index + 2'd1;
+      in_row   <= row_end ? beat_row + 4'd1 : beat_row;
+      if (res_blk.first) begin
+        next_seq  <= next_seq + 4'd1;
+        next_base <= next_base + {res_blk.wlog & res_blk.hlog, res_blk.wlog ^ res_blk.hlog,
+                                  !(res_blk.wlog | res_blk.hlog), 4'd0};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Row gathering
+  // --------------------------------------------------------------------------
+
+  // Beats of a row are contiguous, so a delay line holds the first three
+  // beats of a 16-wide row when its fourth arrives.
+  logic [LANES-1:0][X_W-1:0] delay_1;
+  logic [LANES-1:0][X_W-1:0] delay_2;
+  logic [LANES-1:0][X_W-1:0] delay_3;
+
+  always_ff @(posedge clk) begin
+    delay_1 <= res_data;
+    delay_2 <= delay_1;
+    delay_3 <= delay_2;
+  end
+
+  // Row context carried with the line
+  typedef struct packed {
+    logic       wide;
+    logic       tall;
+    logic [2:0] cand;
+    logic [3:0] row;
+    logic [3:0] seq;
+    logic [7:0] base;
+  } row_ctx_t;
+
+  row_ctx_t   row_ctx;
+  logic [2:0] in_cand;
+
+  assign row_ctx = '{wide: beat_wlog, tall: beat_hlog, cand: res_blk.first ? res_blk.cand : in_cand,
+                     row: beat_row, seq: beat_seq, base: beat_base};
+
+  always_ff @(posedge clk) begin
+    if (res_valid && res_blk.first) begin
+      in_cand <= res_blk.cand;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Engine schedule
+  // --------------------------------------------------------------------------
+
+  // A 16-wide row loads at its last beat. An 8-wide row right behind one
+  // finds the engine busy for up to two cycles and waits in pending; the
+  // engine is always free again before the next row completes.
+  logic                      pend_valid;
+  logic [1:0][LANES-1:0][X_W-1:0] pend_data;
+  row_ctx_t                  pend_ctx;
+  logic                      line_valid;
+  row_ctx_t                  line_ctx;
+  logic [1:0]                line_phase;
+  logic                      engine_free;
+  logic                      load_row;
+  logic                      load_pend;
+
+  assign engine_free = !line_valid || line_phase == (line_ctx.wide ? 2'd3 : 2'd1);
+  assign load_row    = row_end && engine_free && (beat_wlog || !pend_valid);
+  assign load_pend   = pend_valid && engine_free && !(row_end && beat_wlog);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid <= 1'b0;
+      line_valid <= 1'b0;
+      line_phase <= '0;
+    end else begin
+      if (load_row || load_pend) begin
+        line_valid <= 1'b1;
+        line_phase <= '0;
+      end else if (line_valid) begin
+        line_valid <= !engine_free;
+        line_phase <= line_phase + 2'd1;
+      end
+      if (row_end && !load_row) begin
+        pend_valid <= 1'b1;
+      end else if (load_pend) begin
+        pend_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_end && !load_row) begin
+      pend_data <= {res_data, delay_1};
+      pend_ctx  <= row_ctx;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Butterflies of the completed row
+  // --------------------------------------------------------------------------
+
+  logic [15:0][X_W-1:0] x16;
+  logic [7:0][X_W-1:0]  x8;
+  logic [15:0][V_W-1:0] butterfly;
+
+  assign x16 = {res_data, delay_1, delay_2, delay_3};
+  assign x8  = load_pend ? pend_data : {res_data, delay_1};
+
+  always_comb begin
+    logic signed [V_W-1:0] x [16];
+    logic signed [V_W-1:0] b [4];
+    logic signed [V_W-1:0] c [4];
+    butterfly = '0;
+    for (int n = 0; n < 16; n++) begin
+      x[n] = V_W'($signed(load_pend || !beat_wlog ? (n < 8 ? x8[n] : '0) : x16[n]));
+    end
+    if (load_row && beat_wlog) begin
+      for (int n = 0; n < 8; n++) begin
+        butterfly[n] = V_W'(x[n] - x[15 - n]);
+      end
+      for (int n = 0; n < 4; n++) begin
+        b[n] = x[n] + x[15 - n] + x[7 - n] + x[8 + n];
+        c[n] = x[n] + x[15 - n] - x[7 - n] - x[8 + n];
+      end
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        b[n] = x[n] + x[7 - n];
+        c[n] = x[n] - x[7 - n];
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      butterfly[8 + n] = c[n];
+    end
+    butterfly[12] = b[0] + b[3];
+    butterfly[13] = b[1] + b[2];
+    butterfly[14] = b[0] - b[3];
+    butterfly[15] = b[1] - b[2];
+  end
+
+  // Line register, stable for the phases of one row
+  logic [7:0][O_W-1:0]   line_odd;
+  logic [3:0][O_W:0]     line_c;
+  logic [3:0][O_W+1:0]   line_even;
+
+  always_ff @(posedge clk) begin
+    if (load_row || load_pend) begin
+      line_ctx <= load_pend ? pend_ctx : row_ctx;
+      for (int n = 0; n < 8; n++) begin
+        line_odd[n] <= butterfly[n][O_W-1:0];
+      end
+      for (int n = 0; n < 4; n++) begin
+        line_c[n]    <= butterfly[8 + n][O_W:0];
+        line_even[n] <= butterfly[12 + n][O_W+1:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Transform and ring address
+  // --------------------------------------------------------------------------
+
+  logic [15:0][V_W-1:0] vector;
+  logic [7:0]           line_index;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      vector[n] = V_W'($signed(line_odd[n]));
+    end
+    for (int n = 0; n < 4; n++) begin
+      vector[8 + n]  = V_W'($signed(line_c[n]));
+      vector[12 + n] = line_even[n];
+    end
+  end
+
+  // Word (row r, group q) of a block sits at base + q*h + r
+  typedef struct packed {
+    logic [3:0] seq;
+    logic [3:0] row;
+    logic [1:0] group;
+    logic       first;
+    logic [7:0] index;
+  } word_tag_t;
+
+  word_tag_t        line_tag;
+  word_tag_t        mid_tag;
+  word_tag_t        out_tag;
+  logic             mid_valid;
+  logic [3:0][15:0] mid_data;
+  logic             out_valid;
+  logic [3:0][15:0] out_data;
+
+  assign line_index = line_ctx.base + {4'd0, line_ctx.row}
+                      + (line_ctx.tall ? {2'b00, line_phase, 4'd0} : {3'b000, line_phase, 3'd0});
+
+  assign line_tag = '{seq: line_ctx.seq, row: line_ctx.row, group: line_phase,
+                      first: line_ctx.row == 4'd0 && line_phase == 2'd0, index: line_index};
+
+  ciip_fdct4 #(
+    .IN_W    (O_W),
+    .SUM_W   (21),
+    .SHIFT   (5),
+    .TAG_W   ($bits(word_tag_t)),
+    .OUT_REG (1'b1)
+  ) u_fdct (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (line_valid),
+    .in_wide   (line_ctx.wide),
+    .in_phase  (line_phase),
+    .in_vector (vector),
+    .in_tag    (line_tag),
+    .mid_valid (mid_valid),
+    .mid_tag   (mid_tag),
+    .mid_data  (mid_data),
+    .out_valid (out_valid),
+    .out_data  (out_data),
+    .out_tag   (out_tag)
+  );
+
+  assign wr_valid = out_valid;
+  assign wr_index = out_tag.index;
+  assign wr_data  = out_data;
+
+  assign wr_seq   = out_tag.seq;
+  assign wr_row   = out_tag.row;
+  assign wr_group = out_tag.group;
+
+  assign pr_valid = line_valid;
+  assign pr_seq   = line_tag.seq;
+  assign pr_row   = line_tag.row;
+  assign pr_group = line_tag.group;
+
+  // Words go out row by row, so a count orders them within the block
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_seq   <= 4'hf;
+      done_count <= '0;
+    end else if (out_valid) begin
+      done_seq   <= out_tag.seq;
+      done_count <= out_tag.first ? 7'd1 : done_count + 7'd1;
+    end
+  end
+
+  assign blk_push = line_valid && line_tag.first;
+  assign blk_seq  = line_ctx.seq;
+  assign blk_base = line_ctx.base;
+
+  always_comb begin
+    blk_info      = '0;
+    blk_info.cand = line_ctx.cand;
+    blk_info.wlog = line_ctx.wide;
+    blk_info.hlog = line_ctx.tall;
+  end
+
+  assign busy = res_valid || in_block || pend_valid || line_valid || mid_valid || out_valid;
+
+  // --------------------------------------------------------------------------
+  // Stream checks
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(res_valid && res_blk.first && in_block)) else $error("ciip_fwd_row: block started inside a block");
+      assert (!(res_valid && !res_blk.first && !in_block)) else $error("ciip_fwd_row: beat outside a block");
+      assert (!(in_block && !res_valid)) else $error("ciip_fwd_row: gap inside a block");
+      assert (!(res_valid && res_blk.last != (row_end && beat_row == (beat_hlog ? 4'd15 : 4'd7))))
+        else $error("ciip_fwd_row: last flag not on the last beat");
+      assert (!(res_valid && !res_blk.first && in_block
+                && (res_blk.wlog != in_wlog || res_blk.hlog != in_hlog)))
+        else $error("ciip_fwd_row: size changed inside a block");
+      assert (!(row_end && beat_wlog && !engine_free)) else $error("ciip_fwd_row: engine busy for a wide row");
+    end
+  end
+
+endmodule

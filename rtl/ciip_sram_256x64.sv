@@ -1,0 +1,24 @@
+// ============================================================================
+// ciip_sram_256x64.sv  Top-line SRAM wrapper with scan enable guard
+// ============================================================================
+
+module ciip_sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce & ~scan_en),
+    .we_in   (we & ~scan_en),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram_256x128.sv  Simulation model of the 256x128 SRAM macro
+// ============================================================================
+
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [256];
+
+  // A write replaces the word. The kit's own model ORs new data into the old
+  // word, which would corrupt every reused slot of this design.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
