@@ -98,7 +98,7 @@ module ciip_fdct4 #(
     return second ? 2 * phase + 1 : 2 * phase;
   endfunction
 
-  function automatic int even_row(input int wide, input int phase);
+  function automatic int even_row(input bit wide, input int phase);
     return wide ? phase : 2 * (phase % 2);
   endfunction
 
@@ -106,15 +106,15 @@ module ciip_fdct4 #(
     return 2 * (phase % 2) + 1;
   endfunction
 
-  function automatic bit eo_swap(input int wide, input int phase);
-    return wide ? phase / 2 : phase % 2;
+  function automatic bit eo_swap(input bit wide, input int phase);
+    return 1'(wide ? phase / 2 : phase % 2);
   endfunction
 
-  function automatic logic [SUM_W-1:0] rounding(input int wide);
+  function automatic logic [SUM_W-1:0] rounding(input bit wide);
     return SUM_W'(1) << (wide ? SHIFT - 1 : SHIFT - 2);
   endfunction
 
-  function automatic logic [SUM_W-1:0] offset_oa(input int wide, input int phase);
+  function automatic logic [SUM_W-1:0] offset_oa(input bit wide, input int phase);
     logic [SUM_W-1:0] total;
     total = rounding(wide);
     for (int slot = 0; slot < 8; slot++) begin
@@ -125,7 +125,7 @@ module ciip_fdct4 #(
     return total;
   endfunction
 
-  function automatic logic [SUM_W-1:0] offset_ob(input int wide, input int phase);
+  function automatic logic [SUM_W-1:0] offset_ob(input bit wide, input int phase);
     logic [SUM_W-1:0] total;
     total = rounding(wide);
     for (int slot = 0; slot < 8; slot++) begin
@@ -139,7 +139,7 @@ module ciip_fdct4 #(
     return total;
   endfunction
 
-  function automatic logic [SUM_W-1:0] offset_even(input int wide, input int phase);
+  function automatic logic [SUM_W-1:0] offset_even(input bit wide, input int phase);
     logic [SUM_W-1:0] total;
     total = rounding(wide);
     for (int slot = 0; slot < 4; slot++) begin
@@ -150,11 +150,11 @@ module ciip_fdct4 #(
     return total;
   endfunction
 
-  function automatic logic [SUM_W-1:0] offset_eo(input int wide, input int phase);
+  function automatic logic [SUM_W-1:0] offset_eo(input bit wide, input int phase);
     return rounding(wide) + (eo_swap(wide, phase) ? SUM_W'(K_EO[0]) : '0);
   endfunction
 
-  function automatic logic [SUM_W-1:0] offset_ee(input int wide, input int phase);
+  function automatic logic [SUM_W-1:0] offset_ee(input bit wide, input int phase);
     return rounding(wide) + (eo_swap(wide, phase) ? SUM_W'(K_EE[1]) : '0);
   endfunction
 
@@ -226,11 +226,11 @@ module ciip_fdct4 #(
     ee_offset   = '0;
     for (int index = 0; index < 8; index++) begin
       if (mode == index[2:0]) begin
-        oa_offset   = offset_oa(index / 4, index % 4);
-        ob_offset   = offset_ob(index / 4, index % 4);
-        even_offset = offset_even(index / 4, index % 4);
-        eo_offset   = offset_eo(index / 4, index % 4);
-        ee_offset   = offset_ee(index / 4, index % 4);
+        oa_offset   = offset_oa(1'(index / 4), index % 4);
+        ob_offset   = offset_ob(1'(index / 4), index % 4);
+        even_offset = offset_even(1'(index / 4), index % 4);
+        eo_offset   = offset_eo(1'(index / 4), index % 4);
+        ee_offset   = offset_ee(1'(index / 4), index % 4);
       end
     end
   end
@@ -421,9 +421,9 @@ module ciip_fdct4 #(
     if (rst_n && stage_valid) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (stage_wide) begin
-          assert ($signed(total[lane]) >>> SHIFT == $signed(total[lane][SHIFT +: 16]));
+          assert ($signed(total[lane]) >>> SHIFT == $signed(SUM_W'($signed(total[lane][SHIFT +: 16]))));
         end else begin
-          assert ($signed(total[lane]) >>> (SHIFT - 1) == $signed(total[lane][SHIFT - 1 +: 16]));
+          assert ($signed(total[lane]) >>> (SHIFT - 1) == $signed(SUM_W'($signed(total[lane][SHIFT - 1 +: 16]))));
         end
       end
     end

@@ -15,11 +15,13 @@ module ciip_fwd_col
   input  logic [3:0]                   wr_row,
   input  logic [1:0]                   wr_group,
   input  logic [3:0]                   done_seq,
-  input  logic [6:0]                   done_count,
-  input  logic                         pr_valid,
-  input  logic [3:0]                   pr_seq,
-  input  logic [3:0]                   pr_row,
-  input  logic [1:0]                   pr_group,
+  input  logic [15:0]                  done_rows,
+  input  logic [3:0]                   done_row,
+  input  logic [2:0]                   done_groups,
+  input  logic                         entry_valid,
+  input  logic [3:0]                   entry_seq,
+  input  logic [3:0]                   entry_row,
+  input  logic [1:0]                   entry_group,
 
   input  logic                         blk_push,
   input  logic [3:0]                   blk_seq,
@@ -55,28 +57,36 @@ module ciip_fwd_col
     logic       hlog;
   } blk_desc_t;
 
-  blk_desc_t desc_in;
-  blk_desc_t desc;
-  logic      desc_empty;
-  logic      desc_pop;
+  // Entries shift towards the head, so the head is a register
+  blk_desc_t       desc_in;
+  blk_desc_t       desc;
+  blk_desc_t [7:0] desc_store;
+  logic [3:0]      desc_count;
+  logic            desc_empty;
+  logic            desc_pop;
 
-  assign desc_in = '{seq: blk_seq, base: blk_base, cand: blk_info.cand,
-                     wlog: blk_info.wlog, hlog: blk_info.hlog};
+  assign desc_in    = '{seq: blk_seq, base: blk_base, cand: blk_info.cand,
+                        wlog: blk_info.wlog, hlog: blk_info.hlog};
+  assign desc       = desc_store[0];
+  assign desc_empty = desc_count == '0;
 
-  ciip_fifo #(
-    .WIDTH ($bits(blk_desc_t)),
-    .DEPTH (8)
-  ) u_desc (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (blk_push),
-    .push_data (desc_in),
-    .pop       (desc_pop),
-    .head      (desc),
-    .empty     (desc_empty),
-    .full      (),
-    .count     ()
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_count <= '0;
+    end else begin
+      desc_count <= desc_count + 4'(blk_push) - 4'(desc_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 8; entry++) begin
+      if (blk_push && 4'(entry) == desc_count - 4'(desc_pop)) begin
+        desc_store[entry] <= desc_in;
+      end else if (desc_pop && entry < 7) begin
+        desc_store[entry] <= desc_store[entry + 1];
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Fill: rows r and h-1-r arrive together
@@ -95,9 +105,9 @@ module ciip_fwd_col
   logic        fetch_valid;
   logic        fetch_snoop;
   logic [2:0]  fetch_index;
-  logic        cap_valid;
-  logic        cap_snoop;
-  logic [2:0]  cap_index;
+  logic        capture_valid;
+  logic        capture_snoop;
+  logic [2:0]  capture_index;
 
   assign fill_active = !desc_empty;
   assign pair_mask   = desc.hlog ? 8'hff : 8'h0f;
@@ -105,19 +115,18 @@ module ciip_fwd_col
   assign fill_done   = fill_active && (need & pair_mask) == '0 && !fetch_valid;
   assign desc_pop    = transfer && group_last;
 
-  // Words of the target written to the ring before this cycle
+  // Rows of the target written to the ring before this cycle
   logic        target_older;
   logic        target_current;
   logic [15:0] readable;
 
-  assign target_older   = (4'(done_seq - desc.seq) != '0) && !(4'(done_seq - desc.seq) & 4'h8);
+  assign target_older   = 4'(done_seq - desc.seq) != '0 && 4'(done_seq - desc.seq) < 4'd8;
   assign target_current = done_seq == desc.seq;
 
   always_comb begin
     for (int row = 0; row < 16; row++) begin
-      logic [6:0] order;
-      order = desc.wlog ? {1'b0, 4'(row), fill_group} : {2'b00, 4'(row), fill_group[0]};
-      readable[row] = target_older || target_current && order < done_count;
+      readable[row] = target_older || target_current
+                      && (done_rows[row] || 4'(row) == done_row && {1'b0, fill_group} < done_groups);
     end
   end
 
@@ -132,10 +141,10 @@ module ciip_fwd_col
   logic [2:0] issue_index;
 
   assign last_row    = desc.hlog ? 4'd15 : 4'd7;
-  assign snoop_index = 3'(last_row - pr_row);
-  assign snoop_pair  = fill_active && pr_valid && pr_seq == desc.seq && pr_group == fill_group
-                       && pr_row > last_row >> 1 && pr_row <= last_row
-                       && need[snoop_index] && readable[snoop_index];
+  assign snoop_index = 3'(last_row - entry_row);
+  assign snoop_pair  = fill_active && entry_valid && entry_seq == desc.seq && entry_group == fill_group
+                       && entry_row > last_row >> 1 && entry_row <= last_row
+                       && need[snoop_index] && readable[{1'b0, snoop_index}];
 
   always_comb begin
     for (int pair = 0; pair < 8; pair++) begin
@@ -162,10 +171,11 @@ module ciip_fwd_col
   logic [7:0] index_b;
 
   assign group_base = desc.base + (desc.hlog ? {2'b00, fill_group, 4'd0} : {3'b000, fill_group, 3'd0});
-  assign row_a      = {1'b0, issue_index};
-  assign row_b      = last_row - row_a;
-  assign index_a    = group_base + {4'd0, row_a};
-  assign index_b    = group_base + {4'd0, row_b};
+
+  assign row_a   = {1'b0, issue_index};
+  assign row_b   = last_row - row_a;
+  assign index_a = group_base + {4'd0, row_a};
+  assign index_b = group_base + {4'd0, row_b};
 
   always_comb begin
     rd_en   = '0;
@@ -178,13 +188,13 @@ module ciip_fwd_col
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      need        <= 8'hff;
-      fill_group  <= '0;
-      fetch_valid <= 1'b0;
-      cap_valid   <= 1'b0;
+      need          <= 8'hff;
+      fill_group    <= '0;
+      fetch_valid   <= 1'b0;
+      capture_valid <= 1'b0;
     end else begin
-      fetch_valid <= issue;
-      cap_valid   <= fetch_valid;
+      fetch_valid   <= issue;
+      capture_valid <= fetch_valid;
       if (!fill_active || desc_pop) begin
         need       <= 8'hff;
         fill_group <= '0;
@@ -207,10 +217,10 @@ module ciip_fwd_col
       fetch_index <= issue_index;
     end
     if (fetch_valid) begin
-      cap_snoop <= fetch_snoop;
-      cap_index <= fetch_index;
-      fetch_a   <= rd_data[fetch_index[0]];
-      fetch_b   <= rd_data[!fetch_index[0]];
+      capture_snoop <= fetch_snoop;
+      capture_index <= fetch_index;
+      fetch_a       <= rd_data[fetch_index[0]];
+      fetch_b       <= rd_data[!fetch_index[0]];
     end
   end
 
@@ -220,21 +230,21 @@ module ciip_fwd_col
 
   // With e = Ya + Yb: o[p] = Ya - Yb, and e adds into one c, one ee and one
   // eo. An 8-point pair gives c[p] = Ya - Yb and adds Ya + Yb into ee and eo.
-  logic [3:0][Y_W-1:0] cap_a;
-  logic [3:0][Y_W-1:0] cap_b;
+  logic [3:0][Y_W-1:0] capture_a;
+  logic [3:0][Y_W-1:0] capture_b;
   logic [1:0]          c_index;
   logic                c_minus;
   logic                e_index;
   logic                eo_minus;
 
-  assign cap_a = fetch_a;
-  assign cap_b = cap_snoop ? wr_data : fetch_b;
+  assign capture_a = fetch_a;
+  assign capture_b = capture_snoop ? wr_data : fetch_b;
 
   always_comb begin
     logic [1:0] b_index;
-    c_index  = cap_index[2] ? 2'(7 - cap_index) : cap_index[1:0];
-    c_minus  = cap_index[2];
-    b_index  = desc.hlog ? c_index : cap_index[1:0];
+    c_index  = capture_index[2] ? 2'(7 - capture_index) : capture_index[1:0];
+    c_minus  = capture_index[2];
+    b_index  = desc.hlog ? c_index : capture_index[1:0];
     e_index  = b_index == 2'd1 || b_index == 2'd2;
     eo_minus = b_index[1];
   end
@@ -256,15 +266,15 @@ module ciip_fwd_col
     for (int column = 0; column < 4; column++) begin
       logic signed [E_W-1:0] ya;
       logic signed [E_W-1:0] yb;
-      ya = E_W'($signed(cap_a[column]));
-      yb = E_W'($signed(cap_b[column]));
-      if (cap_valid) begin
+      ya = E_W'($signed(capture_a[column]));
+      yb = E_W'($signed(capture_b[column]));
+      if (capture_valid) begin
         if (desc.hlog) begin
-          next_o[column][cap_index] = O_W'(ya - yb);
-          next_c[column][c_index]   = c_minus ? fill_c[column][c_index] - C_W'(ya) - C_W'(yb)
-                                              : fill_c[column][c_index] + C_W'(ya) + C_W'(yb);
+          next_o[column][capture_index] = O_W'(ya - yb);
+          next_c[column][c_index]       = c_minus ? fill_c[column][c_index] - C_W'(ya) - C_W'(yb)
+                                                  : fill_c[column][c_index] + C_W'(ya) + C_W'(yb);
         end else begin
-          next_c[column][cap_index[1:0]] = C_W'(ya - yb);
+          next_c[column][capture_index[1:0]] = C_W'(ya - yb);
         end
         next_ee[column][e_index] = fill_ee[column][e_index] + ya + yb;
         next_eo[column][e_index] = eo_minus ? fill_eo[column][e_index] - ya - yb
@@ -287,7 +297,7 @@ module ciip_fwd_col
   end
 
   // --------------------------------------------------------------------------
-  // Processing buffer: one 16-point group, or two 8-point groups
+  // Work buffer: one 16-point group, or two 8-point groups
   // --------------------------------------------------------------------------
 
   // An 8-point group in the high half keeps its c, ee and eo where a
@@ -300,12 +310,12 @@ module ciip_fwd_col
     logic       last;
     logic [2:0] cand;
     logic       wide;
-  } proc_entry_t;
+  } work_entry_t;
 
-  proc_entry_t [1:0] queue;
-  proc_entry_t       arriving;
-  proc_entry_t       keep_0;
-  proc_entry_t       keep_1;
+  work_entry_t [1:0] queue;
+  work_entry_t       arriving;
+  work_entry_t       keep_0;
+  work_entry_t       keep_1;
   logic [3:0]        step;
   logic              step_last;
   logic              finish;
@@ -349,10 +359,10 @@ module ciip_fwd_col
     end
   end
 
-  logic [3:0][7:0][C_W-1:0] proc_o;
-  logic [3:0][3:0][C_W-1:0] proc_c;
-  logic [3:0][1:0][E_W-1:0] proc_ee;
-  logic [3:0][1:0][E_W-1:0] proc_eo;
+  logic [3:0][7:0][C_W-1:0] work_o;
+  logic [3:0][3:0][C_W-1:0] work_c;
+  logic [3:0][1:0][E_W-1:0] work_ee;
+  logic [3:0][1:0][E_W-1:0] work_eo;
   logic                     load_low;
   logic                     load_high;
   logic                     turn_low;
@@ -368,24 +378,24 @@ module ciip_fwd_col
       if (load_high) begin
         for (int n = 0; n < 8; n++) begin
           if (arriving.tall) begin
-            proc_o[column][n] <= C_W'($signed(next_o[column][n]));
+            work_o[column][n] <= C_W'($signed(next_o[column][n]));
           end else if (n < 4) begin
-            proc_o[column][n] <= next_c[column][n];
+            work_o[column][n] <= next_c[column][n];
           end else begin
-            proc_o[column][n] <= C_W'(n < 6 ? next_ee[column][n - 4] : next_eo[column][n - 6]);
+            work_o[column][n] <= C_W'(n < 6 ? next_ee[column][n - 4] : next_eo[column][n - 6]);
           end
         end
       end else if (turn_high) begin
-        proc_o[column] <= proc_o[(column + 1) % 4];
+        work_o[column] <= work_o[(column + 1) % 4];
       end
       if (load_low) begin
-        proc_c[column]  <= next_c[column];
-        proc_ee[column] <= next_ee[column];
-        proc_eo[column] <= next_eo[column];
+        work_c[column]  <= next_c[column];
+        work_ee[column] <= next_ee[column];
+        work_eo[column] <= next_eo[column];
       end else if (turn_low) begin
-        proc_c[column]  <= proc_c[(column + 1) % 4];
-        proc_ee[column] <= proc_ee[(column + 1) % 4];
-        proc_eo[column] <= proc_eo[(column + 1) % 4];
+        work_c[column]  <= work_c[(column + 1) % 4];
+        work_ee[column] <= work_ee[(column + 1) % 4];
+        work_eo[column] <= work_eo[(column + 1) % 4];
       end
     end
   end
@@ -411,14 +421,14 @@ module ciip_fwd_col
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      vector[n] = E_W'($signed(proc_o[0][n]));
+      vector[n] = E_W'($signed(work_o[0][n]));
     end
     for (int n = 0; n < 4; n++) begin
-      vector[8 + n] = queue[0].high ? E_W'($signed(proc_o[0][n])) : E_W'($signed(proc_c[0][n]));
+      vector[8 + n] = queue[0].high ? E_W'($signed(work_o[0][n])) : E_W'($signed(work_c[0][n]));
     end
     for (int n = 0; n < 2; n++) begin
-      vector[12 + n] = queue[0].high ? E_W'($signed(proc_o[0][4 + n])) : proc_ee[0][n];
-      vector[14 + n] = queue[0].high ? E_W'($signed(proc_o[0][6 + n])) : proc_eo[0][n];
+      vector[12 + n] = queue[0].high ? E_W'($signed(work_o[0][4 + n])) : work_ee[0][n];
+      vector[14 + n] = queue[0].high ? E_W'($signed(work_o[0][6 + n])) : work_eo[0][n];
     end
   end
 
@@ -526,13 +536,14 @@ module ciip_fwd_col
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (ring_words <= 9'd256) else $error("ciip_fwd_col: ring overflow");
+      assert (!(blk_push && desc_count == 4'd8 && !desc_pop)) else $error("ciip_fwd_col: block queue overflow");
       // Groups after the first of a block follow without a gap
       if (finish && !queue[0].last) begin
         assert (keep_0.valid || transfer) else $error("ciip_fwd_col: group late");
       end
-      if (cap_valid && cap_snoop) begin
+      if (capture_valid && capture_snoop) begin
         assert (wr_valid && wr_seq == desc.seq && wr_group == fill_group
-                && wr_row == last_row - {1'b0, cap_index})
+                && wr_row == last_row - {1'b0, capture_index})
           else $error("ciip_fwd_col: snooped row missing");
       end
     end

@@ -20,15 +20,17 @@ module ciip_fwd_row
   output logic [3:0]                    wr_row,
   output logic [1:0]                    wr_group,
 
-  // Block and count of the words written so far
+  // Words written so far: whole rows, and the first groups of one row
   output logic [3:0]                    done_seq,
-  output logic [6:0]                    done_count,
+  output logic [15:0]                   done_rows,
+  output logic [3:0]                    done_row,
+  output logic [2:0]                    done_groups,
 
   // Word entering the engine, written two cycles later
-  output logic                          pr_valid,
-  output logic [3:0]                    pr_seq,
-  output logic [3:0]                    pr_row,
-  output logic [1:0]                    pr_group,
+  output logic                          entry_valid,
+  output logic [3:0]                    entry_seq,
+  output logic [3:0]                    entry_row,
+  output logic [1:0]                    entry_group,
 
   // New block at the engine input
   output logic                          blk_push,
@@ -270,14 +272,13 @@ module ciip_fwd_row
     logic [3:0] row;
     logic [1:0] group;
     logic       first;
+    logic       last_group;
     logic [7:0] index;
   } word_tag_t;
 
   word_tag_t        line_tag;
-  word_tag_t        mid_tag;
   word_tag_t        out_tag;
   logic             mid_valid;
-  logic [3:0][15:0] mid_data;
   logic             out_valid;
   logic [3:0][15:0] out_data;
 
@@ -285,7 +286,8 @@ module ciip_fwd_row
                       + (line_ctx.tall ? {2'b00, line_phase, 4'd0} : {3'b000, line_phase, 3'd0});
 
   assign line_tag = '{seq: line_ctx.seq, row: line_ctx.row, group: line_phase,
-                      first: line_ctx.row == 4'd0 && line_phase == 2'd0, index: line_index};
+                      first: line_ctx.row == 4'd0 && line_phase == 2'd0, last_group: engine_free,
+                      index: line_index};
 
   ciip_fdct4 #(
     .IN_W    (O_W),
@@ -302,8 +304,8 @@ module ciip_fwd_row
     .in_vector (vector),
     .in_tag    (line_tag),
     .mid_valid (mid_valid),
-    .mid_tag   (mid_tag),
-    .mid_data  (mid_data),
+    .mid_tag   (),
+    .mid_data  (),
     .out_valid (out_valid),
     .out_data  (out_data),
     .out_tag   (out_tag)
@@ -317,19 +319,31 @@ module ciip_fwd_row
   assign wr_row   = out_tag.row;
   assign wr_group = out_tag.group;
 
-  assign pr_valid = line_valid;
-  assign pr_seq   = line_tag.seq;
-  assign pr_row   = line_tag.row;
-  assign pr_group = line_tag.group;
+  assign entry_valid = line_valid;
+  assign entry_seq   = line_tag.seq;
+  assign entry_row   = line_tag.row;
+  assign entry_group = line_tag.group;
 
-  // Words go out row by row, so a count orders them within the block
+  // Words go out row by row, groups in order within a row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_seq   <= 4'hf;
-      done_count <= '0;
+      done_seq    <= 4'hf;
+      done_rows   <= '0;
+      done_row    <= '0;
+      done_groups <= '0;
     end else if (out_valid) begin
-      done_seq   <= out_tag.seq;
-      done_count <= out_tag.first ? 7'd1 : done_count + 7'd1;
+      done_seq <= out_tag.seq;
+      if (out_tag.first) begin
+        done_rows <= '0;
+      end
+      if (out_tag.last_group) begin
+        done_rows[out_tag.row] <= 1'b1;
+        done_row               <= out_tag.row + 4'd1;
+        done_groups            <= '0;
+      end else begin
+        done_row    <= out_tag.row;
+        done_groups <= {1'b0, out_tag.group} + 3'd1;
+      end
     end
   end
 

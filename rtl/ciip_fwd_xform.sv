@@ -28,14 +28,16 @@ module ciip_fwd_xform
   logic [7:0]  wr_index;
   logic [63:0] wr_data;
   logic [3:0]  done_seq;
-  logic [6:0]  done_count;
+  logic [15:0] done_rows;
+  logic [3:0]  done_row;
+  logic [2:0]  done_groups;
   logic [3:0]  wr_seq;
   logic [3:0]  wr_row;
   logic [1:0]  wr_group;
-  logic        pr_valid;
-  logic [3:0]  pr_seq;
-  logic [3:0]  pr_row;
-  logic [1:0]  pr_group;
+  logic        entry_valid;
+  logic [3:0]  entry_seq;
+  logic [3:0]  entry_row;
+  logic [1:0]  entry_group;
   logic        blk_push;
   logic [3:0]  blk_seq;
   logic [7:0]  blk_base;
@@ -54,12 +56,14 @@ module ciip_fwd_xform
     .wr_seq     (wr_seq),
     .wr_row     (wr_row),
     .wr_group   (wr_group),
-    .done_seq   (done_seq),
-    .done_count (done_count),
-    .pr_valid   (pr_valid),
-    .pr_seq     (pr_seq),
-    .pr_row     (pr_row),
-    .pr_group   (pr_group),
+    .done_seq    (done_seq),
+    .done_rows   (done_rows),
+    .done_row    (done_row),
+    .done_groups (done_groups),
+    .entry_valid   (entry_valid),
+    .entry_seq     (entry_seq),
+    .entry_row     (entry_row),
+    .entry_group   (entry_group),
     .blk_push   (blk_push),
     .blk_seq    (blk_seq),
     .blk_base   (blk_base),
@@ -103,12 +107,14 @@ module ciip_fwd_xform
     .wr_seq     (wr_seq),
     .wr_row     (wr_row),
     .wr_group   (wr_group),
-    .done_seq   (done_seq),
-    .done_count (done_count),
-    .pr_valid   (pr_valid),
-    .pr_seq     (pr_seq),
-    .pr_row     (pr_row),
-    .pr_group   (pr_group),
+    .done_seq    (done_seq),
+    .done_rows   (done_rows),
+    .done_row    (done_row),
+    .done_groups (done_groups),
+    .entry_valid   (entry_valid),
+    .entry_seq     (entry_seq),
+    .entry_row     (entry_row),
+    .entry_group   (entry_group),
     .blk_push   (blk_push),
     .blk_seq    (blk_seq),
     .blk_base   (blk_base),

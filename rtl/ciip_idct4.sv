@@ -118,7 +118,7 @@ module ciip_idct4 #(
 
   localparam logic [SUM_W-1:0] ROUNDING = SUM_W'(1) << (SHIFT - 1);
 
-  function automatic logic [SUM_W-1:0] offset_odd(input int wide, input int phase, input int second);
+  function automatic logic [SUM_W-1:0] offset_odd(input bit wide, input int phase, input int second);
     logic [SUM_W-1:0] total;
     int x;
     total = '0;
@@ -134,7 +134,7 @@ module ciip_idct4 #(
     return total;
   endfunction
 
-  function automatic logic [SUM_W-1:0] offset_even(input int wide, input int phase, input int second);
+  function automatic logic [SUM_W-1:0] offset_even(input bit wide, input int phase, input int second);
     logic [SUM_W-1:0] total;
     int x;
     total = ROUNDING;
@@ -192,8 +192,8 @@ module ciip_idct4 #(
     for (int index = 0; index < 8; index++) begin
       if (mode == index[2:0]) begin
         for (int half = 0; half < 2; half++) begin
-          odd_offset[half]  = offset_odd(index / 4, index % 4, half);
-          even_offset[half] = offset_even(index / 4, index % 4, half);
+          odd_offset[half]  = offset_odd(1'(index / 4), index % 4, half);
+          even_offset[half] = offset_even(1'(index / 4), index % 4, half);
         end
       end
     end
@@ -348,7 +348,7 @@ module ciip_idct4 #(
   always_ff @(posedge clk) begin
     if (rst_n && stage_valid && !CLIP) begin
       for (int lane = 0; lane < 4; lane++) begin
-        assert ($signed(total[lane]) >>> SHIFT == $signed(result[lane]));
+        assert ($signed(total[lane]) >>> SHIFT == $signed(SUM_W'($signed(result[lane]))));
       end
     end
   end

@@ -26,10 +26,10 @@ module ciip_inv_col
   output logic [15:0]                  done_rows,
 
   // Tile complete in this cycle: its row 2p is written in the next cycle
-  output logic                         sn_valid,
-  output logic [3:0]                   sn_seq,
-  output logic [3:0]                   sn_row,
-  output logic [1:0]                   sn_group,
+  output logic                         tile_valid,
+  output logic [3:0]                   tile_seq,
+  output logic [3:0]                   tile_row,
+  output logic [1:0]                   tile_group,
 
   // New block
   output logic                         blk_push,
@@ -170,7 +170,7 @@ module ciip_inv_col
   end
 
   // --------------------------------------------------------------------------
-  // Processing buffer and queue
+  // Work buffer and queue
   // --------------------------------------------------------------------------
 
   // A 16-row group keeps rows 0..7 in half `half`. Groups are processed in
@@ -255,7 +255,7 @@ module ciip_inv_col
     end
   end
 
-  logic [1:0][7:0][LANES-1:0][COEF_W-1:0] proc;
+  logic [1:0][7:0][LANES-1:0][COEF_W-1:0] work;
   logic [1:0]                             load_half;
   logic [1:0]                             turn_half;
 
@@ -283,9 +283,9 @@ module ciip_inv_col
     for (int half = 0; half < 2; half++) begin
       for (int row = 0; row < 8; row++) begin
         if (load_half[half]) begin
-          proc[half][row] <= fill_next[half][row];
+          work[half][row] <= fill_next[half][row];
         end else if (turn_half[half]) begin
-          proc[half][row] <= {proc[half][row][0], proc[half][row][LANES-1:1]};
+          work[half][row] <= {work[half][row][0], work[half][row][LANES-1:1]};
         end
       end
     end
@@ -313,8 +313,8 @@ module ciip_inv_col
 
   always_comb begin
     for (int row = 0; row < 8; row++) begin
-      vector[row]     = proc[queue[0].half][row][0];
-      vector[8 + row] = proc[!queue[0].half][row][0];
+      vector[row]     = work[queue[0].half][row][0];
+      vector[8 + row] = work[!queue[0].half][row][0];
     end
   end
 
@@ -356,7 +356,7 @@ module ciip_inv_col
   );
 
   // Rows of phase p: 2p, 2p+1, h-2-2p, h-1-2p
-  function automatic logic [3:0] tile_row(input logic [1:0] phase, input logic [1:0] lane, input logic tall);
+  function automatic logic [3:0] lane_row(input logic [1:0] phase, input logic [1:0] lane, input logic tall);
     logic [3:0] last;
     last = tall ? 4'd15 : 4'd7;
     case (lane)
@@ -367,11 +367,11 @@ module ciip_inv_col
     endcase
   endfunction
 
-  col_tag_t tile_tag;
+  col_tag_t turn_tag;
 
   always_ff @(posedge clk) begin
     if (out_valid && out_tag.column == 2'd3) begin
-      tile_tag <= out_tag;
+      turn_tag <= out_tag;
     end
   end
 
@@ -379,21 +379,21 @@ module ciip_inv_col
   logic [3:0] turn_y;
   logic [7:0] turn_index;
 
-  assign turn_y     = tile_row(tile_tag.phase, turn_row, tile_tag.tall);
-  assign turn_index = tile_tag.base + {6'd0, tile_tag.group}
-                      + (tile_tag.wide ? {2'b00, turn_y, 2'b00} : {3'b000, turn_y, 1'b0});
+  assign turn_y     = lane_row(turn_tag.phase, turn_row, turn_tag.tall);
+  assign turn_index = turn_tag.base + {6'd0, turn_tag.group}
+                      + (turn_tag.wide ? {2'b00, turn_y, 2'b00} : {3'b000, turn_y, 1'b0});
 
   assign wr_valid = turn_valid;
   assign wr_index = turn_index;
   assign wr_data  = turn_data;
-  assign wr_seq   = tile_tag.seq;
+  assign wr_seq   = turn_tag.seq;
   assign wr_row   = turn_y;
-  assign wr_group = tile_tag.group;
+  assign wr_group = turn_tag.group;
 
-  assign sn_valid = out_valid && out_tag.column == 2'd3;
-  assign sn_seq   = out_tag.seq;
-  assign sn_row   = {1'b0, out_tag.phase, 1'b0};
-  assign sn_group = out_tag.group;
+  assign tile_valid = out_valid && out_tag.column == 2'd3;
+  assign tile_seq   = out_tag.seq;
+  assign tile_row   = {1'b0, out_tag.phase, 1'b0};
+  assign tile_group = out_tag.group;
 
   // --------------------------------------------------------------------------
   // Words written so far
@@ -401,7 +401,7 @@ module ciip_inv_col
 
   logic wr_tall;
 
-  assign wr_tall = tile_tag.tall;
+  assign wr_tall = turn_tag.tall;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -417,7 +417,7 @@ module ciip_inv_col
         done_groups <= done_groups + 3'd1;
         done_rows   <= '0;
       end else begin
-        done_rows   <= done_rows | 16'(1) << wr_row;
+        done_rows <= done_rows | 16'(1) << wr_row;
       end
     end
   end

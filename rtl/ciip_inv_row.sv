@@ -17,10 +17,10 @@ module ciip_inv_row
   input  logic [3:0]                   done_seq,
   input  logic [2:0]                   done_groups,
   input  logic [15:0]                  done_rows,
-  input  logic                         sn_valid,
-  input  logic [3:0]                   sn_seq,
-  input  logic [3:0]                   sn_row,
-  input  logic [1:0]                   sn_group,
+  input  logic                         tile_valid,
+  input  logic [3:0]                   tile_seq,
+  input  logic [3:0]                   tile_row,
+  input  logic [1:0]                   tile_group,
 
   input  logic                         blk_push,
   input  logic [3:0]                   blk_seq,
@@ -57,37 +57,32 @@ module ciip_inv_row
   blk_desc_t       desc;
   blk_desc_t       desc_next;
   blk_desc_t [7:0] desc_store;
-  logic [2:0]      desc_read;
-  logic [2:0]      desc_write;
   logic [3:0]      desc_count;
   logic            desc_empty;
   logic            desc_pop;
 
   assign desc_in    = '{seq: blk_seq, base: blk_base, cand: blk_info.cand,
                         wlog: blk_info.wlog, hlog: blk_info.hlog};
-  assign desc       = desc_store[desc_read];
-  assign desc_next  = desc_store[desc_read + 3'd1];
+  assign desc       = desc_store[0];
+  assign desc_next  = desc_store[1];
   assign desc_empty = desc_count == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_read  <= '0;
-      desc_write <= '0;
       desc_count <= '0;
     end else begin
-      if (blk_push) begin
-        desc_write <= desc_write + 3'd1;
-      end
-      if (desc_pop) begin
-        desc_read <= desc_read + 3'd1;
-      end
       desc_count <= desc_count + 4'(blk_push) - 4'(desc_pop);
     end
   end
 
+  // Entries shift towards the head, so both are registers
   always_ff @(posedge clk) begin
-    if (blk_push) begin
-      desc_store[desc_write] <= desc_in;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (blk_push && 4'(entry) == desc_count - 4'(desc_pop)) begin
+        desc_store[entry] <= desc_in;
+      end else if (desc_pop && entry < 7) begin
+        desc_store[entry] <= desc_store[entry + 1];
+      end
     end
   end
 
@@ -130,15 +125,15 @@ module ciip_inv_row
   assign ahead_active = gather_active && !desc.wlog && row_last && desc_count >= 4'd2 && desc_next.wlog;
 
   function automatic logic older_than(input logic [3:0] seq);
-    return (4'(done_seq - seq) != '0) && !(4'(done_seq - seq) & 4'h8);
+    return 4'(done_seq - seq) != '0 && 4'(done_seq - seq) < 4'd8;
   endfunction
 
   always_comb begin
     for (int word = 0; word < 4; word++) begin
       written[word] = older_than(desc.seq) || done_seq == desc.seq
                       && (3'(word) < done_groups || 3'(word) == done_groups && done_rows[gather_row]);
-      announce[word] = gather_active && need[word] && word_mask[word] && sn_valid && sn_seq == desc.seq
-                       && sn_row == gather_row && sn_group == 2'(word);
+      announce[word] = gather_active && need[word] && word_mask[word] && tile_valid && tile_seq == desc.seq
+                       && tile_row == gather_row && tile_group == 2'(word);
       write_hit[word] = gather_active && need[word] && word_mask[word] && wr_valid && wr_seq == desc.seq
                         && wr_row == gather_row && wr_group == 2'(word);
       ahead_written[word] = older_than(desc_next.seq) || done_seq == desc_next.seq
@@ -384,7 +379,7 @@ module ciip_inv_row
       logic [3:0] x;
       last_x = out_tag.wide ? 4'd15 : 4'd7;
       x      = {1'b0, out_tag.phase, 1'b0};
-      order[out_tag.odd][x]              <= out_data[0];
+      order[out_tag.odd][x] <= out_data[0];
       order[out_tag.odd][x + 4'd1]       <= out_data[1];
       order[out_tag.odd][last_x - x - 4'd1] <= out_data[2];
       order[out_tag.odd][last_x - x]     <= out_data[3];
@@ -409,7 +404,7 @@ module ciip_inv_row
     if (!rst_n) begin
       emit_valid  <= 1'b0;
       emit_beat   <= '0;
-      delay_valid <= 1'b0;
+      delay_valid <= '0;
     end else begin
       delay_valid <= {delay_valid[0], out_valid && !out_tag.wide && out_tag.phase == 2'd1};
       if (start) begin

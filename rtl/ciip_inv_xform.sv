@@ -34,10 +34,10 @@ module ciip_inv_xform
   logic [3:0]  done_seq;
   logic [2:0]  done_groups;
   logic [15:0] done_rows;
-  logic        sn_valid;
-  logic [3:0]  sn_seq;
-  logic [3:0]  sn_row;
-  logic [1:0]  sn_group;
+  logic        tile_valid;
+  logic [3:0]  tile_seq;
+  logic [3:0]  tile_row;
+  logic [1:0]  tile_group;
   logic        blk_push;
   logic [3:0]  blk_seq;
   logic [7:0]  blk_base;
@@ -59,10 +59,10 @@ module ciip_inv_xform
     .done_seq    (done_seq),
     .done_groups (done_groups),
     .done_rows   (done_rows),
-    .sn_valid    (sn_valid),
-    .sn_seq      (sn_seq),
-    .sn_row      (sn_row),
-    .sn_group    (sn_group),
+    .tile_valid    (tile_valid),
+    .tile_seq      (tile_seq),
+    .tile_row      (tile_row),
+    .tile_group    (tile_group),
     .blk_push    (blk_push),
     .blk_seq     (blk_seq),
     .blk_base    (blk_base),
@@ -109,10 +109,10 @@ module ciip_inv_xform
     .done_seq    (done_seq),
     .done_groups (done_groups),
     .done_rows   (done_rows),
-    .sn_valid    (sn_valid),
-    .sn_seq      (sn_seq),
-    .sn_row      (sn_row),
-    .sn_group    (sn_group),
+    .tile_valid    (tile_valid),
+    .tile_seq      (tile_seq),
+    .tile_row      (tile_row),
+    .tile_group    (tile_group),
     .blk_push    (blk_push),
     .blk_seq     (blk_seq),
     .blk_base    (blk_base),
