@@ -259,8 +259,9 @@ the data and is independent of every other interface.
 5.1 Regions
 -----------
 
-A REGION message is held at ``cmd_ready`` until every earlier descriptor has started and every earlier
-commit is done. The block then writes the bottom row of the previous region back into the top-line
+A REGION message is held at ``cmd_ready`` until every earlier descriptor has started, every earlier
+commit is done and the original buffer that the region two back used has been released (section
+4.1). The block then writes the bottom row of the previous region back into the top-line
 memory, loads the top row of the new region and cancels every uncommitted candidate of the previous
 region. The first region after a core reset has no write-back. Candidates of the new region start
 only when the load is done. The left-column registers keep the right column of the previous region.
@@ -344,7 +345,8 @@ A COMMIT with bnd = 0 is held at ``cmd_ready`` while 4 read-outs are outstanding
 5.5 Commit of another mode
 --------------------------
 
-A BHDR message is held at ``cmd_ready`` until every earlier descriptor has started. Its samples are
+A BHDR message is held at ``cmd_ready`` until every earlier descriptor has started and no region
+load is in progress, because the load rewrites the top-row registers. Its samples are
 then written into the neighbour registers as the BDATA beats arrive, with the header's intra bit and
 by the rules of a commit (section 5.2). The COMMIT with bnd = 1 that follows cancels every candidate
 that overlaps the header's rectangle, as in section 5.4, and has no other effect.
@@ -361,9 +363,13 @@ flight.
 
 1. ``rst_n`` is low,
 2. the port register holds a message that cannot be decoded yet (a REGION or BHDR waiting as in
-   sections 5.1 and 5.5, a COMMIT with bnd = 0 while 4 read-outs are outstanding, or a DESC while
-   the record queue is full),
+   sections 5.1 and 5.5, a COMMIT with bnd = 0 while 4 read-outs are outstanding, a DESC while
+   the record queue is full, or a DESC in the cycle after a REGION is decoded),
 3. a commit update is in progress.
+
+Because ``cmd_ready`` is registered, it can also stay low for one cycle after such a condition has
+ended. A COMMIT with bnd = 0 that waits for a free read-out is not yet decoded, so its commit latency
+counts from its decode rather than from its transfer.
 
 5.7 Commit latency
 ------------------
@@ -544,7 +550,9 @@ Reset        Effect
 A stream port must not accept a transfer while the logic behind it is still in reset, so each ready
 rises only after the synchronized core reset is released. A beat offered from the first cycle after
 ``rst_n`` rises is transferred without loss when its ready rises. An APB access may start in the
-first ``pclk`` cycle after ``presetn`` rises.
+first ``pclk`` cycle after ``presetn`` rises. The APB bridge sees the core reset through a two-stage
+synchronizer in the ``pclk`` domain, so an access that completes within three ``pclk`` cycles after
+``rst_n`` rises can still end with ``pslverr``.
 
 10 Undefined results
 ====================
