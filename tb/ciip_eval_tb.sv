@@ -319,8 +319,9 @@ module ciip_eval_tb;
   int     region_count;
   int     figure_group;
 
-  // Messages sent back to back, every one after the first decodable at once
+  // Messages sent back to back, every one after the second taken at once
   int     burst_left;
+  int     burst_sent;
   bit     burst_started;
   int     burst_reported;
 
@@ -384,6 +385,7 @@ module ciip_eval_tb;
     readouts_committed = 0;
     burst_left         = 0;
     burst_started      = 1'b0;
+    burst_sent         = 0;
     burst_reported     = -1;
     cost_hold          = 1'b0;
     cost_hold_cycles   = 0;
@@ -472,15 +474,18 @@ module ciip_eval_tb;
       commit_pending = 1'b0;
     end
     if (burst_started && cmd_valid && !cmd_ready && rst_n && case_live && burst_reported != cmd_count) begin
-      fail($sformatf("cmd_ready low with message %0d of a burst offered, none of its conditions holding", cmd_count));
+      fail($sformatf("cmd_ready low with message %0d of a burst offered, none of the hold conditions met", cmd_count));
       burst_reported = cmd_count;
     end
     if (cmd_valid && cmd_ready) begin
       note_command(cmd_data);
       cmd_count = cmd_count + 1;
+      // The first message may be held in the port register, and the registered cmd_ready may stay
+      // low one cycle longer, so the second may wait too.
       if (burst_left > 0) begin
         burst_left    = burst_left - 1;
-        burst_started = burst_left > 0;
+        burst_sent    = burst_sent + 1;
+        burst_started = burst_left > 0 && burst_sent >= 2;
       end
     end
     if (case_live && cmd_valid && !cmd_ready) begin
@@ -802,6 +807,7 @@ module ciip_eval_tb;
         OP_SEND, OP_CMD_BURST: begin
           if (op == OP_CMD_BURST) begin
             burst_left    = int'(argument);
+            burst_sent    = 0;
             burst_started = 1'b0;
           end
           cmd_allowed = cmd_allowed + int'(argument);
@@ -1402,6 +1408,7 @@ module ciip_eval_tb;
     readouts_committed = 0;
     burst_left         = 0;
     burst_started      = 1'b0;
+    burst_sent         = 0;
     burst_reported     = -1;
     commit_latency_max = 0;
     commit_count       = 0;
