@@ -1,0 +1,56 @@
+# ============================================================================
+# shift.sdc  Scan shift mode constraints of ciip_eval
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift holds the scan muxes on SI and every clock gate open through SE.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Derates, drivers, loads, crossings
+# ----------------------------------------------------------------------------
+
+source constraints/shared.sdc
+
+# ----------------------------------------------------------------------------
+# Port budgets against the mean register clock arrival
+# ----------------------------------------------------------------------------
+
+set core [at_mean_arrival clk]
+set apb  [at_mean_arrival pclk]
+
+set core_inputs  [get_ports {org_valid org_data[*] mrg_valid mrg_last mrg_data[*]
+                             cmd_valid cmd_data[*] cost_ready rec_ready
+                             me_n_valid me_n_data[*] me_s_ready
+                             scan_in[*] scan_en test_mode}]
+set core_outputs [get_ports {org_ready mrg_ready cmd_ready cost_valid cost_data[*]
+                             rec_valid rec_last rec_data[*]
+                             me_n_ready me_s_valid me_s_data[*] scan_out[*]}]
+
+# Core and scan ports
+set_input_delay  {*}$core -max 5000 $core_inputs
+set_input_delay  {*}$core -min 0    $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0    $core_outputs
+
+# APB
+set_input_delay  {*}$apb -max 5000 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_input_delay  {*}$apb -min 0    [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set_output_delay {*}$apb -max 5000 [get_ports {prdata[*] pready pslverr}]
+set_output_delay {*}$apb -min 0    [get_ports {prdata[*] pready pslverr}]

@@ -1,0 +1,77 @@
+# ============================================================================
+# synth.tcl  Yosys synthesis of ciip_eval with inferred clock gates
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# ----------------------------------------------------------------------------
+# Generic synthesis
+# ----------------------------------------------------------------------------
+
+# The unit count keeps every module; the implementation netlist is flat.
+# A register that feeds a clock gate's enable gets an init value of 0,
+# because one that only reset writes (port_en) would otherwise fold into a
+# constant 1, and OpenSTA passes no rising edge through a gate whose enable
+# is tied high, which leaves its registers untimed in the flow.
+if {$::env(SYNTH_HIERARCHICAL)} {
+  synth -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS)
+} else {
+  yosys proc
+  flatten
+  select -set gate_enables t:$::env(CLOCK_GATE_CELL) %ci1:+\[ENA\] \
+    %ci*:-\$dff\[D\]:-\$dffe\[D,EN\]:-\$sdff\[D,SRST\]:-\$sdffe\[D,SRST,EN\]:-\$adff\[D,ARST\] \
+    t:\$dff t:\$dffe t:\$sdff t:\$sdffe t:\$adff %u %u %u %u %i
+  setattr -set init 1'0 @gate_enables %co1:+\[Q\] w:* %i
+  synth -top $::env(DESIGN_NAME) -flatten -run :fine {*}$::env(SYNTH_ARGS)
+}
+synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+if {[env_var_exists_and_non_empty ADDER_MAP_FILE]} {
+  extract_fa
+  techmap -map $::env(ADDER_MAP_FILE)
+  techmap
+  opt -fast -purge
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Enables of fewer than CLOCK_GATE_MIN flops keep their feedback mux, which
+# limits the gated branches that the clock tree has to balance. SE is tied
+# low here and joined to test_mode in the scan stage.
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
+  -min_net_size $::env(CLOCK_GATE_MIN)
+
+# ----------------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------------
+
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+log_cmd abc {*}$abc_args
+
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
