@@ -116,9 +116,8 @@ check_floorplan: $(PLACED)
 	PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The landing check: the model self-test, sign-off's lock, design, bench and
-# mutants, then the flow
-# through global placement with its own checks, the early sign-off of that
-# database and the floorplan targets.
+# mutants, then the flow through global placement with its own checks, the
+# early sign-off of that database and the floorplan targets.
 ci:
 	python3 model/test_ciip_model.py
 	$(SIGNOFF) --only lock,design,bench,mutants
