@@ -7,6 +7,7 @@ module ciip_fdct4 #(
   parameter int SUM_W = 21,
   parameter int SHIFT = 5,
   parameter int TAG_W = 1,
+  parameter bit IN_REG = 1'b0,
   parameter bit OUT_REG = 1'b1
 ) (
   input  logic                      clk,
@@ -24,7 +25,8 @@ module ciip_fdct4 #(
 
   output logic                      out_valid,
   output logic [3:0][15:0]          out_data,
-  output logic [TAG_W-1:0]          out_tag
+  output logic [TAG_W-1:0]          out_tag,
+  output logic                      busy
 );
 
   // in_vector holds the butterflies of one line, sign-extended to IN_W+2
@@ -158,10 +160,6 @@ module ciip_fdct4 #(
     return rounding(wide) + (eo_swap(wide, phase) ? SUM_W'(K_EE[1]) : '0);
   endfunction
 
-  logic [2:0] mode;
-
-  assign mode = {in_wide, in_phase};
-
   // --------------------------------------------------------------------------
   // Slot inputs
   // --------------------------------------------------------------------------
@@ -169,70 +167,161 @@ module ciip_fdct4 #(
   localparam int O_W = IN_W;
   localparam int C_W = IN_W + 1;
 
-  logic [7:0][O_W-1:0]   oa_value;
-  logic [7:0]            oa_negate;
-  logic [SUM_W-1:0]      oa_offset;
-  logic [7:0][C_W-1:0]   ob_value;
-  logic [7:0]            ob_negate;
-  logic [SUM_W-1:0]      ob_offset;
-  logic [3:0][C_W-1:0]   even_value;
-  logic [3:0]            even_negate;
-  logic [SUM_W-1:0]      even_offset;
-  logic [1:0][VEC_W-1:0] eo_value;
-  logic [1:0]            eo_negate;
-  logic [SUM_W-1:0]      eo_offset;
-  logic [1:0][VEC_W-1:0] ee_value;
-  logic [1:0]            ee_negate;
-  logic [SUM_W-1:0]      ee_offset;
-  logic                  swap;
+  logic [7:0][O_W-1:0]   pick_oa;
+  logic [7:0][C_W-1:0]   pick_ob;
+  logic [3:0][C_W-1:0]   pick_even;
+  logic [1:0][VEC_W-1:0] pick_eo;
+  logic [1:0][VEC_W-1:0] pick_ee;
+  logic                  pick_swap;
 
-  assign swap = in_wide ? in_phase[1] : in_phase[0];
+  assign pick_swap = in_wide ? in_phase[1] : in_phase[0];
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      oa_value[slot]  = O_W'(in_vector[INDEX_O + ODD_INDEX[2 * in_phase][slot]]);
-      oa_negate[slot] = ODD_NEG[2 * in_phase][slot];
+      pick_oa[slot] = O_W'(in_vector[INDEX_O + ODD_INDEX[2 * in_phase][slot]]);
       if (in_wide) begin
-        ob_value[slot]  = C_W'(in_vector[INDEX_O + ODD_INDEX[2 * in_phase + 1][slot]]);
-        ob_negate[slot] = ODD_NEG[2 * in_phase + 1][slot];
+        pick_ob[slot] = C_W'(in_vector[INDEX_O + ODD_INDEX[2 * in_phase + 1][slot]]);
       end else if (slot < 4) begin
-        ob_value[slot]  = C_W'(in_vector[INDEX_C + EVEN_INDEX[2 * in_phase[0] + 1][slot]]);
-        ob_negate[slot] = EVEN_NEG[2 * in_phase[0] + 1][slot];
+        pick_ob[slot] = C_W'(in_vector[INDEX_C + EVEN_INDEX[2 * in_phase[0] + 1][slot]]);
       end else begin
-        ob_value[slot]  = '0;
-        ob_negate[slot] = 1'b0;
+        pick_ob[slot] = '0;
       end
     end
 
     for (int slot = 0; slot < 4; slot++) begin
-      even_value[slot]  = C_W'(in_vector[INDEX_C + EVEN_INDEX[in_wide ? in_phase : 2 * in_phase[0]][slot]]);
-      even_negate[slot] = EVEN_NEG[in_wide ? in_phase : 2 * in_phase[0]][slot];
+      pick_even[slot] = C_W'(in_vector[INDEX_C + EVEN_INDEX[in_wide ? in_phase : 2 * in_phase[0]][slot]]);
     end
 
-    eo_value[0]  = swap ? in_vector[INDEX_EO1] : in_vector[INDEX_EO0];
-    eo_value[1]  = swap ? in_vector[INDEX_EO0] : in_vector[INDEX_EO1];
-    eo_negate[0] = swap;
-    eo_negate[1] = 1'b0;
+    pick_eo[0] = pick_swap ? in_vector[INDEX_EO1] : in_vector[INDEX_EO0];
+    pick_eo[1] = pick_swap ? in_vector[INDEX_EO0] : in_vector[INDEX_EO1];
+    pick_ee[0] = in_vector[INDEX_EE0];
+    pick_ee[1] = in_vector[INDEX_EE1];
+  end
 
-    ee_value[0]  = in_vector[INDEX_EE0];
-    ee_value[1]  = in_vector[INDEX_EE1];
-    ee_negate[0] = 1'b0;
-    ee_negate[1] = swap;
+  // Signs and offsets of the selected slots
+  logic [2:0]       mode;
+  logic [7:0]       pick_oa_negate;
+  logic [SUM_W-1:0] pick_oa_offset;
+  logic [7:0]       pick_ob_negate;
+  logic [SUM_W-1:0] pick_ob_offset;
+  logic [3:0]       pick_even_negate;
+  logic [SUM_W-1:0] pick_even_offset;
+  logic [1:0]       pick_eo_negate;
+  logic [SUM_W-1:0] pick_eo_offset;
+  logic [1:0]       pick_ee_negate;
+  logic [SUM_W-1:0] pick_ee_offset;
 
-    oa_offset   = '0;
-    ob_offset   = '0;
-    even_offset = '0;
-    eo_offset   = '0;
-    ee_offset   = '0;
-    for (int index = 0; index < 8; index++) begin
-      if (mode == index[2:0]) begin
-        oa_offset   = offset_oa(1'(index / 4), index % 4);
-        ob_offset   = offset_ob(1'(index / 4), index % 4);
-        even_offset = offset_even(1'(index / 4), index % 4);
-        eo_offset   = offset_eo(1'(index / 4), index % 4);
-        ee_offset   = offset_ee(1'(index / 4), index % 4);
+  assign mode = {in_wide, in_phase};
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      pick_oa_negate[slot] = ODD_NEG[2 * in_phase][slot];
+      if (in_wide) begin
+        pick_ob_negate[slot] = ODD_NEG[2 * in_phase + 1][slot];
+      end else if (slot < 4) begin
+        pick_ob_negate[slot] = EVEN_NEG[2 * in_phase[0] + 1][slot];
+      end else begin
+        pick_ob_negate[slot] = 1'b0;
       end
     end
+
+    for (int slot = 0; slot < 4; slot++) begin
+      pick_even_negate[slot] = EVEN_NEG[in_wide ? in_phase : 2 * in_phase[0]][slot];
+    end
+
+    pick_eo_negate[0] = pick_swap;
+    pick_eo_negate[1] = 1'b0;
+    pick_ee_negate[0] = 1'b0;
+    pick_ee_negate[1] = pick_swap;
+
+    pick_oa_offset   = '0;
+    pick_ob_offset   = '0;
+    pick_even_offset = '0;
+    pick_eo_offset   = '0;
+    pick_ee_offset   = '0;
+    for (int index = 0; index < 8; index++) begin
+      if (mode == index[2:0]) begin
+        pick_oa_offset   = offset_oa(1'(index / 4), index % 4);
+        pick_ob_offset   = offset_ob(1'(index / 4), index % 4);
+        pick_even_offset = offset_even(1'(index / 4), index % 4);
+        pick_eo_offset   = offset_eo(1'(index / 4), index % 4);
+        pick_ee_offset   = offset_ee(1'(index / 4), index % 4);
+      end
+    end
+  end
+
+  // Optional register between the slot multiplexers and the trees
+  logic [7:0][O_W-1:0]   oa_value;
+  logic [7:0][C_W-1:0]   ob_value;
+  logic [3:0][C_W-1:0]   even_value;
+  logic [1:0][VEC_W-1:0] eo_value;
+  logic [1:0][VEC_W-1:0] ee_value;
+  logic [7:0]            oa_negate;
+  logic [SUM_W-1:0]      oa_offset;
+  logic [7:0]            ob_negate;
+  logic [SUM_W-1:0]      ob_offset;
+  logic [3:0]            even_negate;
+  logic [SUM_W-1:0]      even_offset;
+  logic [1:0]            eo_negate;
+  logic [SUM_W-1:0]      eo_offset;
+  logic [1:0]            ee_negate;
+  logic [SUM_W-1:0]      ee_offset;
+  logic                  tree_valid;
+  logic                  tree_wide;
+  logic [1:0]            tree_phase;
+  logic [TAG_W-1:0]      tree_tag;
+
+  if (IN_REG) begin : g_in_reg
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tree_valid <= 1'b0;
+      end else begin
+        tree_valid <= in_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        tree_wide   <= in_wide;
+        tree_phase  <= in_phase;
+        tree_tag    <= in_tag;
+        oa_negate   <= pick_oa_negate;
+        oa_offset   <= pick_oa_offset;
+        ob_negate   <= pick_ob_negate;
+        ob_offset   <= pick_ob_offset;
+        even_negate <= pick_even_negate;
+        even_offset <= pick_even_offset;
+        eo_negate   <= pick_eo_negate;
+        eo_offset   <= pick_eo_offset;
+        ee_negate   <= pick_ee_negate;
+        ee_offset   <= pick_ee_offset;
+        oa_value    <= pick_oa;
+        ob_value    <= pick_ob;
+        even_value  <= pick_even;
+        eo_value    <= pick_eo;
+        ee_value    <= pick_ee;
+      end
+    end
+  end else begin : g_in_wire
+    assign tree_valid  = in_valid;
+    assign tree_wide   = in_wide;
+    assign tree_phase  = in_phase;
+    assign tree_tag    = in_tag;
+    assign oa_negate   = pick_oa_negate;
+    assign oa_offset   = pick_oa_offset;
+    assign ob_negate   = pick_ob_negate;
+    assign ob_offset   = pick_ob_offset;
+    assign even_negate = pick_even_negate;
+    assign even_offset = pick_even_offset;
+    assign eo_negate   = pick_eo_negate;
+    assign eo_offset   = pick_eo_offset;
+    assign ee_negate   = pick_ee_negate;
+    assign ee_offset   = pick_ee_offset;
+    assign oa_value    = pick_oa;
+    assign ob_value    = pick_ob;
+    assign even_value  = pick_even;
+    assign eo_value    = pick_eo;
+    assign ee_value    = pick_ee;
   end
 
   // --------------------------------------------------------------------------
@@ -272,7 +361,7 @@ module ciip_fdct4 #(
     .K_WIDE  (K_ODD),
     .K_SHORT (K_DUAL)
   ) u_odd_b (
-    .wide   (in_wide),
+    .wide   (tree_wide),
     .value  (ob_value),
     .negate (ob_negate),
     .offset (ob_offset),
@@ -339,22 +428,22 @@ module ciip_fdct4 #(
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= in_valid;
+      stage_valid <= tree_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      stage_wide <= in_wide;
-      stage_tag  <= in_tag;
-      if (in_wide && in_phase[0]) begin
+    if (tree_valid) begin
+      stage_wide <= tree_wide;
+      stage_tag  <= tree_tag;
+      if (tree_wide && tree_phase[0]) begin
         lane_sum[0]   <= eo_sum;
         lane_carry[0] <= eo_carry;
       end else begin
         lane_sum[0]   <= ee_sum;
         lane_carry[0] <= ee_carry;
       end
-      if (in_wide) begin
+      if (tree_wide) begin
         lane_sum[1]   <= oa_sum;
         lane_carry[1] <= oa_carry;
         lane_sum[2]   <= even_sum;
@@ -415,6 +504,8 @@ module ciip_fdct4 #(
     assign out_tag   = stage_tag;
     assign out_data  = result;
   end
+
+  assign busy = tree_valid || stage_valid || out_valid;
 
   // Scaled results must fit the 16-bit coefficient
   always_ff @(posedge clk) begin

@@ -46,7 +46,7 @@ module ciip_fe_read
   output logic                           busy
 );
 
-  // Start register, memory, capture and word register take five cycles
+  // Start delay, start register, memory, capture and word register take six cycles
   localparam int LEAD = FE_DELAY - 1;
 
   // ==========================================================================
@@ -69,7 +69,39 @@ module ciip_fe_read
 
   assign rq_word_last = {rq_wlog & rq_hlog, rq_wlog | rq_hlog, 3'b111};
 
-  // One word every second cycle, from the cycle after the start
+  // The requests run one cycle behind the start. With FE_DELAY 7 the word
+  // register must still hold word n when beat 2n + 1 leaves.
+  logic       start_q;
+  logic [2:0] start_cand_q;
+  logic [3:0] start_rslot_q;
+  logic [3:0] start_mblk_q;
+  logic       start_obuf_q;
+  logic [2:0] start_x8_q;
+  logic [2:0] start_y8_q;
+  logic       start_wlog_q;
+  logic       start_hlog_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      start_q <= 1'b0;
+    else
+      start_q <= st_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (st_valid) begin
+      start_cand_q  <= st_cand;
+      start_rslot_q <= st_rslot;
+      start_mblk_q  <= st_mblk;
+      start_obuf_q  <= st_obuf;
+      start_x8_q    <= st_x8;
+      start_y8_q    <= st_y8;
+      start_wlog_q  <= st_wlog;
+      start_hlog_q  <= st_hlog;
+    end
+  end
+
+  // One word every second cycle, from the cycle after the delayed start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rq_active   <= 1'b0;
@@ -78,7 +110,7 @@ module ciip_fe_read
       mfree_valid <= 1'b0;
     end else begin
       mfree_valid <= rq_active & rq_phase & (rq_word == rq_word_last);
-      if (st_valid) begin
+      if (start_q) begin
         rq_active <= 1'b1;
         rq_phase  <= 1'b0;
         rq_word   <= '0;
@@ -94,15 +126,15 @@ module ciip_fe_read
   end
 
   always_ff @(posedge clk) begin
-    if (st_valid) begin
-      rq_cand  <= st_cand;
-      rq_rslot <= st_rslot;
-      rq_mblk  <= st_mblk;
-      rq_obuf  <= st_obuf;
-      rq_x8    <= st_x8;
-      rq_y8    <= st_y8;
-      rq_wlog  <= st_wlog;
-      rq_hlog  <= st_hlog;
+    if (start_q) begin
+      rq_cand  <= start_cand_q;
+      rq_rslot <= start_rslot_q;
+      rq_mblk  <= start_mblk_q;
+      rq_obuf  <= start_obuf_q;
+      rq_x8    <= start_x8_q;
+      rq_y8    <= start_y8_q;
+      rq_wlog  <= start_wlog_q;
+      rq_hlog  <= start_hlog_q;
     end
     if (rq_active & rq_phase & (rq_word == rq_word_last))
       mfree_blk <= rq_mblk;
@@ -213,7 +245,7 @@ module ciip_fe_read
       rd_pipe_q <= {rd_pipe_q[1:0], fe_org_rd};
   end
 
-  assign busy = rq_active | (|lead_q) | ob_active | fe_org_valid | mfree_valid | (|rd_pipe_q);
+  assign busy = start_q | rq_active | (|lead_q) | ob_active | fe_org_valid | mfree_valid | (|rd_pipe_q);
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -221,7 +253,7 @@ module ciip_fe_read
         else $error("ciip_fe_read: original word out of its slot");
       assert (fe_mrg_rvalid == rd_pipe_q[2])
         else $error("ciip_fe_read: merge word out of its slot");
-      assert (!(st_valid && rq_active && !(rq_phase && rq_word == rq_word_last)))
+      assert (!(start_q && rq_active && !(rq_phase && rq_word == rq_word_last)))
         else $error("ciip_fe_read: start before the previous block is read");
     end
   end

@@ -207,9 +207,23 @@ module ciip_fwd_col
     end
   end
 
-  // Registers at the regfile outputs
-  logic [3:0][Y_W-1:0] fetch_a;
-  logic [3:0][Y_W-1:0] fetch_b;
+  // Registers at the regfile outputs, one per regfile
+  logic [1:0][3:0][Y_W-1:0] fetch_bank;
+
+  // Accumulator selects of the pair, decoded a cycle ahead as one-hot masks
+  logic [7:0] capture_o_sel;
+  logic [3:0] capture_c_sel;
+  logic [3:0] capture_d_sel;
+  logic [1:0] capture_e_sel;
+  logic       capture_c_minus;
+  logic       capture_eo_minus;
+  logic       capture_tall;
+
+  logic [1:0] c_index;
+  logic [1:0] b_index;
+
+  assign c_index = fetch_index[2] ? 2'(7 - fetch_index) : fetch_index[1:0];
+  assign b_index = desc.hlog ? c_index : fetch_index[1:0];
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -217,10 +231,16 @@ module ciip_fwd_col
       fetch_index <= issue_index;
     end
     if (fetch_valid) begin
-      capture_snoop <= fetch_snoop;
-      capture_index <= fetch_index;
-      fetch_a       <= rd_data[fetch_index[0]];
-      fetch_b       <= rd_data[!fetch_index[0]];
+      capture_snoop    <= fetch_snoop;
+      capture_index    <= fetch_index;
+      capture_o_sel    <= 8'(1) << fetch_index;
+      capture_c_sel    <= 4'(1) << c_index;
+      capture_d_sel    <= 4'(1) << fetch_index[1:0];
+      capture_e_sel    <= (b_index == 2'd1 || b_index == 2'd2) ? 2'b10 : 2'b01;
+      capture_c_minus  <= fetch_index[2];
+      capture_eo_minus <= b_index[1];
+      capture_tall     <= desc.hlog;
+      fetch_bank       <= rd_data;
     end
   end
 
@@ -232,22 +252,9 @@ module ciip_fwd_col
   // eo. An 8-point pair gives c[p] = Ya - Yb and adds Ya + Yb into ee and eo.
   logic [3:0][Y_W-1:0] capture_a;
   logic [3:0][Y_W-1:0] capture_b;
-  logic [1:0]          c_index;
-  logic                c_minus;
-  logic                e_index;
-  logic                eo_minus;
 
-  assign capture_a = fetch_a;
-  assign capture_b = capture_snoop ? wr_data : fetch_b;
-
-  always_comb begin
-    logic [1:0] b_index;
-    c_index  = capture_index[2] ? 2'(7 - capture_index) : capture_index[1:0];
-    c_minus  = capture_index[2];
-    b_index  = desc.hlog ? c_index : capture_index[1:0];
-    e_index  = b_index == 2'd1 || b_index == 2'd2;
-    eo_minus = b_index[1];
-  end
+  assign capture_a = fetch_bank[capture_index[0]];
+  assign capture_b = capture_snoop ? wr_data : fetch_bank[!capture_index[0]];
 
   logic [3:0][7:0][O_W-1:0] fill_o;
   logic [3:0][3:0][C_W-1:0] fill_c;
@@ -258,6 +265,7 @@ module ciip_fwd_col
   logic [3:0][1:0][E_W-1:0] next_ee;
   logic [3:0][1:0][E_W-1:0] next_eo;
 
+  // Every accumulator has its own adder, so the selects act after the sums
   always_comb begin
     next_o  = fill_o;
     next_c  = fill_c;
@@ -266,19 +274,33 @@ module ciip_fwd_col
     for (int column = 0; column < 4; column++) begin
       logic signed [E_W-1:0] ya;
       logic signed [E_W-1:0] yb;
-      ya = E_W'($signed(capture_a[column]));
-      yb = E_W'($signed(capture_b[column]));
+      logic signed [E_W-1:0] pair_sum;
+      logic signed [E_W-1:0] pair_diff;
+      ya        = E_W'($signed(capture_a[column]));
+      yb        = E_W'($signed(capture_b[column]));
+      pair_sum  = ya + yb;
+      pair_diff = ya - yb;
       if (capture_valid) begin
-        if (desc.hlog) begin
-          next_o[column][capture_index] = O_W'(ya - yb);
-          next_c[column][c_index]       = c_minus ? fill_c[column][c_index] - C_W'(ya) - C_W'(yb)
-                                                  : fill_c[column][c_index] + C_W'(ya) + C_W'(yb);
-        end else begin
-          next_c[column][capture_index[1:0]] = C_W'(ya - yb);
+        for (int n = 0; n < 8; n++) begin
+          if (capture_tall && capture_o_sel[n]) begin
+            next_o[column][n] = O_W'(pair_diff);
+          end
         end
-        next_ee[column][e_index] = fill_ee[column][e_index] + ya + yb;
-        next_eo[column][e_index] = eo_minus ? fill_eo[column][e_index] - ya - yb
-                                            : fill_eo[column][e_index] + ya + yb;
+        for (int n = 0; n < 4; n++) begin
+          if (capture_tall && capture_c_sel[n]) begin
+            next_c[column][n] = capture_c_minus ? fill_c[column][n] - C_W'(pair_sum)
+                                                : fill_c[column][n] + C_W'(pair_sum);
+          end else if (!capture_tall && capture_d_sel[n]) begin
+            next_c[column][n] = C_W'(pair_diff);
+          end
+        end
+        for (int n = 0; n < 2; n++) begin
+          if (capture_e_sel[n]) begin
+            next_ee[column][n] = fill_ee[column][n] + pair_sum;
+            next_eo[column][n] = capture_eo_minus ? fill_eo[column][n] - pair_sum
+                                                  : fill_eo[column][n] + pair_sum;
+          end
+        end
       end
     end
   end
@@ -418,6 +440,7 @@ module ciip_fwd_col
   logic                 out_valid;
   logic [3:0][15:0]     out_data;
   col_tag_t             out_tag;
+  logic                 engine_busy;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
@@ -441,6 +464,7 @@ module ciip_fwd_col
     .SUM_W   (26),
     .SHIFT   (10),
     .TAG_W   ($bits(col_tag_t)),
+    .IN_REG  (1'b1),
     .OUT_REG (1'b0)
   ) u_fdct (
     .clk       (clk),
@@ -455,7 +479,8 @@ module ciip_fwd_col
     .mid_data  (),
     .out_valid (out_valid),
     .out_data  (out_data),
-    .out_tag   (out_tag)
+    .out_tag   (out_tag),
+    .busy      (engine_busy)
   );
 
   logic             turn_valid;
@@ -507,7 +532,7 @@ module ciip_fwd_col
     end
   end
 
-  assign busy = fill_active || queue[0].valid || out_valid || turn_valid || coef_valid;
+  assign busy = fill_active || queue[0].valid || engine_busy || turn_valid || coef_valid;
 
   // --------------------------------------------------------------------------
   // Ring occupancy
@@ -540,6 +565,9 @@ module ciip_fwd_col
       // Groups after the first of a block follow without a gap
       if (finish && !queue[0].last) begin
         assert (keep_0.valid || transfer) else $error("ciip_fwd_col: group late");
+      end
+      if (capture_valid) begin
+        assert (capture_tall == desc.hlog) else $error("ciip_fwd_col: block changed under a capture");
       end
       if (capture_valid && capture_snoop) begin
         assert (wr_valid && wr_seq == desc.seq && wr_group == fill_group

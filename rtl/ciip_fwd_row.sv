@@ -46,6 +46,31 @@ module ciip_fwd_row
   localparam int V_W = RESID_W + 3;
 
   // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+
+  // The residual stream is registered on entry because it arrives from the
+  // blend unit across the die.
+  logic                          res_valid_q;
+  ciip_blk_t                     res_blk_q;
+  logic [LANES-1:0][RESID_W-1:0] res_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid_q <= 1'b0;
+    end else begin
+      res_valid_q <= res_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (res_valid) begin
+      res_blk_q  <= res_blk;
+      res_data_q <= res_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Input block tracking
   // --------------------------------------------------------------------------
 
@@ -67,13 +92,13 @@ module ciip_fwd_row
   logic       row_end;
 
   // Block fields come from the first beat and hold to the last
-  assign beat_wlog  = res_blk.first ? res_blk.wlog : in_wlog;
-  assign beat_hlog  = res_blk.first ? res_blk.hlog : in_hlog;
-  assign beat_index = res_blk.first ? 2'd0 : in_beat;
-  assign beat_row   = res_blk.first ? 4'd0 : in_row;
-  assign beat_seq   = res_blk.first ? next_seq : in_seq;
-  assign beat_base  = res_blk.first ? next_base : in_base;
-  assign row_end    = res_valid && beat_index == (beat_wlog ? 2'd3 : 2'd1);
+  assign beat_wlog  = res_blk_q.first ? res_blk_q.wlog : in_wlog;
+  assign beat_hlog  = res_blk_q.first ? res_blk_q.hlog : in_hlog;
+  assign beat_index = res_blk_q.first ? 2'd0 : in_beat;
+  assign beat_row   = res_blk_q.first ? 4'd0 : in_row;
+  assign beat_seq   = res_blk_q.first ? next_seq : in_seq;
+  assign beat_base  = res_blk_q.first ? next_base : in_base;
+  assign row_end    = res_valid_q && beat_index == (beat_wlog ? 2'd3 : 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,18 +111,18 @@ module ciip_fwd_row
       in_base   <= '0;
       next_seq  <= '0;
       next_base <= '0;
-    end else if (res_valid) begin
-      in_block <= !res_blk.last;
+    end else if (res_valid_q) begin
+      in_block <= !res_blk_q.last;
       in_wlog  <= beat_wlog;
       in_hlog  <= beat_hlog;
       in_seq   <= beat_seq;
       in_base  <= beat_base;
       in_beat  <= row_end ? 2'd0 : beat_index + 2'd1;
       in_row   <= row_end ? beat_row + 4'd1 : beat_row;
-      if (res_blk.first) begin
+      if (res_blk_q.first) begin
         next_seq  <= next_seq + 4'd1;
-        next_base <= next_base + {res_blk.wlog & res_blk.hlog, res_blk.wlog ^ res_blk.hlog,
-                                  !(res_blk.wlog | res_blk.hlog), 4'd0};
+        next_base <= next_base + {res_blk_q.wlog & res_blk_q.hlog, res_blk_q.wlog ^ res_blk_q.hlog,
+                                  !(res_blk_q.wlog | res_blk_q.hlog), 4'd0};
       end
     end
   end
@@ -113,7 +138,7 @@ module ciip_fwd_row
   logic [LANES-1:0][X_W-1:0] delay_3;
 
   always_ff @(posedge clk) begin
-    delay_1 <= res_data;
+    delay_1 <= res_data_q;
     delay_2 <= delay_1;
     delay_3 <= delay_2;
   end
@@ -131,12 +156,12 @@ module ciip_fwd_row
   row_ctx_t   row_ctx;
   logic [2:0] in_cand;
 
-  assign row_ctx = '{wide: beat_wlog, tall: beat_hlog, cand: res_blk.first ? res_blk.cand : in_cand,
+  assign row_ctx = '{wide: beat_wlog, tall: beat_hlog, cand: res_blk_q.first ? res_blk_q.cand : in_cand,
                      row: beat_row, seq: beat_seq, base: beat_base};
 
   always_ff @(posedge clk) begin
-    if (res_valid && res_blk.first) begin
-      in_cand <= res_blk.cand;
+    if (res_valid_q && res_blk_q.first) begin
+      in_cand <= res_blk_q.cand;
     end
   end
 
@@ -161,19 +186,28 @@ module ciip_fwd_row
   assign load_row    = row_end && engine_free && (beat_wlog || !pend_valid);
   assign load_pend   = pend_valid && engine_free && !(row_end && beat_wlog);
 
+  // Line state of the next cycle, which also feeds the engine
+  logic       line_load;
+  logic       next_valid;
+  logic [1:0] next_phase;
+  row_ctx_t   next_ctx;
+
+  // The phase, context and vector of the next cycle are selected by
+  // engine_free rather than by the load, which depends on the incoming beat.
+  // They only matter when the line is valid in the next cycle.
+  assign line_load  = load_row || load_pend;
+  assign next_valid = line_load || line_valid && !engine_free;
+  assign next_phase = engine_free ? 2'd0 : line_phase + 2'd1;
+  assign next_ctx   = !engine_free ? line_ctx : load_pend ? pend_ctx : row_ctx;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pend_valid <= 1'b0;
       line_valid <= 1'b0;
       line_phase <= '0;
     end else begin
-      if (load_row || load_pend) begin
-        line_valid <= 1'b1;
-        line_phase <= '0;
-      end else if (line_valid) begin
-        line_valid <= !engine_free;
-        line_phase <= line_phase + 2'd1;
-      end
+      line_valid <= next_valid;
+      line_phase <= next_phase;
       if (row_end && !load_row) begin
         pend_valid <= 1'b1;
       end else if (load_pend) begin
@@ -184,7 +218,7 @@ module ciip_fwd_row
 
   always_ff @(posedge clk) begin
     if (row_end && !load_row) begin
-      pend_data <= {res_data, delay_1};
+      pend_data <= {res_data_q, delay_1};
       pend_ctx  <= row_ctx;
     end
   end
@@ -197,8 +231,8 @@ module ciip_fwd_row
   logic [7:0][X_W-1:0]  x8;
   logic [15:0][V_W-1:0] butterfly;
 
-  assign x16 = {res_data, delay_1, delay_2, delay_3};
-  assign x8  = load_pend ? pend_data : {res_data, delay_1};
+  assign x16 = {res_data_q, delay_1, delay_2, delay_3};
+  assign x8  = load_pend ? pend_data : {res_data_q, delay_1};
 
   always_comb begin
     logic signed [V_W-1:0] x [16];
@@ -237,8 +271,8 @@ module ciip_fwd_row
   logic [3:0][O_W+1:0]   line_even;
 
   always_ff @(posedge clk) begin
-    if (load_row || load_pend) begin
-      line_ctx <= load_pend ? pend_ctx : row_ctx;
+    if (line_load) begin
+      line_ctx <= next_ctx;
       for (int n = 0; n < 8; n++) begin
         line_odd[n] <= butterfly[n][O_W-1:0];
       end
@@ -253,16 +287,19 @@ module ciip_fwd_row
   // Transform and ring address
   // --------------------------------------------------------------------------
 
-  logic [15:0][V_W-1:0] vector;
-  logic [7:0]           line_index;
+  // The engine registers its slot inputs, so it is fed with the line of the
+  // next cycle. This keeps the phase multiplexers out of the tree stage
+  // without adding a cycle.
+  logic [15:0][V_W-1:0] next_vector;
+  logic [7:0]           next_index;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      vector[n] = V_W'($signed(line_odd[n]));
+      next_vector[n] = V_W'($signed(engine_free ? butterfly[n][O_W-1:0] : line_odd[n]));
     end
     for (int n = 0; n < 4; n++) begin
-      vector[8 + n]  = V_W'($signed(line_c[n]));
-      vector[12 + n] = line_even[n];
+      next_vector[8 + n]  = V_W'($signed(engine_free ? butterfly[8 + n][O_W:0] : line_c[n]));
+      next_vector[12 + n] = engine_free ? butterfly[12 + n] : line_even[n];
     end
   end
 
@@ -277,38 +314,45 @@ module ciip_fwd_row
   } word_tag_t;
 
   word_tag_t        line_tag;
+  word_tag_t        next_tag;
   word_tag_t        out_tag;
   logic             mid_valid;
   logic             out_valid;
   logic [3:0][15:0] out_data;
 
-  assign line_index = line_ctx.base + {4'd0, line_ctx.row}
-                      + (line_ctx.tall ? {2'b00, line_phase, 4'd0} : {3'b000, line_phase, 3'd0});
+  assign next_index = next_ctx.base + {4'd0, next_ctx.row}
+                      + (next_ctx.tall ? {2'b00, next_phase, 4'd0} : {3'b000, next_phase, 3'd0});
+
+  assign next_tag = '{seq: next_ctx.seq, row: next_ctx.row, group: next_phase,
+                      first: next_ctx.row == 4'd0 && next_phase == 2'd0,
+                      last_group: next_phase == (next_ctx.wide ? 2'd3 : 2'd1), index: next_index};
 
   assign line_tag = '{seq: line_ctx.seq, row: line_ctx.row, group: line_phase,
                       first: line_ctx.row == 4'd0 && line_phase == 2'd0, last_group: engine_free,
-                      index: line_index};
+                      index: '0};
 
   ciip_fdct4 #(
     .IN_W    (O_W),
     .SUM_W   (21),
     .SHIFT   (5),
     .TAG_W   ($bits(word_tag_t)),
+    .IN_REG  (1'b1),
     .OUT_REG (1'b1)
   ) u_fdct (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (line_valid),
-    .in_wide   (line_ctx.wide),
-    .in_phase  (line_phase),
-    .in_vector (vector),
-    .in_tag    (line_tag),
+    .in_valid  (next_valid),
+    .in_wide   (next_ctx.wide),
+    .in_phase  (next_phase),
+    .in_vector (next_vector),
+    .in_tag    (next_tag),
     .mid_valid (mid_valid),
     .mid_tag   (),
     .mid_data  (),
     .out_valid (out_valid),
     .out_data  (out_data),
-    .out_tag   (out_tag)
+    .out_tag   (out_tag),
+    .busy      ()
   );
 
   assign wr_valid = out_valid;
@@ -358,7 +402,7 @@ module ciip_fwd_row
     blk_info.hlog = line_ctx.tall;
   end
 
-  assign busy = res_valid || in_block || pend_valid || line_valid || mid_valid || out_valid;
+  assign busy = res_valid || res_valid_q || in_block || pend_valid || line_valid || mid_valid || out_valid;
 
   // --------------------------------------------------------------------------
   // Stream checks
@@ -366,13 +410,13 @@ module ciip_fwd_row
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(res_valid && res_blk.first && in_block)) else $error("ciip_fwd_row: block started inside a block");
-      assert (!(res_valid && !res_blk.first && !in_block)) else $error("ciip_fwd_row: beat outside a block");
-      assert (!(in_block && !res_valid)) else $error("ciip_fwd_row: gap inside a block");
-      assert (!(res_valid && res_blk.last != (row_end && beat_row == (beat_hlog ? 4'd15 : 4'd7))))
+      assert (!(res_valid_q && res_blk_q.first && in_block)) else $error("ciip_fwd_row: block started inside a block");
+      assert (!(res_valid_q && !res_blk_q.first && !in_block)) else $error("ciip_fwd_row: beat outside a block");
+      assert (!(in_block && !res_valid_q)) else $error("ciip_fwd_row: gap inside a block");
+      assert (!(res_valid_q && res_blk_q.last != (row_end && beat_row == (beat_hlog ? 4'd15 : 4'd7))))
         else $error("ciip_fwd_row: last flag not on the last beat");
-      assert (!(res_valid && !res_blk.first && in_block
-                && (res_blk.wlog != in_wlog || res_blk.hlog != in_hlog)))
+      assert (!(res_valid_q && !res_blk_q.first && in_block
+                && (res_blk_q.wlog != in_wlog || res_blk_q.hlog != in_hlog)))
         else $error("ciip_fwd_row: size changed inside a block");
       assert (!(row_end && beat_wlog && !engine_free)) else $error("ciip_fwd_row: engine busy for a wide row");
     end

@@ -7,6 +7,7 @@ module ciip_idct4 #(
   parameter int SHIFT = 7,
   parameter bit CLIP  = 1'b1,
   parameter int TAG_W = 1,
+  parameter bit IN_REG = 1'b0,
   parameter bit OUT_REG = 1'b1
 ) (
   input  logic                      clk,
@@ -20,7 +21,8 @@ module ciip_idct4 #(
 
   output logic                      out_valid,
   output logic [3:0][15:0]          out_data,
-  output logic [TAG_W-1:0]          out_tag
+  output logic [TAG_W-1:0]          out_tag,
+  output logic                      busy
 );
 
   // Phase p gives the outputs at x = 2p, 2p+1, N-2-2p and N-1-2p (lanes 0
@@ -150,53 +152,109 @@ module ciip_idct4 #(
     return total;
   endfunction
 
-  logic [2:0] mode;
-
-  assign mode = {in_wide, in_phase};
-
   // --------------------------------------------------------------------------
   // Slot inputs
   // --------------------------------------------------------------------------
 
-  logic [1:0][7:0][15:0] odd_value;
-  logic [1:0][7:0]       odd_negate;
-  logic [1:0][SUM_W-1:0] odd_offset;
-  logic [1:0][7:0][15:0] even_value;
-  logic [1:0][7:0]       even_negate;
-  logic [1:0][SUM_W-1:0] even_offset;
+  logic [1:0][7:0][15:0] pick_odd;
+  logic [1:0][7:0][15:0] pick_even;
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       for (int slot = 0; slot < 8; slot++) begin
         if (in_wide) begin
-          odd_value[half][slot]   = in_vector[ODD_INDEX[2 * in_phase + half][slot]];
-          odd_negate[half][slot]  = ODD_NEG[2 * in_phase + half][slot];
-          even_value[half][slot]  = in_vector[EVEN_INDEX[2 * in_phase + half][slot]];
-          even_negate[half][slot] = EVEN_NEG[2 * in_phase + half][slot];
+          pick_odd[half][slot]  = in_vector[ODD_INDEX[2 * in_phase + half][slot]];
+          pick_even[half][slot] = in_vector[EVEN_INDEX[2 * in_phase + half][slot]];
         end else if (slot < 4) begin
-          odd_value[half][slot]   = in_vector[SHORT_ODD_INDEX[2 * in_phase[0] + half][slot]];
-          odd_negate[half][slot]  = SHORT_ODD_NEG[2 * in_phase[0] + half][slot];
-          even_value[half][slot]  = in_vector[SHORT_EVEN_INDEX[2 * in_phase[0] + half][slot]];
-          even_negate[half][slot] = SHORT_EVEN_NEG[2 * in_phase[0] + half][slot];
+          pick_odd[half][slot]  = in_vector[SHORT_ODD_INDEX[2 * in_phase[0] + half][slot]];
+          pick_even[half][slot] = in_vector[SHORT_EVEN_INDEX[2 * in_phase[0] + half][slot]];
         end else begin
-          odd_value[half][slot]   = '0;
-          odd_negate[half][slot]  = 1'b0;
-          even_value[half][slot]  = '0;
-          even_negate[half][slot] = 1'b0;
+          pick_odd[half][slot]  = '0;
+          pick_even[half][slot] = '0;
+        end
+      end
+    end
+  end
+
+  // Signs and offsets of the selected slots
+  logic [2:0]            mode;
+  logic [1:0][7:0]       pick_odd_negate;
+  logic [1:0][SUM_W-1:0] pick_odd_offset;
+  logic [1:0][7:0]       pick_even_negate;
+  logic [1:0][SUM_W-1:0] pick_even_offset;
+
+  assign mode = {in_wide, in_phase};
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (in_wide) begin
+          pick_odd_negate[half][slot]  = ODD_NEG[2 * in_phase + half][slot];
+          pick_even_negate[half][slot] = EVEN_NEG[2 * in_phase + half][slot];
+        end else if (slot < 4) begin
+          pick_odd_negate[half][slot]  = SHORT_ODD_NEG[2 * in_phase[0] + half][slot];
+          pick_even_negate[half][slot] = SHORT_EVEN_NEG[2 * in_phase[0] + half][slot];
+        end else begin
+          pick_odd_negate[half][slot]  = 1'b0;
+          pick_even_negate[half][slot] = 1'b0;
         end
       end
     end
 
-    odd_offset  = '0;
-    even_offset = '0;
+    pick_odd_offset  = '0;
+    pick_even_offset = '0;
     for (int index = 0; index < 8; index++) begin
       if (mode == index[2:0]) begin
         for (int half = 0; half < 2; half++) begin
-          odd_offset[half]  = offset_odd(1'(index / 4), index % 4, half);
-          even_offset[half] = offset_even(1'(index / 4), index % 4, half);
+          pick_odd_offset[half]  = offset_odd(1'(index / 4), index % 4, half);
+          pick_even_offset[half] = offset_even(1'(index / 4), index % 4, half);
         end
       end
     end
+  end
+
+  // Optional register between the slot multiplexers and the trees
+  logic [1:0][7:0][15:0] odd_value;
+  logic [1:0][7:0][15:0] even_value;
+  logic [1:0][7:0]       odd_negate;
+  logic [1:0][SUM_W-1:0] odd_offset;
+  logic [1:0][7:0]       even_negate;
+  logic [1:0][SUM_W-1:0] even_offset;
+  logic                  tree_valid;
+  logic                  tree_wide;
+  logic [TAG_W-1:0]      tree_tag;
+
+  if (IN_REG) begin : g_in_reg
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tree_valid <= 1'b0;
+      end else begin
+        tree_valid <= in_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        tree_wide   <= in_wide;
+        tree_tag    <= in_tag;
+        odd_negate  <= pick_odd_negate;
+        odd_offset  <= pick_odd_offset;
+        even_negate <= pick_even_negate;
+        even_offset <= pick_even_offset;
+        odd_value   <= pick_odd;
+        even_value  <= pick_even;
+      end
+    end
+  end else begin : g_in_wire
+    assign tree_valid  = in_valid;
+    assign tree_wide   = in_wide;
+    assign tree_tag    = in_tag;
+    assign odd_negate  = pick_odd_negate;
+    assign odd_offset  = pick_odd_offset;
+    assign even_negate = pick_even_negate;
+    assign even_offset = pick_even_offset;
+    assign odd_value   = pick_odd;
+    assign even_value  = pick_even;
   end
 
   // --------------------------------------------------------------------------
@@ -216,7 +274,7 @@ module ciip_idct4 #(
       .K_WIDE  (K_ODD),
       .K_SHORT (K_DUAL)
     ) u_odd (
-      .wide   (in_wide),
+      .wide   (tree_wide),
       .value  (odd_value[half]),
       .negate (odd_negate[half]),
       .offset (odd_offset[half]),
@@ -231,7 +289,7 @@ module ciip_idct4 #(
       .K_WIDE  (K_EVEN),
       .K_SHORT (K_HALF)
     ) u_even (
-      .wide   (in_wide),
+      .wide   (tree_wide),
       .value  (even_value[half]),
       .negate (even_negate[half]),
       .offset (even_offset[half]),
@@ -255,13 +313,13 @@ module ciip_idct4 #(
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= in_valid;
+      stage_valid <= tree_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      stage_tag    <= in_tag;
+    if (tree_valid) begin
+      stage_tag    <= tree_tag;
       odd_sum_q    <= odd_sum;
       odd_carry_q  <= odd_carry;
       even_sum_q   <= even_sum;
@@ -343,6 +401,8 @@ module ciip_idct4 #(
     assign out_tag   = stage_tag;
     assign out_data  = result;
   end
+
+  assign busy = tree_valid || stage_valid || out_valid;
 
   // Without the clip, results must fit 16 bits
   always_ff @(posedge clk) begin

@@ -310,6 +310,7 @@ module ciip_inv_col
   logic              out_valid;
   logic [3:0][15:0]  out_data;
   col_tag_t          out_tag;
+  logic              engine_busy;
 
   always_comb begin
     for (int row = 0; row < 8; row++) begin
@@ -326,6 +327,7 @@ module ciip_inv_col
     .SHIFT   (7),
     .CLIP    (1'b1),
     .TAG_W   ($bits(col_tag_t)),
+    .IN_REG  (1'b1),
     .OUT_REG (1'b0)
   ) u_idct (
     .clk       (clk),
@@ -337,7 +339,8 @@ module ciip_inv_col
     .in_tag    (engine_tag),
     .out_valid (out_valid),
     .out_data  (out_data),
-    .out_tag   (out_tag)
+    .out_tag   (out_tag),
+    .busy      (engine_busy)
   );
 
   logic             turn_valid;
@@ -422,7 +425,7 @@ module ciip_inv_col
     end
   end
 
-  assign busy = dq_valid || in_block || ready.valid || queue[0].valid || out_valid || turn_valid;
+  assign busy = dq_valid || in_block || ready.valid || queue[0].valid || engine_busy || turn_valid;
 
   // --------------------------------------------------------------------------
   // Checks

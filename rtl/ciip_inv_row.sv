@@ -341,6 +341,7 @@ module ciip_inv_row
   logic             out_valid;
   logic [3:0][15:0] out_data;
   row_tag_t         out_tag;
+  logic             engine_busy;
 
   assign engine_tag = '{first: line_ctx.first, last: line_ctx.last, odd: line_ctx.odd, phase: line_phase,
                         cand: line_ctx.cand, wide: line_ctx.wide, tall: line_ctx.tall};
@@ -350,6 +351,7 @@ module ciip_inv_row
     .SHIFT   (10),
     .CLIP    (1'b0),
     .TAG_W   ($bits(row_tag_t)),
+    .IN_REG  (1'b1),
     .OUT_REG (1'b0)
   ) u_idct (
     .clk       (clk),
@@ -361,7 +363,8 @@ module ciip_inv_row
     .in_tag    (engine_tag),
     .out_valid (out_valid),
     .out_data  (out_data),
-    .out_tag   (out_tag)
+    .out_tag   (out_tag),
+    .busy      (engine_busy)
   );
 
   // --------------------------------------------------------------------------
@@ -451,7 +454,7 @@ module ciip_inv_row
     ires_blk.hlog  = beat_tag.tall;
   end
 
-  assign busy = gather_active || line_valid || out_valid || emit_valid || delay_valid != '0;
+  assign busy = gather_active || line_valid || engine_busy || emit_valid || delay_valid != '0;
 
   // --------------------------------------------------------------------------
   // Ring occupancy

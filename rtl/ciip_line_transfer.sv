@@ -62,6 +62,9 @@ module ciip_line_transfer
 
   state_t      state_q;
   logic [3:0]  count_q;
+  logic [3:0]  count_next;
+  logic [15:0] count_hot_q;
+  logic [4:0]  in_region_q;
 
   logic [5:0]  x_new_q;
   logic [5:0]  x_prev_q;
@@ -222,6 +225,16 @@ module ciip_line_transfer
   // Word counter and group walker
   // --------------------------------------------------------------------------
 
+  always_comb begin
+    case (state_q)
+      READ_LEFT,
+      LOAD_BEGIN: count_next = '0;
+      WRITE,
+      LOAD:       count_next = count_q + 4'd1;
+      default:    count_next = count_q;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     case (state_q)
       READ_LEFT: begin
@@ -264,23 +277,38 @@ module ciip_line_transfer
   always_comb begin
     current = '0;
     for (int n = 0; n < 13; n++) begin
-      current |= {5*(SAMPLE_W+1){count_q == 4'(n)}} & top[5*n +: 5];
+      current |= {5*(SAMPLE_W+1){count_hot_q[n]}} & top[5*n +: 5];
     end
   end
 
   assign window   = {current, prev_q};
-  assign old_word = (count_q == '0) ? rd_q[wb_mac_q] : rd_q[right_mac_q];
+  assign old_word = count_hot_q[0] ? rd_q[wb_mac_q] : rd_q[right_mac_q];
+
+  // The word decode and the region test are registered from the next count,
+  // because count_q fans out to every lane of the write word. wb_rem_q is
+  // loaded in PLAN, before the first count of a write-back.
+  always_ff @(posedge clk) begin
+    count_hot_q <= 16'd1 << count_next;
+    for (int i = 0; i < 5; i++) begin
+      logic [7:0] column;
+      column = 8'({count_next, 2'b00}) + 8'(count_next) + 8'(i) - 8'(wb_rem_q);
+      in_region_q[i] <= (count_next != '0 || 3'(i) >= wb_rem_q) && column <= 8'd63;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      logic [7:0] column;
-      logic       in_region;
       write_word[i] = window[4'(i) + 4'd5 - 4'(wb_rem_q)];
-      column = 8'({count_q, 2'b00}) + 8'(count_q) + 8'(i) - 8'(wb_rem_q);
-      in_region = (count_q != '0 || 3'(i) >= wb_rem_q) && column <= 8'd63;
-      if (!in_region) begin
+      if (!in_region_q[i]) begin
         write_word[i] = old_word[i];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (state_q == WRITE || state_q == LOAD)) begin
+      assert (count_hot_q == 16'd1 << count_q)
+        else $error("ciip_line_transfer: count decode out of step");
     end
   end
 

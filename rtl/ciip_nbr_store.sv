@@ -108,10 +108,10 @@ module ciip_nbr_store
   logic [GRID-1:0]                     st_row_q;
 
   logic                                cm_q;
+  logic [CAND_SLOTS-1:0]               cm_slot;
   logic [CAND_SLOTS-1:0]               cm_slot_q;
 
   logic                                bd_q;
-  sample_t [5:0]                       bd_data_q;
 
   logic                                rb_q;
   logic [2:0]                          rb_cand_q;
@@ -148,12 +148,7 @@ module ciip_nbr_store
       end
     end
     if (cm_valid) begin
-      for (int c = 0; c < CAND_SLOTS; c++) begin
-        cm_slot_q[c] <= cm_cand == 3'(c);
-      end
-    end
-    if (bd_valid) begin
-      bd_data_q <= bd_data;
+      cm_slot_q <= cm_slot;
     end
     if (rb_valid) begin
       rb_cand_q <= rb_cand;
@@ -234,8 +229,19 @@ module ciip_nbr_store
   chunk_t  [1:0]    cm_top;
   chunk_t  [1:0]    cm_left;
 
-  // The slot is kept one-hot, so the selects below are AND-OR trees
+  // The slot is decoded one-hot, so the selects below are AND-OR trees.
+  // The geometry is taken at cm_valid to decode the write enables, the
+  // samples a cycle later, because the last rb beat of the slot can still
+  // be landing in the pending registers at cm_valid.
+  logic             cm_x8_odd_q;
+  logic             cm_y8_odd_q;
+  logic             cm_wlog_q;
+  logic             cm_hlog_q;
+
   always_comb begin
+    for (int c = 0; c < CAND_SLOTS; c++) begin
+      cm_slot[c] = cm_cand == 3'(c);
+    end
     cm_x8     = '0;
     cm_y8     = '0;
     cm_wlog   = 1'b0;
@@ -243,24 +249,47 @@ module ciip_nbr_store
     cm_bottom = '0;
     cm_right  = '0;
     for (int c = 0; c < CAND_SLOTS; c++) begin
-      cm_x8     |= {3{cm_slot_q[c]}} & geo_x8_q[c];
-      cm_y8     |= {3{cm_slot_q[c]}} & geo_y8_q[c];
-      cm_wlog   |= cm_slot_q[c] & geo_wlog_q[c];
-      cm_hlog   |= cm_slot_q[c] & geo_hlog_q[c];
+      cm_x8     |= {3{cm_slot[c]}} & geo_x8_q[c];
+      cm_y8     |= {3{cm_slot[c]}} & geo_y8_q[c];
+      cm_wlog   |= cm_slot[c] & geo_wlog_q[c];
+      cm_hlog   |= cm_slot[c] & geo_hlog_q[c];
       cm_bottom |= {16*SAMPLE_W{cm_slot_q[c]}} & pend_bottom_q[c];
       cm_right  |= {15*SAMPLE_W{cm_slot_q[c]}} & pend_right_q[c];
     end
   end
 
-  assign cm_end = cm_wlog ? cm_bottom[15] : cm_bottom[7];
+  always_ff @(posedge clk) begin
+    if (cm_valid) begin
+      cm_x8_odd_q <= cm_x8[0];
+      cm_y8_odd_q <= cm_y8[0];
+      cm_wlog_q   <= cm_wlog;
+      cm_hlog_q   <= cm_hlog;
+    end
+  end
+
+  assign cm_end = cm_wlog_q ? cm_bottom[15] : cm_bottom[7];
 
   always_comb begin
-    cm_top[0]  = '{en: cm_q,           group: cm_x8,        mask: 8'hff, data: cm_bottom[7:0]};
-    cm_top[1]  = '{en: cm_q & cm_wlog, group: cm_x8 + 3'd1, mask: 8'hff, data: cm_bottom[15:8]};
-    cm_left[0] = '{en: cm_q,           group: cm_y8,        mask: 8'hff,
-                   data: {cm_hlog ? cm_right[7] : cm_end, cm_right[6:0]}};
-    cm_left[1] = '{en: cm_q & cm_hlog, group: cm_y8 + 3'd1, mask: 8'hff,
-                   data: {cm_end, cm_right[14:8]}};
+    cm_top[0]  = '{en: cm_valid,           group: cm_x8,        mask: 8'hff, data: '0};
+    cm_top[1]  = '{en: cm_valid & cm_wlog, group: cm_x8 + 3'd1, mask: 8'hff, data: '0};
+    cm_left[0] = '{en: cm_valid,           group: cm_y8,        mask: 8'hff, data: '0};
+    cm_left[1] = '{en: cm_valid & cm_hlog, group: cm_y8 + 3'd1, mask: 8'hff, data: '0};
+  end
+
+  // Commit samples by group parity
+  sample_t [1:0][7:0] cm_top_lane;
+  sample_t [1:0][7:0] cm_left_lane;
+  sample_t [7:0]      cm_left_low;
+  sample_t [7:0]      cm_left_high;
+
+  assign cm_left_low  = {cm_hlog_q ? cm_right[7] : cm_end, cm_right[6:0]};
+  assign cm_left_high = {cm_end, cm_right[14:8]};
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      cm_top_lane[parity]  = cm_x8_odd_q == 1'(parity) ? cm_bottom[7:0] : cm_bottom[15:8];
+      cm_left_lane[parity] = cm_y8_odd_q == 1'(parity) ? cm_left_low : cm_left_high;
+    end
   end
 
   // ==========================================================================
@@ -284,7 +313,7 @@ module ciip_nbr_store
       bnd_intra_q <= bh_intra;
       bnd_total_q <= 7'({5'(bh_w8m1) + 5'(bh_h8m1) + 5'd2, 3'b000} - 8'd1);
       bnd_pos_q   <= '0;
-    end else if (bd_q) begin
+    end else if (bd_valid) begin
       bnd_pos_q <= bnd_pos_q + 7'd6;
     end
   end
@@ -329,14 +358,14 @@ module ciip_nbr_store
       if (7'(m) < bnd_remaining) begin
         if (lane < 4'd8) begin
           low_mask[lane[2:0]] = 1'b1;
-          low_data[lane[2:0]] = bd_data_q[m];
+          low_data[lane[2:0]] = bd_data[10*m +: SAMPLE_W];
         end else begin
           high_mask[lane[2:0]] = 1'b1;
-          high_data[lane[2:0]] = bd_data_q[m];
+          high_data[lane[2:0]] = bd_data[10*m +: SAMPLE_W];
         end
       end
       if (bnd_end_index == 7'(m)) begin
-        bnd_end = bd_data_q[m];
+        bnd_end = bd_data[10*m +: SAMPLE_W];
       end
     end
   end
@@ -344,17 +373,17 @@ module ciip_nbr_store
   // The last bottom-row sample also closes the left column. Its beat never
   // writes a left chunk in the low half, so it takes that port.
   always_comb begin
-    bnd_top[0]  = '{en: bd_q && low_top && |low_mask, group: bnd_x8_q + bnd_low[2:0],
+    bnd_top[0]  = '{en: bd_valid && low_top && |low_mask, group: bnd_x8_q + bnd_low[2:0],
                     mask: low_mask, data: low_data};
-    bnd_top[1]  = '{en: bd_q && high_top && |high_mask, group: bnd_x8_q + bnd_high[2:0],
+    bnd_top[1]  = '{en: bd_valid && high_top && |high_mask, group: bnd_x8_q + bnd_high[2:0],
                     mask: high_mask, data: high_data};
-    bnd_left[1] = '{en: bd_q && !high_top && |high_mask,
+    bnd_left[1] = '{en: bd_valid && !high_top && |high_mask,
                     group: bnd_y8_q + 3'(bnd_high - bnd_w8_q), mask: high_mask, data: high_data};
     if (bnd_end_here) begin
-      bnd_left[0] = '{en: bd_q, group: bnd_y8_q + 3'(bnd_h8_q - 4'd1), mask: 8'h80,
+      bnd_left[0] = '{en: bd_valid, group: bnd_y8_q + 3'(bnd_h8_q - 4'd1), mask: 8'h80,
                       data: {bnd_end, 70'd0}};
     end else begin
-      bnd_left[0] = '{en: bd_q && !low_top && |low_mask,
+      bnd_left[0] = '{en: bd_valid && !low_top && |low_mask,
                       group: bnd_y8_q + 3'(bnd_low - bnd_w8_q), mask: low_mask, data: low_data};
     end
   end
@@ -376,11 +405,11 @@ module ciip_nbr_store
   logic                    set_edges;
   logic                    line_active;
 
-  assign write_top  = cm_q ? cm_top  : bnd_top;
-  assign write_left = cm_q ? cm_left : bnd_left;
-  assign write_flag = cm_q ? 1'b0 : bnd_intra_q;
-  assign grid_row   = cm_q ? 4'(cm_y8) + (cm_hlog ? 4'd2 : 4'd1) : 4'(bnd_y8_q) + bnd_h8_q;
-  assign grid_col   = cm_q ? 4'(cm_x8) + (cm_wlog ? 4'd2 : 4'd1) : 4'(bnd_x8_q) + bnd_w8_q;
+  assign write_top  = cm_valid ? cm_top  : bnd_top;
+  assign write_left = cm_valid ? cm_left : bnd_left;
+  assign write_flag = cm_valid ? 1'b0 : bnd_intra_q;
+  assign grid_row   = cm_valid ? 4'(cm_y8) + (cm_hlog ? 4'd2 : 4'd1) : 4'(bnd_y8_q) + bnd_h8_q;
+  assign grid_col   = cm_valid ? 4'(cm_x8) + (cm_wlog ? 4'd2 : 4'd1) : 4'(bnd_x8_q) + bnd_w8_q;
 
   // The two ports of a side write consecutive groups, or one group in
   // disjoint lanes, so each lane needs one value for even and one for odd
@@ -407,6 +436,56 @@ module ciip_nbr_store
     end
   end
 
+  // Commit and boundary writes are decoded into per-entry enables one cycle
+  // ahead, so the enables of the gated register banks come from flops.
+  logic    [63:0]              top_we_q;
+  sample_t [1:0][7:0]          bnd_top_lane_q;
+  sample_t [1:0][7:0]          bnd_left_lane_q;
+  logic    [LEFT_ROWS-1:0]     left_we_q;
+  sample_t [1:0][7:0]          top_lane_q;
+  sample_t [1:0][7:0]          left_lane_q;
+  logic                        write_flag_q;
+  logic    [GRID-1:0][GRID-1:0] corner_row_we_q;
+  logic    [GRID-1:0][GRID-1:0] corner_col_we_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      top_we_q        <= '0;
+      left_we_q       <= '0;
+      corner_row_we_q <= '0;
+      corner_col_we_q <= '0;
+    end else begin
+      for (int c = 0; c < 64; c++) begin
+        top_we_q[c] <= (write_top[0].en && write_top[0].group == 3'(c / 8) && write_top[0].mask[c%8]) ||
+                       (write_top[1].en && write_top[1].group == 3'(c / 8) && write_top[1].mask[c%8]);
+      end
+      for (int r = 0; r < LEFT_ROWS; r++) begin
+        left_we_q[r] <= (write_left[0].en && write_left[0].group == 3'(r / 8) && write_left[0].mask[r%8]) ||
+                        (write_left[1].en && write_left[1].group == 3'(r / 8) && write_left[1].mask[r%8]);
+      end
+      for (int i = 0; i < GRID; i++) begin
+        for (int j = 0; j < GRID; j++) begin
+          corner_row_we_q[i][j] <= i > 0 && j > 0 && grid_row_hit[i] && grid_row == 4'(j);
+          corner_col_we_q[i][j] <= i > 0 && j > 0 && !(grid_row_hit[i] && grid_row == 4'(j)) &&
+                                   grid_col_hit[j] && grid_col == 4'(i);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bd_valid) begin
+      bnd_top_lane_q  <= top_lane;
+      bnd_left_lane_q <= left_lane;
+    end
+    if (cm_valid || bd_valid) begin
+      write_flag_q <= write_flag;
+    end
+  end
+
+  assign top_lane_q  = cm_q ? cm_top_lane : bnd_top_lane_q;
+  assign left_lane_q = cm_q ? cm_left_lane : bnd_left_lane_q;
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < TOP_COLS; c++) begin
       if (load_we[c]) begin
@@ -414,9 +493,8 @@ module ciip_nbr_store
       end else if (move_top && c < 16) begin
         top_q[c] <= top_q[c+64];
       end else if (c < 64) begin
-        if ((write_top[0].en && write_top[0].group == 3'(c / 8) && write_top[0].mask[c%8]) ||
-            (write_top[1].en && write_top[1].group == 3'(c / 8) && write_top[1].mask[c%8])) begin
-          top_q[c] <= {write_flag, top_lane[(c/8)%2][c%8]};
+        if (top_we_q[c]) begin
+          top_q[c] <= {write_flag_q, top_lane_q[(c/8)%2][c%8]};
         end
       end
     end
@@ -424,9 +502,8 @@ module ciip_nbr_store
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < LEFT_ROWS; r++) begin
-      if ((write_left[0].en && write_left[0].group == 3'(r / 8) && write_left[0].mask[r%8]) ||
-          (write_left[1].en && write_left[1].group == 3'(r / 8) && write_left[1].mask[r%8])) begin
-        left_q[r] <= {write_flag, left_lane[(r/8)%2][r%8]};
+      if (left_we_q[r]) begin
+        left_q[r] <= {write_flag_q, left_lane_q[(r/8)%2][r%8]};
       end
     end
   end
@@ -461,10 +538,10 @@ module ciip_nbr_store
           if (set_edges) begin
             corner_q[i][j] <= left_q[8*j-1][SAMPLE_W-1:0];
           end
-        end else if (grid_row_hit[i] && grid_row == 4'(j)) begin
-          corner_q[i][j] <= top_lane[(i-1)%2][7];
-        end else if (grid_col_hit[j] && grid_col == 4'(i)) begin
-          corner_q[i][j] <= left_lane[(j-1)%2][7];
+        end else if (corner_row_we_q[i][j]) begin
+          corner_q[i][j] <= top_lane_q[(i-1)%2][7];
+        end else if (corner_col_we_q[i][j]) begin
+          corner_q[i][j] <= left_lane_q[(j-1)%2][7];
         end
       end
     end
@@ -569,14 +646,14 @@ module ciip_nbr_store
     end
   end
 
-  // Below-left rows under the region are never available
-  assign below_row = 4'(st_y8_q) + (st_hlog_q ? 4'd2 : 4'd1);
-
+  // Below-left rows under the region are never available. The planar unit
+  // takes this at st_valid to set up its substitution selects.
   always_comb begin
-    avail_eff            = st_avail_q;
-    avail_eff[AV_BELOW1] = st_avail_q[AV_BELOW1] && below_row < 4'd8;
-    avail_eff[AV_BELOW2] = st_avail_q[AV_BELOW2] && st_hlog_q && below_row < 4'd7;
-    avail_eff[AV_RIGHT2] = st_avail_q[AV_RIGHT2] && st_wlog_q;
+    below_row            = 4'(st_y8) + (st_hlog ? 4'd2 : 4'd1);
+    avail_eff            = st_avail;
+    avail_eff[AV_BELOW1] = st_avail[AV_BELOW1] && below_row < 4'd8;
+    avail_eff[AV_BELOW2] = st_avail[AV_BELOW2] && st_hlog && below_row < 4'd7;
+    avail_eff[AV_RIGHT2] = st_avail[AV_RIGHT2] && st_wlog;
   end
 
   assign weight = 2'd1 + 2'(st_avail_q[AV_ABOVE] && top_flag) + 2'(st_avail_q[AV_LEFT] && left_flag);
@@ -590,11 +667,14 @@ module ciip_nbr_store
   ciip_planar u_planar (
     .clk           (clk),
     .rst_n         (rst_n),
+    .start_valid   (st_valid),
+    .start_wlog    (st_wlog),
+    .start_hlog    (st_hlog),
+    .start_avail   (avail_eff),
     .copy_valid    (st_q),
     .copy_wlog     (st_wlog_q),
     .copy_hlog     (st_hlog_q),
     .copy_wgt      (weight),
-    .copy_avail    (avail_eff),
     .copy_corner   (corner_pick),
     .copy_top      (top_pick),
     .copy_left     (left_pick),
@@ -624,10 +704,12 @@ module ciip_nbr_store
 
   always_ff @(posedge clk) begin
     cm_seen_q      <= rst_n && cm_q;
-    cm_seen_x8_q   <= cm_x8;
-    cm_seen_y8_q   <= cm_y8;
+    if (cm_valid) begin
+      cm_seen_x8_q   <= cm_x8;
+      cm_seen_y8_q   <= cm_y8;
+    end
     cm_seen_top_q  <= cm_bottom[0];
-    cm_seen_left_q <= cm_left[0].data[0];
+    cm_seen_left_q <= cm_left_low[0];
   end
 
   always_ff @(posedge clk) begin
@@ -645,7 +727,7 @@ module ciip_nbr_store
         assert (left_q[{cm_seen_y8_q, 3'b000}] == {1'b0, cm_seen_left_q})
           else $error("commit not in the left column two edges after cm_valid");
       end
-      if (bd_q && bnd_end_here) begin
+      if (bd_valid && bnd_end_here) begin
         assert (!(!low_top && |low_mask)) else $error("boundary left port used twice");
       end
       if (rb_q && rb_last_q) begin

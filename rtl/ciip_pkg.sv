@@ -9,7 +9,7 @@ package ciip_pkg;
   localparam int SAMPLE_W   = 10;
   localparam int RESID_W    = 11;
   localparam int COEF_W     = 16;
-  localparam int FE_DELAY   = 6;
+  localparam int FE_DELAY   = 7;
 
   // Slots and rings
   localparam int CAND_SLOTS = 8;

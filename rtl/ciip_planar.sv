@@ -8,11 +8,15 @@ module ciip_planar
   input  logic                            clk,
   input  logic                            rst_n,
 
+  input  logic                            start_valid,
+  input  logic                            start_wlog,
+  input  logic                            start_hlog,
+  input  logic [6:0]                      start_avail,
+
   input  logic                            copy_valid,
   input  logic                            copy_wlog,
   input  logic                            copy_hlog,
   input  logic [1:0]                      copy_wgt,
-  input  logic [6:0]                      copy_avail,
   input  logic [SAMPLE_W-1:0]             copy_corner,
   input  logic [17:0][SAMPLE_W-1:0]       copy_top,
   input  logic [17:0][SAMPLE_W-1:0]       copy_left,
@@ -51,6 +55,42 @@ module ciip_planar
   // An unavailable segment takes the last sample of the nearest available
   // segment before it in scan order (bottom-left upwards, then left to
   // right along the top), else the first sample of the first available one.
+  // The choice depends only on the start fields, so it is made a cycle
+  // early and kept as one-hot selects over the source list below.
+  localparam int SRC_CORNER   = 0;
+  localparam int SRC_LEFT0    = 1;
+  localparam int SRC_LEFT7    = 2;
+  localparam int SRC_LEFT8    = 3;
+  localparam int SRC_LEFT15   = 4;
+  localparam int SRC_LEFT16   = 5;
+  localparam int SRC_LEFT_FAR = 6;
+  localparam int SRC_TOP0     = 7;
+  localparam int SRC_TOP7     = 8;
+  localparam int SRC_TOP8     = 9;
+  localparam int SRC_TOP15    = 10;
+  localparam int SRC_TOP16    = 11;
+  localparam int SRC_TOP_FAR  = 12;
+  localparam int SRC_GREY     = 13;
+  localparam int SOURCES      = 14;
+
+  typedef logic [SOURCES-1:0] select_t;
+
+  function automatic select_t one_hot(input int index);
+    select_t result;
+    result        = '0;
+    result[index] = 1'b1;
+    return result;
+  endfunction
+
+  function automatic sample_t pick(input select_t select, input sample_t [SOURCES-1:0] source);
+    sample_t result;
+    result = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      result |= {SAMPLE_W{select[i]}} & source[i];
+    end
+    return result;
+  endfunction
+
   logic    corner_ok;
   logic    left_ok;
   logic    below1_ok;
@@ -59,103 +99,145 @@ module ciip_planar
   logic    right1_ok;
   logic    right2_ok;
 
-  sample_t above_last;
-  sample_t right1_first;
-  sample_t left_first;
-  sample_t below1_last;
+  int      right1_first;
+  int      below1_last;
+  int      first_found;
+  int      above_from;
+  int      right1_from;
+  int      corner_from;
+  int      left_from;
+  int      below1_from;
 
-  sample_t fill_above;
-  sample_t fill_right1;
-  sample_t fill_corner;
-  sample_t fill_left;
-  sample_t fill_below1;
-
-  assign corner_ok    = copy_avail[AV_CORNER];
-  assign left_ok      = copy_avail[AV_LEFT];
-  assign below1_ok    = copy_avail[AV_BELOW1];
-  assign below2_ok    = copy_avail[AV_BELOW2];
-  assign above_ok     = copy_avail[AV_ABOVE];
-  assign right1_ok    = copy_avail[AV_RIGHT1];
-  assign right2_ok    = copy_avail[AV_RIGHT2];
-
-  assign above_last   = copy_wlog ? copy_top[15]  : copy_top[7];
-  assign right1_first = copy_wlog ? copy_top[16]  : copy_top[8];
-  assign left_first   = copy_hlog ? copy_left[15] : copy_left[7];
-  assign below1_last  = copy_hlog ? copy_left[16] : copy_left[8];
+  assign corner_ok = start_avail[AV_CORNER];
+  assign left_ok   = start_avail[AV_LEFT];
+  assign below1_ok = start_avail[AV_BELOW1];
+  assign below2_ok = start_avail[AV_BELOW2];
+  assign above_ok  = start_avail[AV_ABOVE];
+  assign right1_ok = start_avail[AV_RIGHT1];
+  assign right2_ok = start_avail[AV_RIGHT2];
 
   always_comb begin
+    right1_first = start_wlog ? SRC_TOP16 : SRC_TOP8;
+    below1_last  = start_hlog ? SRC_LEFT16 : SRC_LEFT8;
+
+    if (above_ok) begin
+      first_found = SRC_TOP0;
+    end else if (right1_ok) begin
+      first_found = right1_first;
+    end else if (right2_ok) begin
+      first_found = SRC_TOP_FAR;
+    end else begin
+      first_found = SRC_GREY;
+    end
+
     if (corner_ok) begin
-      fill_above = copy_corner;
+      above_from = SRC_CORNER;
     end else if (left_ok) begin
-      fill_above = copy_left[0];
+      above_from = SRC_LEFT0;
     end else if (below1_ok) begin
-      fill_above = below1_last;
+      above_from = below1_last;
     end else if (below2_ok) begin
-      fill_above = copy_left_far;
+      above_from = SRC_LEFT_FAR;
     end else if (right1_ok) begin
-      fill_above = right1_first;
+      above_from = right1_first;
     end else if (right2_ok) begin
-      fill_above = copy_top_far;
+      above_from = SRC_TOP_FAR;
     end else begin
-      fill_above = MID_GREY;
+      above_from = SRC_GREY;
     end
-  end
 
-  assign fill_right1 = above_ok ? above_last : fill_above;
+    right1_from = above_ok ? (start_wlog ? SRC_TOP15 : SRC_TOP7) : above_from;
 
-  always_comb begin
     if (left_ok) begin
-      fill_corner = copy_left[0];
+      corner_from = SRC_LEFT0;
     end else if (below1_ok) begin
-      fill_corner = below1_last;
+      corner_from = below1_last;
     end else if (below2_ok) begin
-      fill_corner = copy_left_far;
-    end else if (above_ok) begin
-      fill_corner = copy_top[0];
-    end else if (right1_ok) begin
-      fill_corner = right1_first;
-    end else if (right2_ok) begin
-      fill_corner = copy_top_far;
+      corner_from = SRC_LEFT_FAR;
     end else begin
-      fill_corner = MID_GREY;
+      corner_from = first_found;
     end
-  end
 
-  always_comb begin
     if (below1_ok) begin
-      fill_left = below1_last;
+      left_from = below1_last;
     end else if (below2_ok) begin
-      fill_left = copy_left_far;
+      left_from = SRC_LEFT_FAR;
     end else if (corner_ok) begin
-      fill_left = copy_corner;
-    end else if (above_ok) begin
-      fill_left = copy_top[0];
-    end else if (right1_ok) begin
-      fill_left = right1_first;
-    end else if (right2_ok) begin
-      fill_left = copy_top_far;
+      left_from = SRC_CORNER;
     end else begin
-      fill_left = MID_GREY;
+      left_from = first_found;
+    end
+
+    if (below2_ok) begin
+      below1_from = SRC_LEFT_FAR;
+    end else if (left_ok) begin
+      below1_from = start_hlog ? SRC_LEFT15 : SRC_LEFT7;
+    end else if (corner_ok) begin
+      below1_from = SRC_CORNER;
+    end else begin
+      below1_from = first_found;
     end
   end
 
-  always_comb begin
-    if (below2_ok) begin
-      fill_below1 = copy_left_far;
-    end else if (left_ok) begin
-      fill_below1 = left_first;
-    end else if (corner_ok) begin
-      fill_below1 = copy_corner;
-    end else if (above_ok) begin
-      fill_below1 = copy_top[0];
-    end else if (right1_ok) begin
-      fill_below1 = right1_first;
-    end else if (right2_ok) begin
-      fill_below1 = copy_top_far;
-    end else begin
-      fill_below1 = MID_GREY;
+  // Substitution selects
+  select_t        above_sel_q;
+  select_t        right1_sel_q;
+  select_t        corner_sel_q;
+  select_t        left_sel_q;
+  select_t        below1_sel_q;
+  logic           corner_own_q;
+  logic [17:0]    top_own_q;
+  logic [17:0]    top_far_seg_q;
+  logic [17:0]    left_own_q;
+  logic [17:0]    left_far_seg_q;
+
+  always_ff @(posedge clk) begin
+    if (start_valid) begin
+      above_sel_q  <= one_hot(above_from);
+      right1_sel_q <= one_hot(right1_from);
+      corner_sel_q <= corner_ok ? one_hot(SRC_CORNER) : one_hot(corner_from);
+      left_sel_q   <= one_hot(left_from);
+      below1_sel_q <= one_hot(below1_from);
+      for (int k = 0; k < 18; k++) begin
+        top_far_seg_q[k]  <= !(k < 8 || (start_wlog && k < 16));
+        left_far_seg_q[k] <= !(k < 8 || (start_hlog && k < 16));
+        top_own_q[k]      <= (k < 8 || (start_wlog && k < 16)) ? above_ok : right1_ok;
+        left_own_q[k]     <= (k < 8 || (start_hlog && k < 16)) ? left_ok : below1_ok;
+      end
     end
   end
+
+  // Reference copy
+  sample_t [SOURCES-1:0] source;
+  sample_t               fill_above;
+  sample_t               fill_right1;
+  sample_t               fill_corner;
+  sample_t               fill_left;
+  sample_t               fill_below1;
+
+  always_comb begin
+    source               = '0;
+    source[SRC_CORNER]   = copy_corner;
+    source[SRC_LEFT0]    = copy_left[0];
+    source[SRC_LEFT7]    = copy_left[7];
+    source[SRC_LEFT8]    = copy_left[8];
+    source[SRC_LEFT15]   = copy_left[15];
+    source[SRC_LEFT16]   = copy_left[16];
+    source[SRC_LEFT_FAR] = copy_left_far;
+    source[SRC_TOP0]     = copy_top[0];
+    source[SRC_TOP7]     = copy_top[7];
+    source[SRC_TOP8]     = copy_top[8];
+    source[SRC_TOP15]    = copy_top[15];
+    source[SRC_TOP16]    = copy_top[16];
+    source[SRC_TOP_FAR]  = copy_top_far;
+    source[SRC_GREY]     = MID_GREY;
+  end
+
+  assign fill_above  = pick(above_sel_q, source);
+  assign fill_right1 = pick(right1_sel_q, source);
+  assign fill_corner = pick(corner_sel_q, source);
+  assign fill_left   = pick(left_sel_q, source);
+  assign fill_below1 = pick(below1_sel_q, source);
 
   // Positions 0..w+1 along the top and 0..h+1 down the left are kept
   logic               ref_valid_q;
@@ -179,17 +261,17 @@ module ciip_planar
       ref_wlog_q   <= copy_wlog;
       ref_hlog_q   <= copy_hlog;
       ref_wgt_q    <= copy_wgt;
-      ref_corner_q <= corner_ok ? copy_corner : fill_corner;
+      ref_corner_q <= fill_corner;
       for (int k = 0; k < 18; k++) begin
-        if (k < 8 || (copy_wlog && k < 16)) begin
-          ref_top_q[k] <= above_ok ? copy_top[k] : fill_above;
+        if (top_own_q[k]) begin
+          ref_top_q[k] <= copy_top[k];
         end else begin
-          ref_top_q[k] <= right1_ok ? copy_top[k] : fill_right1;
+          ref_top_q[k] <= top_far_seg_q[k] ? fill_right1 : fill_above;
         end
-        if (k < 8 || (copy_hlog && k < 16)) begin
-          ref_left_q[k] <= left_ok ? copy_left[k] : fill_left;
+        if (left_own_q[k]) begin
+          ref_left_q[k] <= copy_left[k];
         end else begin
-          ref_left_q[k] <= below1_ok ? copy_left[k] : fill_below1;
+          ref_left_q[k] <= left_far_seg_q[k] ? fill_below1 : fill_left;
         end
       end
     end
@@ -297,17 +379,18 @@ module ciip_planar
   //   a * top[x] + (M - a) * BL + c * left[y] + (M - c) * TR + M
   // shifted right by log2(M) + 1, where a = (h - 1 - y) * w / min(w, h)
   // and c = (w - 1 - x) * h / min(w, h).
+  //
+  // The four products and the rounding constant are reduced to a carry-save
+  // pair here, so stage 2 starts with one carry-propagate add.
   logic                          p1_valid_q;
-  logic [LANES-1:0][13:0]        p1_top_term_q;
-  logic [LANES-1:0][13:0]        p1_left_term_q;
-  logic [LANES-1:0][13:0]        p1_right_term_q;
-  logic [13:0]                   p1_below_term_q;
+  logic [LANES-1:0][14:0]        p1_sum_q;
+  logic [LANES-1:0][14:0]        p1_carry_q;
   sample_t [LANES-1:0]           p1_top_q;
   sample_t                       p1_side_q;
-  logic [1:0]                    p1_col_q;
-  logic [3:0]                    p1_row_q;
   logic                          p1_large_q;
   logic [1:0]                    p1_wgt_q;
+  logic [LANES-1:0][5:0]         p1_left_sel_q;
+  logic [5:0]                    p1_top_sel_q;
 
   // Coefficients of the next beat, kept in registers
   logic [3:0]                    coef_row_q;
@@ -357,55 +440,115 @@ module ciip_planar
     end
   end
 
+  // Partial products
+  logic [LANES-1:0][18:0][14:0]  product_rows;
+  logic [LANES-1:0][14:0]        product_sum;
+  logic [LANES-1:0][14:0]        product_carry;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int i = 0; i < 4; i++) begin
+        product_rows[l][i]     = coef_row_q[i]    ? 15'(above_q[l]) << i    : '0;
+        product_rows[l][4 + i] = coef_col_q[l][i] ? 15'(side_q[0]) << i    : '0;
+      end
+      for (int i = 0; i < 5; i++) begin
+        product_rows[l][8 + i]  = coef_right_q[l][i] ? 15'(top_right_q) << i   : '0;
+        product_rows[l][13 + i] = coef_below_q[i]    ? 15'(bottom_left_q) << i : '0;
+      end
+      product_rows[l][18] = (wlog_q | hlog_q) ? 15'd16 : 15'd8;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_product
+    ciip_csa_tree #(
+      .ROWS  (19),
+      .WIDTH (15)
+    ) u_product_tree (
+      .rows  (product_rows[lane]),
+      .sum   (product_sum[lane]),
+      .carry (product_carry[lane])
+    );
+  end
+
   always_ff @(posedge clk) begin
     if (active_q) begin
       for (int l = 0; l < LANES; l++) begin
-        p1_top_term_q[l]   <= 14'(coef_row_q) * 14'(above_q[l]);
-        p1_left_term_q[l]  <= 14'(coef_col_q[l]) * 14'(side_q[0]);
-        p1_right_term_q[l] <= 14'(coef_right_q[l]) * 14'(top_right_q);
-        p1_top_q[l]        <= above_q[l];
+        p1_sum_q[l]   <= product_sum[l];
+        p1_carry_q[l] <= product_carry[l];
+        p1_top_q[l]   <= above_q[l];
       end
-      p1_below_term_q <= 14'(coef_below_q) * 14'(bottom_left_q);
       p1_side_q       <= side_q[0];
-      p1_col_q        <= col_q;
-      p1_row_q        <= row_q;
       p1_large_q      <= wlog_q | hlog_q;
       p1_wgt_q        <= wgt_q;
+      for (int l = 0; l < LANES; l++) begin
+        for (int x = 0; x < 6; x++) begin
+          p1_left_sel_q[l][x] <= {col_q, 2'(l)} == 4'(x);
+        end
+      end
+      for (int y = 0; y < 6; y++) begin
+        p1_top_sel_q[y] <= row_q == 4'(y);
+      end
     end
   end
 
   // ==========================================================================
-  // Stage 2: planar sum and edge terms
+  // Stage 2: planar sum and filter rows
   // ==========================================================================
 
   // Position-dependent filtering weighs the first six columns and rows with
-  // wL = 32 >> x and wT = 32 >> y, so the shifts are 5 - x and 5 - y.
+  // wL = 32 >> x and wT = 32 >> y. The positions travel as one-hot selects
+  // so that every weight is a plain AND-OR of shifted samples.
+  //
+  // (64 - wL - wT) * P + wL * left + wT * top + 32 is taken as six rows,
+  // 64 * P, -wL * P, -wT * P and the edge terms with the rounding, and
+  // reduced to a carry-save pair. The two negations add 2 to the constant.
   logic                          p2_valid_q;
-  sample_t [LANES-1:0]           p2_planar_q;
-  logic [LANES-1:0][15:0]        p2_edge_q;
-  logic [LANES-1:0]              p2_left_on_q;
-  logic [LANES-1:0][2:0]         p2_left_shift_q;
-  logic                          p2_top_on_q;
-  logic [2:0]                    p2_top_shift_q;
+  logic [LANES-1:0][16:0]        p2_sum_q;
+  logic [LANES-1:0][16:0]        p2_carry_q;
   logic [1:0]                    p2_wgt_q;
 
   logic [LANES-1:0][14:0]        planar_sum;
-  logic [LANES-1:0][3:0]         column;
-  logic [LANES-1:0]              left_on;
-  logic                          top_on;
-  logic [LANES-1:0][15:0]        edge_sum;
-
-  assign top_on = p1_row_q < 4'd6;
+  sample_t [LANES-1:0]           planar;
+  logic [LANES-1:0][15:0]        left_edge;
+  logic [LANES-1:0][15:0]        top_edge;
+  logic [LANES-1:0][16:0]        left_weighted;
+  logic [LANES-1:0][16:0]        top_weighted;
+  logic [LANES-1:0][5:0][16:0]   filter_rows;
+  logic [LANES-1:0][16:0]        filter_sum;
+  logic [LANES-1:0][16:0]        filter_carry;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      planar_sum[l] = 15'(p1_top_term_q[l]) + 15'(p1_below_term_q) + 15'(p1_left_term_q[l]) +
-                      15'(p1_right_term_q[l]) + (p1_large_q ? 15'd16 : 15'd8);
-      column[l]     = {p1_col_q, 2'(l)};
-      left_on[l]    = column[l] < 4'd6;
-      edge_sum[l]   = (left_on[l] ? 16'(p1_side_q) << (3'd5 - column[l][2:0]) : 16'd0) +
-                      (top_on ? 16'(p1_top_q[l]) << (3'd5 - p1_row_q[2:0]) : 16'd0);
+      planar_sum[l]    = p1_sum_q[l] + p1_carry_q[l];
+      planar[l]        = p1_large_q ? planar_sum[l][14:5] : planar_sum[l][13:4];
+      left_edge[l]     = '0;
+      top_edge[l]      = '0;
+      left_weighted[l] = '0;
+      top_weighted[l]  = '0;
+      for (int k = 0; k < 6; k++) begin
+        left_edge[l]     |= {16{p1_left_sel_q[l][k]}} & (16'(p1_side_q) << (5 - k));
+        top_edge[l]      |= {16{p1_top_sel_q[k]}} & (16'(p1_top_q[l]) << (5 - k));
+        left_weighted[l] |= {17{p1_left_sel_q[l][k]}} & (17'(planar[l]) << (5 - k));
+        top_weighted[l]  |= {17{p1_top_sel_q[k]}} & (17'(planar[l]) << (5 - k));
+      end
+      filter_rows[l][0] = 17'(left_edge[l]);
+      filter_rows[l][1] = 17'(top_edge[l]);
+      filter_rows[l][2] = 17'd34;
+      filter_rows[l][3] = {1'b0, planar[l], 6'b000000};
+      filter_rows[l][4] = ~left_weighted[l];
+      filter_rows[l][5] = ~top_weighted[l];
     end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_filter
+    ciip_csa_tree #(
+      .ROWS  (6),
+      .WIDTH (17)
+    ) u_filter_tree (
+      .rows  (filter_rows[lane]),
+      .sum   (filter_sum[lane]),
+      .carry (filter_carry[lane])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -418,52 +561,66 @@ module ciip_planar
 
   always_ff @(posedge clk) begin
     if (p1_valid_q) begin
-      for (int l = 0; l < LANES; l++) begin
-        p2_planar_q[l]     <= p1_large_q ? planar_sum[l][14:5] : planar_sum[l][13:4];
-        p2_edge_q[l]       <= edge_sum[l];
-        p2_left_on_q[l]    <= left_on[l];
-        p2_left_shift_q[l] <= 3'd5 - column[l][2:0];
-      end
-      p2_top_on_q    <= top_on;
-      p2_top_shift_q <= 3'd5 - p1_row_q[2:0];
-      p2_wgt_q       <= p1_wgt_q;
+      p2_sum_q   <= filter_sum;
+      p2_carry_q <= filter_carry;
+      p2_wgt_q   <= p1_wgt_q;
     end
   end
 
   // ==========================================================================
-  // Stage 3: position-dependent filtering
+  // Stage 3: filter add
   // ==========================================================================
 
-  // (64 - wL - wT) * P + wL * left + wT * top + 32, taken as
-  // 64 * P - wL * P - wT * P plus the edge terms of stage 2
-  logic [LANES-1:0][16:0] mixed;
+  logic [LANES-1:0][16:0]        mixed;
+  logic                          p3_valid_q;
+  sample_t [LANES-1:0]           p3_data_q;
+  logic [1:0]                    p3_wgt_q;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      mixed[l] = {1'b0, p2_planar_q[l], 6'b000000} + 17'(p2_edge_q[l]) + 17'd32 -
-                 (p2_left_on_q[l] ? 17'(p2_planar_q[l]) << p2_left_shift_q[l] : 17'd0) -
-                 (p2_top_on_q ? 17'(p2_planar_q[l]) << p2_top_shift_q : 17'd0);
+      mixed[l] = p2_sum_q[l] + p2_carry_q[l];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pl_valid <= 1'b0;
+      p3_valid_q <= 1'b0;
     end else begin
-      pl_valid <= p2_valid_q;
+      p3_valid_q <= p2_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (p2_valid_q) begin
       for (int l = 0; l < LANES; l++) begin
-        pl_data[l] <= mixed[l][15:6];
+        p3_data_q[l] <= mixed[l][15:6];
       end
-      pl_wgt <= p2_wgt_q;
+      p3_wgt_q <= p2_wgt_q;
     end
   end
 
-  assign busy = ref_valid_q | active_q | p1_valid_q | p2_valid_q | pl_valid;
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  // The output is registered once more with nothing in front, so the flops
+  // can be placed next to the blend unit and the long wire gets its own cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pl_valid <= 1'b0;
+    end else begin
+      pl_valid <= p3_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p3_valid_q) begin
+      pl_data <= p3_data_q;
+      pl_wgt  <= p3_wgt_q;
+    end
+  end
+
+  assign busy = ref_valid_q | active_q | p1_valid_q | p2_valid_q | p3_valid_q | pl_valid;
 
   // ==========================================================================
   // Checks

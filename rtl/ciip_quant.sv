@@ -236,7 +236,8 @@ module ciip_quant
 
   // qbits is at least 15, so bits 14:0 of the sum only reach the level as a
   // carry, which selects between the two upper sums. The shift by
-  // qbits - 15 is split into 0, 4, 8 or 12 here and 0 to 3 below.
+  // qbits - 15 is split into an even amount here and 0 or 1 below, which
+  // leaves stage 4 room for the sign.
   logic [LANES-1:0][15:0]       low_sum;
   logic [LANES-1:0][15:0]       upper_plain;
   logic [LANES-1:0][15:0]       upper_plus;
@@ -244,8 +245,8 @@ module ciip_quant
   logic                         upper_valid;
   ciip_blk_t                    upper_blk;
   logic [LANES-1:0][15:0]       upper_bits;
+  logic                         upper_shift;
   logic [LANES-1:0]             upper_negative;
-  logic [1:0]                   upper_shift;
   logic [6:0]                   upper_lscale;
   logic [3:0]                   upper_left;
   logic [2:0]                   upper_right;
@@ -269,13 +270,13 @@ module ciip_quant
   always_ff @(posedge clk) begin
     upper_blk      <= prod_blk;
     upper_negative <= prod_negative;
-    upper_shift    <= prod_qshift[1:0];
+    upper_shift    <= prod_qshift[0];
     upper_lscale   <= prod_lscale;
     upper_left     <= prod_left;
     upper_right    <= prod_right;
     upper_qpi      <= prod_qpi;
     for (int lane = 0; lane < LANES; lane++) begin
-      upper_bits[lane] <= upper_total[lane] >> {prod_qshift[3:2], 2'b00};
+      upper_bits[lane] <= upper_total[lane] >> {prod_qshift[3:1], 1'b0};
     end
   end
 
@@ -287,8 +288,8 @@ module ciip_quant
   // scale <= 26214 keep the level below 26215 at every qbits.
   //
   // The rounding term enters the tree as a row. For a negative level the row
-  // holds -(rounding + 2), so that ~sum + ~carry below gives
-  // -(level * levelScale) + rounding without a second add.
+  // holds -(rounding + 2) and both outputs are inverted before the register,
+  // so that their sum below is -(level * levelScale) + rounding.
   logic [SCALED_W-1:0]            rounding;
   logic [LANES-1:0][LEVEL_W-1:0]  level_mag;
   logic [LANES-1:0][7:0]          level_clip;
@@ -326,7 +327,6 @@ module ciip_quant
   logic [LANES-1:0][7:0]          level_sat;
   logic [LANES-1:0][SCALED_W-1:0] level_sum;
   logic [LANES-1:0][SCALED_W-1:0] level_carry;
-  logic [LANES-1:0]               level_negative;
   logic [3:0]                     level_left;
   logic [2:0]                     level_right;
 
@@ -341,9 +341,10 @@ module ciip_quant
   always_ff @(posedge clk) begin
     level_blk      <= upper_blk;
     level_qpi      <= upper_qpi;
-    level_sum      <= dequant_sum;
-    level_carry    <= dequant_carry;
-    level_negative <= upper_negative;
+    for (int lane = 0; lane < LANES; lane++) begin
+      level_sum[lane]   <= dequant_sum[lane] ^ {SCALED_W{upper_negative[lane]}};
+      level_carry[lane] <= dequant_carry[lane] ^ {SCALED_W{upper_negative[lane]}};
+    end
     level_left     <= upper_left;
     level_right    <= upper_right;
     level_sat      <= level_clip;
@@ -360,8 +361,6 @@ module ciip_quant
   // --------------------------------------------------------------------------
 
   // Carry select on 12-bit halves
-  logic [LANES-1:0][SCALED_W-1:0] signed_sum;
-  logic [LANES-1:0][SCALED_W-1:0] signed_carry;
   logic [LANES-1:0][12:0]         signed_low;
   logic [LANES-1:0][11:0]         high_plain;
   logic [LANES-1:0][11:0]         high_plus;
@@ -374,11 +373,9 @@ module ciip_quant
   logic [2:0]                     scaled_right;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_signed
-    assign signed_sum[lane]   = level_sum[lane]   ^ {SCALED_W{level_negative[lane]}};
-    assign signed_carry[lane] = level_carry[lane] ^ {SCALED_W{level_negative[lane]}};
-    assign signed_low[lane]   = 13'(signed_sum[lane][11:0]) + 13'(signed_carry[lane][11:0]);
-    assign high_plain[lane]   = signed_sum[lane][23:12] + signed_carry[lane][23:12];
-    assign high_plus[lane]    = signed_sum[lane][23:12] + signed_carry[lane][23:12] + 12'd1;
+    assign signed_low[lane]   = 13'(level_sum[lane][11:0]) + 13'(level_carry[lane][11:0]);
+    assign high_plain[lane]   = level_sum[lane][23:12] + level_carry[lane][23:12];
+    assign high_plus[lane]    = level_sum[lane][23:12] + level_carry[lane][23:12] + 12'd1;
     assign signed_high[lane]  = signed_low[lane][12] ? high_plus[lane] : high_plain[lane];
     assign signed_total[lane] = {signed_high[lane], signed_low[lane][11:0]};
   end

@@ -600,37 +600,69 @@ module ciip_rate
 
   // lam_idx was set with the block totals and lam_val answers one cycle
   // later, so the lambda copied above belongs to the block in the engine.
+  // The final rate add is split at bit 11 over two cycles. The low half takes
+  // the base weight as a third operand, so it can carry up to two into the
+  // high half.
+  localparam int LOW_W  = 11;
+  localparam int HIGH_W = RATE_W - LOW_W;
+
   logic              sum_start;
+  logic              split_valid;
   logic              sum_valid;
+  logic [1:0]        split_slot;
   logic [1:0]        sum_slot;
+  logic [LOW_W+1:0]  split_low;
+  logic [HIGH_W-1:0] split_high_sum;
+  logic [HIGH_W-1:0] split_high_carry;
+  logic [15:0]       split_lambda;
+  logic [15:0]       sum_lambda;
   logic [RATE_W-1:0] rate_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sum_start <= 1'b0;
-      sum_valid <= 1'b0;
+      sum_start   <= 1'b0;
+      split_valid <= 1'b0;
+      sum_valid   <= 1'b0;
     end else begin
-      sum_start <= engine_left == 2'd1;
-      sum_valid <= sum_start;
+      sum_start   <= engine_left == 2'd1;
+      split_valid <= sum_start;
+      sum_valid   <= split_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_slot <= engine_slot;
+    split_slot   <= engine_slot;
+    split_lambda <= engine_lambda;
     if (engine_found) begin
-      rate_sum <= engine_sum + engine_carry + RATE_W'(engine_base);
+      split_low        <= (LOW_W+2)'(engine_sum[LOW_W-1:0]) + (LOW_W+2)'(engine_carry[LOW_W-1:0]) + (LOW_W+2)'(engine_base);
+      split_high_sum   <= engine_sum[RATE_W-1:LOW_W];
+      split_high_carry <= engine_carry[RATE_W-1:LOW_W];
     end else begin
-      rate_sum <= RATE_W'(engine_zero);
+      split_low        <= (LOW_W+2)'(engine_zero);
+      split_high_sum   <= '0;
+      split_high_carry <= '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_slot   <= split_slot;
+    sum_lambda <= split_lambda;
+    rate_sum   <= {split_high_sum + split_high_carry + HIGH_W'(split_low[LOW_W+1:LOW_W]), split_low[LOW_W-1:0]};
   end
 
   // --------------------------------------------------------------------------
   // Lambda product and rounding
   // --------------------------------------------------------------------------
 
+  // The seventeen rows are reduced in two halves to four rows, registered,
+  // and then to two.
   localparam int WEIGHTED_W = 38;
 
   logic [16:0][WEIGHTED_W-1:0] lambda_rows;
+  logic [3:0][WEIGHTED_W-1:0]  part_rows_next;
+  logic [3:0][WEIGHTED_W-1:0]  part_rows;
+  logic                        part_valid;
+  logic [1:0]                  part_slot;
   logic [WEIGHTED_W-1:0]       lambda_sum_next;
   logic [WEIGHTED_W-1:0]       lambda_carry_next;
   logic                        lambda_valid;
@@ -640,16 +672,47 @@ module ciip_rate
 
   always_comb begin
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      lambda_rows[bit_index] = engine_lambda[bit_index] ? WEIGHTED_W'(rate_sum) << bit_index : '0;
+      lambda_rows[bit_index] = sum_lambda[bit_index] ? WEIGHTED_W'(rate_sum) << bit_index : '0;
     end
     lambda_rows[16] = WEIGHTED_W'(128);
   end
 
   ciip_csa_tree #(
-    .ROWS  (17),
+    .ROWS  (8),
+    .WIDTH (WEIGHTED_W)
+  ) u_lambda_low_tree (
+    .rows  (lambda_rows[7:0]),
+    .sum   (part_rows_next[0]),
+    .carry (part_rows_next[1])
+  );
+
+  ciip_csa_tree #(
+    .ROWS  (9),
+    .WIDTH (WEIGHTED_W)
+  ) u_lambda_high_tree (
+    .rows  (lambda_rows[16:8]),
+    .sum   (part_rows_next[2]),
+    .carry (part_rows_next[3])
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_valid <= 1'b0;
+    end else begin
+      part_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    part_slot <= sum_slot;
+    part_rows <= part_rows_next;
+  end
+
+  ciip_csa_tree #(
+    .ROWS  (4),
     .WIDTH (WEIGHTED_W)
   ) u_lambda_tree (
-    .rows  (lambda_rows),
+    .rows  (part_rows),
     .sum   (lambda_sum_next),
     .carry (lambda_carry_next)
   );
@@ -658,12 +721,12 @@ module ciip_rate
     if (!rst_n) begin
       lambda_valid <= 1'b0;
     end else begin
-      lambda_valid <= sum_valid;
+      lambda_valid <= part_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    lambda_slot  <= sum_slot;
+    lambda_slot  <= part_slot;
     lambda_sum   <= lambda_sum_next;
     lambda_carry <= lambda_carry_next;
   end

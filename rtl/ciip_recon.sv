@@ -110,13 +110,14 @@ module ciip_recon
 
   logic [2:0]        pred_cand;
   logic [4:0]        pred_word_q;
+  logic [4:0]        pred_limit_q;
   logic              pred_last;
   logic [8:0]        stash_ahead_q;
   logic [PRED_W-1:0] pred_out_q;
   logic              pred_pop;
 
   assign pred_cand    = order_q[pred_ptr[2:0]];
-  assign pred_last    = (pred_word_q == last_word(ctx_wlog[pred_cand], ctx_hlog[pred_cand]));
+  assign pred_last    = pred_word_q == pred_limit_q;
   assign pred_rd_word = {ctx_rslot[pred_cand], pred_word_q};
 
   // A prediction word is read only after its stash write
@@ -137,6 +138,18 @@ module ciip_recon
       end
       stash_ahead_q <= stash_ahead_q + 9'(stash_wr) - 9'(pred_rd & pred_rd_grant);
       pred_out_q    <= pred_out_q + PRED_W'(pred_rd & pred_rd_grant) - PRED_W'(pred_pop);
+    end
+  end
+
+  // The last word index is registered from the current pointer, so the bank
+  // grant only feeds the word counter. It lags a pointer move by one cycle,
+  // which is safe because the counter restarts at 0 and every limit is 7 or
+  // more.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pred_limit_q <= 5'd7;
+    end else begin
+      pred_limit_q <= last_word(ctx_wlog[pred_cand], ctx_hlog[pred_cand]);
     end
   end
 
@@ -247,11 +260,40 @@ module ciip_recon
   assign org_pop  = in_valid & in_k[0];
   assign use_done = in_valid & in_blk.last;
 
+  // The prediction and original words are taken from the prefetch heads
+  // into their own stage, because the head select and the clip adder do
+  // not fit one cycle together.
+  logic                           j_valid;
+  ciip_blk_t                      j_blk;
+  logic [5:0]                     j_k;
+  logic [3:0]                     j_rslot;
+  logic [LANES-1:0][COEF_W-1:0]   j_res;
+  logic [LANES-1:0][SAMPLE_W-1:0] j_pred;
+  logic [LANES-1:0][SAMPLE_W-1:0] j_org;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      j_valid <= 1'b0;
+    else
+      j_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      j_blk   <= in_blk;
+      j_k     <= in_k;
+      j_rslot <= ctx_rslot[in_blk.cand];
+      j_res   <= in_res;
+      j_pred  <= in_pred;
+      j_org   <= in_org;
+    end
+  end
+
   // rec = Clip3(0, 1023, pred + res)
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [16:0] sum;
-      sum = {7'd0, in_pred[l]} + {in_res[l][COEF_W-1], in_res[l]};
+      sum = {7'd0, j_pred[l]} + {j_res[l][COEF_W-1], j_res[l]};
       if (sum[16])
         in_rec[l] = '0;
       else if (sum[15:10] != 6'd0)
@@ -272,16 +314,16 @@ module ciip_recon
     if (!rst_n)
       a_valid <= 1'b0;
     else
-      a_valid <= in_valid;
+      a_valid <= j_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      a_blk   <= in_blk;
-      a_k     <= in_k;
-      a_rslot <= ctx_rslot[in_blk.cand];
+    if (j_valid) begin
+      a_blk   <= j_blk;
+      a_k     <= j_k;
+      a_rslot <= j_rslot;
       a_rec   <= in_rec;
-      a_org   <= in_org;
+      a_org   <= j_org;
     end
   end
 
@@ -352,13 +394,12 @@ module ciip_recon
   logic                    b_first;
   logic                    b_last;
   logic [2:0]              b_cand;
-  logic [LANES-1:0][10:0]  b_diff;
+  logic [LANES-1:0][9:0]   b_diff;
   logic                    c_valid;
   logic                    c_first;
   logic                    c_last;
   logic [2:0]              c_cand;
   logic [LANES-1:0][19:0]  c_square;
-  logic [21:0]             c_sum;
   logic [27:0]             acc_q;
   logic [27:0]             acc_next;
 
@@ -379,26 +420,22 @@ module ciip_recon
       b_last  <= a_blk.last;
       b_cand  <= a_blk.cand;
       for (int l = 0; l < LANES; l++)
-        b_diff[l] <= {1'b0, a_org[l]} - {1'b0, a_rec[l]};
+        b_diff[l] <= a_org[l] >= a_rec[l] ? a_org[l] - a_rec[l] : a_rec[l] - a_org[l];
     end
     if (b_valid) begin
       c_first <= b_first;
       c_last  <= b_last;
       c_cand  <= b_cand;
       for (int l = 0; l < LANES; l++)
-        c_square[l] <= 20'($signed(b_diff[l]) * $signed(b_diff[l]));
+        c_square[l] <= 20'(b_diff[l]) * 20'(b_diff[l]);
     end
     if (c_valid)
       acc_q <= acc_next;
   end
 
-  always_comb begin
-    c_sum = '0;
-    for (int l = 0; l < LANES; l++)
-      c_sum = c_sum + 22'(c_square[l]);
-  end
-
-  assign acc_next = (c_first ? 28'd0 : acc_q) + 28'(c_sum);
+  // Written as one sum so that it maps to a single compressor tree
+  assign acc_next = (acc_q & {28{~c_first}}) + 28'(c_square[0]) + 28'(c_square[1])
+                  + 28'(c_square[2]) + 28'(c_square[3]);
 
   // ==========================================================================
   // Result
@@ -468,12 +505,14 @@ module ciip_recon
   // Activity and checks
   // ==========================================================================
 
-  assign busy = (wr_ptr != use_ptr) | in_valid | a_valid | b_valid | c_valid | rb_valid
+  assign busy = (wr_ptr != use_ptr) | in_valid | j_valid | a_valid | b_valid | c_valid | rb_valid
               | ~write_empty | ~ssd_empty | ~rate_empty | (written_q != 3'd0) | done_valid
               | ~pred_empty | ~org_empty | (stash_ahead_q != 9'd0);
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!(pred_rd && pred_word_q != 5'd0) || pred_limit_q == last_word(ctx_wlog[pred_cand], ctx_hlog[pred_cand]))
+        else $error("ciip_recon: stale prediction word limit");
       assert (!(in_valid && (pred_empty || org_empty)))
         else $error("ciip_recon: prefetch behind the residual stream");
       assert (!(in_valid && in_blk.first && use_ptr == wr_ptr))

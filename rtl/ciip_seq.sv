@@ -133,6 +133,11 @@ module ciip_seq
   logic [3:0]            rq_rd;
   logic [3:0]            rq_wr;
   logic [4:0]            rq_count;
+  logic [3:0]            rq_rd_next;
+  logic [7:0]            rq_head_tag;
+  logic                  rq_head_imm;
+  logic                  rq_head_bad;
+  logic [2:0]            rq_head_cand;
 
   // Read-out queue
   logic [3:0]            ro_slot [READOUTS];
@@ -550,21 +555,19 @@ module ciip_seq
   // Records
   // ==========================================================================
 
-  logic [2:0]  rq_head_cand;
   logic        record_pop;
   logic [3:0]  record_status;
   logic        rq_push;
 
-  assign rq_head_cand = rq_cand[rq_rd];
-  assign record_valid = rq_count != 5'd0 && (rq_imm[rq_rd] || finished[rq_head_cand]);
+  assign record_valid = rq_count != 5'd0 && (rq_head_imm || finished[rq_head_cand]);
   assign record_pop   = record_valid & record_ready;
-  assign record_eval  = !rq_imm[rq_rd];
+  assign record_eval  = !rq_head_imm;
   assign record_cand  = rq_head_cand;
   assign rq_push      = take_desc;
 
   always_comb begin
-    if (rq_imm[rq_rd])
-      record_status = rq_bad[rq_rd] ? ST_BAD_DESC : ST_NO_SLOT;
+    if (rq_head_imm)
+      record_status = rq_head_bad ? ST_BAD_DESC : ST_NO_SLOT;
     else if (merge_bad[rq_head_cand])
       record_status = ST_MERGE_LEN;
     else
@@ -572,10 +575,10 @@ module ciip_seq
   end
 
   always_comb begin
-    if (rq_imm[rq_rd])
-      record_data = {rq_tag[rq_rd], record_status, 52'd0};
+    if (rq_head_imm)
+      record_data = {rq_head_tag, record_status, 52'd0};
     else
-      record_data = {rq_tag[rq_rd], record_status, slot_ssd[rq_head_cand], slot_wrate[rq_head_cand]};
+      record_data = {rq_head_tag, record_status, slot_ssd[rq_head_cand], slot_wrate[rq_head_cand]};
   end
 
   // ==========================================================================
@@ -713,6 +716,32 @@ module ciip_seq
       rq_cand[rq_wr] <= free_slot;
       rq_imm[rq_wr]  <= do_reject;
       rq_bad[rq_wr]  <= reject_bad;
+    end
+  end
+
+  // Head copy. The record pop selects between the current head, the next
+  // entry and the entry written in this cycle, so the pop drives only a
+  // final 2:1 mux instead of the 16:1 queue read.
+  assign rq_rd_next = rq_rd + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (record_pop) begin
+      if (rq_count == 5'd1) begin
+        rq_head_tag  <= desc_tag;
+        rq_head_cand <= free_slot;
+        rq_head_imm  <= do_reject;
+        rq_head_bad  <= reject_bad;
+      end else begin
+        rq_head_tag  <= rq_tag[rq_rd_next];
+        rq_head_cand <= rq_cand[rq_rd_next];
+        rq_head_imm  <= rq_imm[rq_rd_next];
+        rq_head_bad  <= rq_bad[rq_rd_next];
+      end
+    end else if (rq_count == 5'd0) begin
+      rq_head_tag  <= desc_tag;
+      rq_head_cand <= free_slot;
+      rq_head_imm  <= do_reject;
+      rq_head_bad  <= reject_bad;
     end
   end
 
@@ -966,5 +995,10 @@ module ciip_seq
 
   assert property (@(posedge clk) disable iff (!rst_n) !(start_now && start_count == 4'd0))
     else $error("ciip_seq: start with an empty start queue");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   rq_count == 5'd0 || {rq_head_tag, rq_head_cand, rq_head_imm, rq_head_bad} ==
+                   {rq_tag[rq_rd], rq_cand[rq_rd], rq_imm[rq_rd], rq_bad[rq_rd]})
+    else $error("ciip_seq: record queue head copy differs from the queue");
 
 endmodule

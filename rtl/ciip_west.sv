@@ -200,6 +200,7 @@ module ciip_west
   // written from one for the older data that still waits in the same block.
   logic [4:0]       wseq_q;
   logic [3:0]       wblk;
+  logic [15:0]      wblk_hot_q;
   logic [5:0]       wbeat_q;
   logic [15:0]      occ_q;
   logic [15:0]      done_q;
@@ -214,7 +215,7 @@ module ciip_west
 
   // Beats past the 32nd of a block are counted but not written
   assign wblk         = wseq_q[3:0];
-  assign mrg_open     = (wbeat_q != 6'd0) | ~occ_q[wblk];
+  assign mrg_open     = (wbeat_q != 6'd0) | ~|(occ_q & wblk_hot_q);
   assign mrg_in_ring  = ~wbeat_q[5];
   assign mrg_is_last  = mrg_head[80];
   assign mrg_wr_valid = ~mrg_empty & mrg_open & mrg_in_ring;
@@ -256,15 +257,18 @@ module ciip_west
       end
     end
 
-    if (mrg_take) begin
-      occ_next[wblk] = 1'b1;
-      if (mrg_is_last) begin
-        lap_next[wblk] = wseq_q[4];
-        if (drop_next[wblk] && drop_lap_next[wblk] == wseq_q[4]) begin
-          occ_next[wblk]  = 1'b0;
-          drop_next[wblk] = 1'b0;
-        end else begin
-          done_next[wblk] = 1'b1;
+    // The block written is decoded from the one-hot copy of wseq_q[3:0]
+    for (int block = 0; block < 16; block++) begin
+      if (mrg_take && wblk_hot_q[block]) begin
+        occ_next[block] = 1'b1;
+        if (mrg_is_last) begin
+          lap_next[block] = wseq_q[4];
+          if (drop_next[block] && drop_lap_next[block] == wseq_q[4]) begin
+            occ_next[block]  = 1'b0;
+            drop_next[block] = 1'b0;
+          end else begin
+            done_next[block] = 1'b1;
+          end
         end
       end
     end
@@ -275,6 +279,7 @@ module ciip_west
   always_ff @(posedge clk_mem) begin
     if (!rst_n) begin
       wseq_q     <= '0;
+      wblk_hot_q <= 16'd1;
       wbeat_q    <= '0;
       occ_q      <= '0;
       done_q     <= '0;
@@ -287,8 +292,9 @@ module ciip_west
       mlen_valid <= start_bad;
       if (mrg_take) begin
         if (mrg_is_last) begin
-          wseq_q  <= wseq_q + 5'd1;
-          wbeat_q <= '0;
+          wseq_q     <= wseq_q + 5'd1;
+          wblk_hot_q <= {wblk_hot_q[14:0], wblk_hot_q[15]};
+          wbeat_q    <= '0;
         end else begin
           wbeat_q <= wbeat_inc;
         end
@@ -299,8 +305,10 @@ module ciip_west
   always_ff @(posedge clk_mem) begin
     lap_q      <= lap_next;
     drop_lap_q <= drop_lap_next;
-    if (mrg_take && mrg_is_last)
-      len_q[wblk] <= wbeat_inc;
+    for (int block = 0; block < 16; block++) begin
+      if (mrg_take && mrg_is_last && wblk_hot_q[block])
+        len_q[block] <= wbeat_inc;
+    end
     if (st_valid)
       mlen_cand <= st_cand;
   end
@@ -323,6 +331,8 @@ module ciip_west
         else $error("ciip_west: free of an empty merge block");
       assert (!(md_valid && drop_q[md_mblk] && drop_lap_q[md_mblk] != md_lap))
         else $error("ciip_west: second drop pending on one merge block");
+      assert (wblk_hot_q == 16'd1 << wblk)
+        else $error("ciip_west: block pointer copies disagree");
       assert (!(|(buf_release & ~full_q)))
         else $error("ciip_west: release of a region buffer that is not full");
     end
