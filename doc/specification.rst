@@ -80,7 +80,7 @@ them with their RTL modules.
 
 A candidate starts with its first memory read. Its original samples, merge
 prediction and planar prediction reach the blend stage as one beat of four
-samples a cycle, six cycles after the start, in raster order. After the blend
+samples a cycle, seven cycles after the start, in raster order. After the blend
 the data pass through the forward row pass, the forward transpose, the forward
 column pass, the quantizer and dequantizer, the inverse column pass, the
 inverse transpose and the inverse row pass, and the reconstruction stage writes
@@ -102,24 +102,28 @@ first memory read.
 
    * - Stage
      - Cycles
-   * - Memory read, capture and lane serializer
-     - 4
-   * - Planar prediction (reference samples copied at the start)
-     - 2
+   * - Memory read, capture and lane serializer, with the planar prediction
+       in parallel (reference samples copied at the start)
+     - 7
    * - Blend and residual
      - 2
    * - Forward row pass, transpose write and read, forward column pass
-     - 10
+     - 12
    * - Quantizer and dequantizer
      - 6
    * - Inverse column pass, transpose write and read, inverse row pass
-     - 10
+     - 12
    * - Reconstruction, memory write, SSD and record
-     - 7
+     - 9
    * - Three block times
      - 192
    * - Total, against a bound of 250
-     - 233
+     - 240
+
+The total is the latency that the testbench measures from a candidate's
+earliest possible start to its cost record. The planned margin of 16 cycles
+was reduced to 10 by the registers that the first placement called for: one
+in the front end, two in each transform and one in the reconstruction.
 
 The rate estimate reads the level store while the inverse transform runs, and
 is ready before the SSD closes. The commit loop has its own bound of 6 cycles
