@@ -30,7 +30,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2"
+      "+test=stalls +seed=2",
+      "+test=extremes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1214,6 +1214,37 @@ module ciip_eval_tb;
       fail($sformatf("first APB read after presetn: pslverr %0d data %08h", error_response, read_value));
   endtask
 
+  // Full-scale residuals, then a core reset of an idle block with APB and every stream quiet
+  task automatic test_extremes();
+    power_up();
+    run_case("extremes", 1'b0);
+
+    // Registers away from reset, then every gate left to close
+    apb_write(REG_QROUND, 32'h0000_0099, 1'b0);
+    apb_write(REG_RATE0,  32'h1122_3344, 1'b0);
+    apb_write(REG_RATE1,  32'h0055_6677, 1'b0);
+    apb_expect(REG_ERROR, 32'h0000_0001, 32'hFFFF_FFFF);
+    ports_quiet = 1'b1;
+    me_source   = 0;
+    wait_cycles(400);
+
+    // No access may reach the core while it is in reset here, because an access opens its gates.
+    core_reset_begin();
+    wait_cycles(40);
+    core_reset_end();
+    ports_quiet = 1'b0;
+    apb_wait_core();
+    apb_expect(REG_QROUND, QROUND_RESET, 32'hFFFF_FFFF);
+    apb_expect(REG_RATE0,  RATE0_RESET,  32'hFFFF_FFFF);
+    apb_expect(REG_RATE1,  RATE1_RESET,  32'hFFFF_FFFF);
+    apb_expect(REG_ERROR,  32'h0,        32'hFFFF_FFFF);
+    apb_expect(REG_STATUS, 32'h0,        32'hFFFF_FFFF);
+
+    // Again from that reset, every size in its first block
+    me_source = 1;
+    run_case("extremes", 1'b0);
+  endtask
+
   // Motion-estimation bus and every input after a long idle period
   task automatic test_idle();
     int crossed;
@@ -1470,6 +1501,7 @@ module ciip_eval_tb;
       "idle":       test_idle();
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();
+      "extremes":   test_extremes();
       "stalls": begin
         if (bursty) begin
           test_case("errors");

@@ -64,12 +64,19 @@ class Picture:
         self.noise = noise
         self.phase = [rng.uniform(0, 6.28) for _ in range(4)]
         self.patches = []
+        self.fixed = {}
 
     def flat(self, x0, y0, w, h, value):
         """Fill a picture rectangle with one value."""
         self.patches.append((x0, y0, x0 + w, y0 + h, value))
 
+    def set(self, px, py, value):
+        """Set one picture sample, ahead of every patch."""
+        self.fixed[(px, py)] = value
+
     def sample(self, px, py):
+        if (px, py) in self.fixed:
+            return self.fixed[(px, py)]
         for x0, y0, x1, y1, value in reversed(self.patches):
             if x0 <= px < x1 and y0 <= py < y1:
                 return value
@@ -843,12 +850,74 @@ def case_idle():
     return case
 
 
+def basis_signs(size, k):
+    """Signs of DCT-II basis function k of a size-point transform."""
+    return [1 if math.cos(math.pi * (2 * n + 1) * k / (2 * size)) >= 0 else -1 for n in range(size)]
+
+
+def case_extremes():
+    """Residuals of full scale in every size, with gaps between candidates."""
+    picture = Picture(808)
+
+    # Sign patterns of one 16x16 area each, along rows, columns or both
+    patterns = [[[1] * 16 for _ in range(16)], [[-1] * 16 for _ in range(16)]]
+    for k in (1, 2, 3, 5):
+        row = basis_signs(16, k)
+        patterns.append([list(row) for _ in range(16)])
+        patterns.append([[row[r]] * 16 for r in range(16)])
+    for k in (1, 3, 7):
+        row = basis_signs(8, k) * 2
+        patterns.append([list(row) for _ in range(16)])
+        patterns.append([[sign * row[r] for sign in row] for r in range(16)])
+
+    areas = []
+    for index, (x, y) in enumerate(Z_ORDER_16):
+        signs = patterns[index]
+        for r in range(16):
+            for c in range(16):
+                picture.set(x + c, y + r, 1023 if signs[r][c] > 0 else 0)
+        areas.append((x, y, signs))
+
+    case = Case("extremes", 808, picture)
+    qps = (-12, 10, 40)
+    case.lambdas(qps)
+    case.region(0, 0)
+    case.op(OP_WAIT_ORG, 512)
+
+    # Merge opposite to the original, then flat merges, with idle cycles between candidates. With no
+    # neighbour available the intra part is 512, so the residual reaches 895 in both directions.
+    def block(signs, dx, dy, w, h, variant):
+        values = {"opposite": (0, 1023), "high": (1023, 1023), "low": (0, 0), "offset": (512, 1023)}[variant]
+        return [[values[0] if signs[dy + r][dx + c] > 0 else values[1] for c in range(w)] for r in range(h)]
+
+    for number, (x, y, signs) in enumerate(areas):
+        w, h = ((16, 16), (16, 8), (8, 16), (8, 8))[number % 4]
+        qp = qps[number % 3]
+        indices = []
+        for variant in ("opposite", "high", "low", "offset"):
+            indices.append(case.candidate(x, y, w, h, qp, avail=0, block=block(signs, 0, 0, w, h, variant)))
+            case.idle(3 + 7 * len(indices))
+        case.commit(case.best(indices))
+
+        # The far part of the area, so that no slot stays held
+        if (w, h) != (16, 16):
+            dx, dy = 16 - w, 16 - h
+            far = case.candidate(x + dx, y + dy, w, h, qp, avail=0, block=block(signs, dx, dy, w, h, "opposite"))
+            case.commit(far)
+
+    # Leaves KIND set for the reset that follows
+    case.message((6 << 61) | 2)
+    case.finish()
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 def main():
-    cases = [case_workload(), case_sizes(), case_errors(), case_slots(), case_corner(), case_qp(), case_idle()]
+    cases = [case_workload(), case_sizes(), case_errors(), case_slots(), case_corner(), case_qp(), case_idle(),
+             case_extremes()]
     for case in cases:
         case.write()
 
