@@ -1,0 +1,46 @@
+=====================================
+ciip_eval Run Table
+=====================================
+
+Every run that decided something is listed in the following table, with
+its record. Timing is at the slow corner (setup) and the fast corner (hold)
+with ideal clocks and placement-estimated wires, because no run has reached
+the clock tree yet. Area is the placed standard-cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 10 12 9 9 8 10 8
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - before 82819b4
+     - detailed placement
+     - -279
+     - -1,122,076
+     - -15
+     - not routed
+     - not routed
+     - 39,044
+     - first_synthesis, first_placement
+   * - P2
+     - 9cc4be6
+     - detailed placement
+     - -124
+     - -152,723
+     - -13
+     - not routed
+     - not routed
+     - 40,862
+     - second_placement
+
+The checks of the flow were each seen to fail on a broken input, as
+flow_checks records.
