@@ -1,0 +1,315 @@
+# ============================================================================
+# 4_2_cts.tcl  Clock tree under the root gates, post-tree repair
+# ============================================================================
+
+source flow/load.tcl
+load_stage 4_1_scan
+source flow/backend.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The platform's clock wire estimate (51 ohm/um) is for M2 and M3. The tree
+# is routed on M5 and above, at 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Root gates beside the root
+# ----------------------------------------------------------------------------
+
+# The root lies at the middle of the die, moved east out of any macro and
+# its halo. The unit gates fed straight from the clk port stand in a row on
+# either side of it, and are locked there because the tree builder otherwise
+# moves each gate to the middle of its own branch.
+set die     [$block getDieArea]
+set root_x  [expr {([$die xMin] + [$die xMax]) / 2}]
+set root_y  [expr {([$die yMin] + [$die yMax]) / 2}]
+set halo    [expr {round(1.08 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {$root_x > [$box xMin] - $halo && $root_x < [$box xMax] + $halo &&
+      $root_y > [$box yMin] - $halo && $root_y < [$box yMax] + $halo} {
+    set root_x [expr {[$box xMax] + 2 * $halo}]
+  }
+}
+
+set clk_net    [[$block findBTerm clk] getNet]
+set root_gates {}
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend root_gates $inst }
+}
+set step [expr {round(1.5 * $dbu)}]
+set slot 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
+  set offset [expr {($slot % 2 ? -1 : 1) * (($slot + 1) / 2) * $step}]
+  $inst setLocation [expr {$root_x + $offset}] $root_y
+  $inst setPlacementStatus PLACED
+  incr slot
+}
+detailed_placement
+foreach inst $root_gates { $inst setPlacementStatus LOCKED }
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put every macro on one macro tree, clocked well
+# ahead of the registers around it. The macro clock pins are taken off their
+# nets here and hung on the nearest leaf of the same gated branch after the
+# tree is built. Each pin is kept with the gate or buffer output that drove
+# it, since the tree builder renames and splits the nets.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 41 "[$inst getName]/[[$iterm getMTerm] getName] has no clock driver"
+    }
+    lappend macro_clocks [list $iterm $driver]
+    $iterm disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+  -buf_list  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf  BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Nets below a clock net reached through tree buffers only, so that a
+# macro stays on its own gated branch. The builder's dummy loads have no
+# output net, and the macro buffers added here are left out.
+proc branch_nets {net} {
+  set found {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo current]
+    dict set found $current 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] &&
+          ![string match macro_clock_* [$inst getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend todo $next }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock nets from a register's clock pin up to the port, through tree
+# buffers and gates.
+proc clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    lappend path $net
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return $path
+}
+
+# Each macro clock pin gets a buffer of its own at the pin, fed from the
+# point where the clock of the macro's capture and write registers leaves
+# the macro's own branch, usually the input of the gate inferred for those
+# registers. The macro then runs a gate and a subtree ahead of them, which
+# keeps hold on its inputs. Hung on a plain leaf of the branch instead, a
+# macro arrived up to 500 ps after its registers.
+set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set hung 0
+foreach entry $macro_clocks {
+  lassign $entry iterm driver
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set macro  [$iterm getInst]
+  set branch [branch_nets [$driver getNet]]
+  set votes  {}
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst eq $macro || ![string match SDF* [[$inst getMaster] getName]]} continue
+      foreach step [clock_path [$inst findITerm CLK]] {
+        if {[dict exists $branch $step]} {
+          dict incr votes $step
+          break
+        }
+      }
+    }
+  }
+  set best [$driver getNet]
+  set most 0
+  dict for {net count} $votes {
+    if {$count > $most} {
+      set most $count
+      set best $net
+    }
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$macro getName]_[[$iterm getMTerm] getName] _]
+  set buffer [odb::dbInst_create $block $macro_buffer macro_clock_$name]
+  set box [$macro getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 2 * [$macro_buffer getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + [$macro_buffer getWidth]}]
+  }
+  $buffer setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - [$macro_buffer getHeight])}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block macro_clock_net_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr hung
+}
+global_connect
+utl::info FLW 40 "$hung macro clock pins hung on the register tree"
+detailed_placement
+
+# Port budgets count from the mean register clock arrival, so the
+# constraints are read again now that the tree exists.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers as one group
+# ----------------------------------------------------------------------------
+
+# Clock pins of the registers on functional port paths, each as its timer
+# pin and its odb pin.
+proc port_clock_pins {} {
+  set pins {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[lsearch -exact {clk pclk rst_n presetn scan_en test_mode} $name] >= 0 ||
+        [string match scan_* $name]} continue
+    if {[get_property $port direction] eq "input"} {
+      set found [get_fanout -from $port -flat -endpoints_only -trace_arcs enabled]
+    } else {
+      set found [get_fanin -to $port -flat -startpoints_only -trace_arcs enabled]
+    }
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects [get_pins -quiet $found]]] {
+      if {![get_property $pin is_register_clock]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![[[$iterm getInst] getMaster] isBlock]} { dict set pins $pin $iterm }
+    }
+  }
+  return $pins
+}
+
+# The first gate above a clock pin, or with through_gates the clock port at
+# the root, through tree buffers.
+proc gate_of {iterm {through_gates 0}} {
+  set net [$iterm getNet]
+  while {1} {
+    foreach bterm [$net getBTerms] { return [expr {$through_gates ? [$bterm getName] : ""}] }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {!$through_gates} { return $inst }
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+}
+
+# The tree builder balances each gated branch on its own, and an inferred
+# gate below g_port leaves its port registers earlier than those on g_port
+# itself. Each early branch gets buffers at its gate's clock pin until its
+# port registers' mean late arrival is within 10 ps of that of the
+# registers right below the root gates.
+proc branch_means {pins} {
+  set arrivals {}
+  dict for {pin iterm} $pins {
+    set gate [gate_of $iterm]
+    if {$gate eq ""} continue
+    dict lappend arrivals $gate [get_property $pin arrival_max_rise]
+  }
+  set means {}
+  dict for {gate values} $arrivals {
+    dict set means $gate [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+  return $means
+}
+
+set port_pins  [port_clock_pins]
+set root_means {}
+dict for {gate mean} [branch_means $port_pins] {
+  if {$gate in $root_gates} { lappend root_means $mean }
+}
+set delayed 0
+if {[llength $root_means]} {
+  set target [expr {[tcl::mathop::+ {*}$root_means] / double([llength $root_means])}]
+  for {set round 0} {$round < 6} {incr round} {
+    set early {}
+    dict for {gate mean} [branch_means $port_pins] {
+      if {$gate ni $root_gates && $mean < $target - 10 &&
+          [gate_of [$gate findITerm CLK] 1] eq "clk"} { lappend early $gate }
+    }
+    if {![llength $early]} break
+    foreach gate $early {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
+        -buffer_name port_balance_$delayed -net_name port_balance_net_$delayed
+      incr delayed
+    }
+    estimate_parasitics -placement
+  }
+}
+utl::info FLW 42 "$delayed delay buffers put ahead of early port-register branches"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Post-tree repair at both corners
+# ----------------------------------------------------------------------------
+
+report_corners "4_2_cts tree"
+
+# Hold buffers on the fakeram inputs are the bulk of the repair, so the
+# buffer limit is raised above the default 20% and the HB delay cells are
+# allowed for it.
+unset_dont_use [get_lib_cells {*/HB*x*}]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold  -hold_margin 15 -max_buffer_percent 40 -verbose
+set_dont_use [get_lib_cells {*/HB*x*}]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_corners "4_2_cts repaired"
+report_clock_skew -setup
+report_clock_skew -hold
+
+save_stage 4_2_cts

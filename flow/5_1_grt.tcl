@@ -1,0 +1,59 @@
+# ============================================================================
+# 5_1_grt.tcl  Global route, repair on routed parasitics, antennas
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/load.tcl
+load_stage 4_2_cts
+source flow/backend.tcl
+
+# Signals on M2 to M7 and the tree from M4 up. M8 and M9 carry the grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Without -allow_congestion the router stops on any overflow.
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_corners "5_1_grt routed"
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells {*/HB*x*}]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold  -hold_margin 10 -max_buffer_percent 40 -verbose
+set_dont_use [get_lib_cells {*/HB*x*}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# ASAP7's technology LEF states no antenna rules, so this normally finds
+# nothing. It stays for a kit update that adds them.
+if {[check_antennas -report_file $reports/grt_antennas.log]} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
+
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corners "5_1_grt repaired"
+
+save_stage 5_1_grt

@@ -1,0 +1,54 @@
+# ============================================================================
+# 5_2_route.tcl  Detailed route and antenna check
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/load.tcl
+load_stage 5_1_grt
+source flow/backend.tcl
+
+if {![grt::have_routes]} { utl::error FLW 50 "5_1_grt holds no global routes" }
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set route_args [list \
+  -output_drc           $reports/5_route_drc.rpt \
+  -output_maze          $results/maze.log \
+  -drc_report_iter_step 5 \
+  -verbose              1]
+
+detailed_route {*}$route_args
+
+# Rerouted nets can break antenna rules again, so repair and route until
+# the check is clean or three rounds have passed.
+set round 0
+while {[check_antennas -report_file $reports/drt_antennas.log] && $round < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
+
+if {![design_is_routed]} { utl::error FLW 51 "unrouted nets remain" }
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+set markers 0
+if {[file exists $reports/5_route_drc.rpt]} {
+  set file [open $reports/5_route_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" [string trim $line]]} { incr markers }
+  }
+  close $file
+}
+set summary [open $reports/backend_timing.txt a]
+puts $summary [format "%-24s router markers %d, antenna rounds %d" "5_2_route" $markers $round]
+close $summary
+utl::info FLW 52 "router markers $markers, antenna rounds $round"
+
+save_stage 5_2_route
