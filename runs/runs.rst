@@ -30,7 +30,7 @@ the clock tree yet. Area is the placed standard-cell and macro area.
      - not routed
      - not routed
      - 39,044
-     - first_synthesis, first_placement
+     - First Synthesis of the Full RTL, First Placement of the Full RTL
    * - P2
      - 9cc4be6
      - detailed placement
@@ -40,7 +40,7 @@ the clock tree yet. Area is the placed standard-cell and macro area.
      - not routed
      - not routed
      - 40,862
-     - second_placement
+     - Second Placement After RTL Pipelining
 
-The checks of the flow were each seen to fail on a broken input, as
-flow_checks records.
+The checks of the flow were each seen to fail on a broken input, as the
+record Flow Checks on Bad Inputs gives.

@@ -15,7 +15,7 @@ cells coloured by unit where their names keep it, grey otherwise).
 ## 1 Targets and results
 
 The following table gives the specification's targets against the measured
-results and the run that gave each. Runs are recorded in `runs/`.
+results and the run that gave each. Each run has a record in the run table of `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,7 +60,7 @@ The design is not signed off.
 
 The first synthesis gave 161,952 cells against the plan's 50,000, with the
 two transforms at about 93,000 and the neighbour store at about 32,000
-(`runs/first_synthesis.rst`). The count follows from four-lane passes of the
+(run record First Synthesis of the Full RTL). The count follows from four-lane passes of the
 8- and 16-point transforms built from carry-save constant multipliers with
 double-buffered lane registers, and from the planar predictor's per-lane
 products. No function was added or left out to reach a size.
