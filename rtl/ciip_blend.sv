@@ -33,39 +33,42 @@ module ciip_blend
   output logic                           busy
 );
 
-  localparam int SUM_W = SAMPLE_W + 2;
+  localparam int SUM_W  = SAMPLE_W + 3;
+  localparam int DIFF_W = SAMPLE_W + 3;
 
   // --------------------------------------------------------------------------
-  // Weighted prediction
+  // Weighted prediction, carry-save
   // --------------------------------------------------------------------------
 
-  // The three weights are summed side by side and the weight only selects,
-  // which keeps its high fanout off the adders.
-  logic [LANES-1:0][SUM_W-1:0]    weighted_1;
-  logic [LANES-1:0][SUM_W-1:0]    weighted_2;
-  logic [LANES-1:0][SUM_W-1:0]    weighted_3;
-  logic [LANES-1:0][SUM_W-1:0]    weighted;
-  logic [LANES-1:0][SAMPLE_W-1:0] pred_next;
-  logic                           pred_valid;
-  ciip_blk_t                      pred_blk;
-  logic [3:0]                     pred_rslot;
-  logic [5:0]                     pred_k;
-  logic [LANES-1:0][SAMPLE_W-1:0] pred_org;
-  logic [LANES-1:0][SAMPLE_W-1:0] pred_data;
+  // Each weight is a three-row sum compressed once, and the weight only
+  // selects between the compressed pairs. The rounding 2 is added in the
+  // second stage.
+  logic [2:0][LANES-1:0][SUM_W-1:0] weight_sum;
+  logic [2:0][LANES-1:0][SUM_W-1:0] weight_carry;
+  logic                             pred_valid;
+  ciip_blk_t                        pred_blk;
+  logic [3:0]                       pred_rslot;
+  logic [5:0]                       pred_k;
+  logic [LANES-1:0][SAMPLE_W-1:0]   pred_org;
+  logic [LANES-1:0][SUM_W-1:0]      pred_sum;
+  logic [LANES-1:0][SUM_W-1:0]      pred_carry;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      weighted_1[lane] = SUM_W'(fe_pl_data[lane]) + (SUM_W'(fe_mrg_data[lane]) << 1)
-                       + SUM_W'(fe_mrg_data[lane]) + SUM_W'(2);
-      weighted_2[lane] = (SUM_W'(fe_pl_data[lane]) << 1) + (SUM_W'(fe_mrg_data[lane]) << 1) + SUM_W'(2);
-      weighted_3[lane] = (SUM_W'(fe_pl_data[lane]) << 1) + SUM_W'(fe_pl_data[lane])
-                       + SUM_W'(fe_mrg_data[lane]) + SUM_W'(2);
-      case (fe_pl_wgt)
-        2'd1:    weighted[lane] = weighted_1[lane];
-        2'd2:    weighted[lane] = weighted_2[lane];
-        default: weighted[lane] = weighted_3[lane];
-      endcase
-      pred_next[lane] = SAMPLE_W'(weighted[lane] >> 2);
+      logic [SUM_W-1:0] plain;
+      logic [SUM_W-1:0] merge;
+      logic [2:0][2:0][SUM_W-1:0] term;
+      plain = SUM_W'(fe_pl_data[lane]);
+      merge = SUM_W'(fe_mrg_data[lane]);
+      term[0] = '{merge, merge << 1, plain};
+      term[1] = '{'0, merge << 1, plain << 1};
+      term[2] = '{merge, plain, plain << 1};
+      for (int weight = 0; weight < 3; weight++) begin
+        weight_sum[weight][lane]   = term[weight][0] ^ term[weight][1] ^ term[weight][2];
+        weight_carry[weight][lane] = SUM_W'({term[weight][0] & term[weight][1]
+                                            | term[weight][0] & term[weight][2]
+                                            | term[weight][1] & term[weight][2], 1'b0});
+      end
     end
   end
 
@@ -82,12 +85,45 @@ module ciip_blend
     pred_rslot <= fe_org_rslot;
     pred_k     <= fe_org_k;
     pred_org   <= fe_org_data;
-    pred_data  <= pred_next;
+    case (fe_pl_wgt)
+      2'd1: begin
+        pred_sum   <= weight_sum[0];
+        pred_carry <= weight_carry[0];
+      end
+      2'd2: begin
+        pred_sum   <= weight_sum[1];
+        pred_carry <= weight_carry[1];
+      end
+      default: begin
+        pred_sum   <= weight_sum[2];
+        pred_carry <= weight_carry[2];
+      end
+    endcase
   end
 
   // --------------------------------------------------------------------------
   // Residual
   // --------------------------------------------------------------------------
+
+  // org - floor(W / 4) is taken as (4 org - W + 3) >> 2 with W = sum + carry
+  // + 2, so the subtraction needs one carry-propagate adder.
+  logic [LANES-1:0][DIFF_W-1:0] difference;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [DIFF_W-1:0] scaled;
+      logic [DIFF_W-1:0] sum_bar;
+      logic [DIFF_W-1:0] carry_bar;
+      logic [DIFF_W-1:0] partial;
+      logic [DIFF_W-1:0] partial_carry;
+      scaled        = DIFF_W'(pred_org[lane]) << 2;
+      sum_bar       = ~DIFF_W'(pred_sum[lane]);
+      carry_bar     = ~DIFF_W'(pred_carry[lane]);
+      partial       = scaled ^ sum_bar ^ carry_bar;
+      partial_carry = DIFF_W'({scaled & sum_bar | scaled & carry_bar | sum_bar & carry_bar, 1'b0});
+      difference[lane] = partial + partial_carry + DIFF_W'(3);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,18 +136,33 @@ module ciip_blend
   always_ff @(posedge clk) begin
     res_blk <= pred_blk;
     for (int lane = 0; lane < LANES; lane++) begin
-      res_data[lane] <= RESID_W'(pred_org[lane]) - RESID_W'(pred_data[lane]);
+      res_data[lane] <= difference[lane][DIFF_W-1:2];
     end
   end
 
-  // The stash leaves one cycle ahead of the residual, straight from the
-  // prediction register, so the memory unit sees beat k in cycle S + 7 + k.
-  assign stash_valid = pred_valid;
-  assign stash_rslot = pred_rslot;
-  assign stash_k     = pred_k;
-  assign stash_data  = pred_data;
+  // --------------------------------------------------------------------------
+  // Stash
+  // --------------------------------------------------------------------------
 
-  assign busy = pred_valid | res_valid;
+  // The stash is taken beside the residual, so beat k reaches the memory
+  // unit in cycle S + 9 + k.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stash_valid <= 1'b0;
+    end else begin
+      stash_valid <= pred_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stash_rslot <= pred_rslot;
+    stash_k     <= pred_k;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stash_data[lane] <= SAMPLE_W'((pred_sum[lane] + pred_carry[lane] + SUM_W'(2)) >> 2);
+    end
+  end
+
+  assign busy = pred_valid | res_valid | stash_valid;
 
   // --------------------------------------------------------------------------
   // Stream alignment checks

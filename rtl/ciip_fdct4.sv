@@ -268,8 +268,12 @@ module ciip_fdct4 #(
   logic [SUM_W-1:0]      ee_offset;
   logic                  tree_valid;
   logic                  tree_wide;
-  logic [1:0]            tree_phase;
   logic [TAG_W-1:0]      tree_tag;
+
+  // Per-lane copies of the stage 1 selects, kept apart in synthesis to split
+  // their fan-out over the lane registers
+  (* keep *) logic [3:0] lane_wide;
+  (* keep *) logic [3:0] lane_swap;
 
   if (IN_REG) begin : g_in_reg
     always_ff @(posedge clk) begin
@@ -283,7 +287,8 @@ module ciip_fdct4 #(
     always_ff @(posedge clk) begin
       if (in_valid) begin
         tree_wide   <= in_wide;
-        tree_phase  <= in_phase;
+        lane_wide   <= {4{in_wide}};
+        lane_swap   <= {4{in_wide && in_phase[0]}};
         tree_tag    <= in_tag;
         oa_negate   <= pick_oa_negate;
         oa_offset   <= pick_oa_offset;
@@ -305,7 +310,8 @@ module ciip_fdct4 #(
   end else begin : g_in_wire
     assign tree_valid  = in_valid;
     assign tree_wide   = in_wide;
-    assign tree_phase  = in_phase;
+    assign lane_wide   = {4{in_wide}};
+    assign lane_swap   = {4{in_wide && in_phase[0]}};
     assign tree_tag    = in_tag;
     assign oa_negate   = pick_oa_negate;
     assign oa_offset   = pick_oa_offset;
@@ -361,7 +367,7 @@ module ciip_fdct4 #(
     .K_WIDE  (K_ODD),
     .K_SHORT (K_DUAL)
   ) u_odd_b (
-    .wide   (tree_wide),
+    .wide   (lane_wide[3]),
     .value  (ob_value),
     .negate (ob_negate),
     .offset (ob_offset),
@@ -436,21 +442,24 @@ module ciip_fdct4 #(
     if (tree_valid) begin
       stage_wide <= tree_wide;
       stage_tag  <= tree_tag;
-      if (tree_wide && tree_phase[0]) begin
+      if (lane_swap[0]) begin
         lane_sum[0]   <= eo_sum;
         lane_carry[0] <= eo_carry;
       end else begin
         lane_sum[0]   <= ee_sum;
         lane_carry[0] <= ee_carry;
       end
-      if (tree_wide) begin
+      if (lane_wide[1]) begin
         lane_sum[1]   <= oa_sum;
         lane_carry[1] <= oa_carry;
-        lane_sum[2]   <= even_sum;
-        lane_carry[2] <= even_carry;
       end else begin
         lane_sum[1]   <= even_sum;
         lane_carry[1] <= even_carry;
+      end
+      if (lane_wide[2]) begin
+        lane_sum[2]   <= even_sum;
+        lane_carry[2] <= even_carry;
+      end else begin
         lane_sum[2]   <= eo_sum;
         lane_carry[2] <= eo_carry;
       end

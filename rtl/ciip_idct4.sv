@@ -213,16 +213,30 @@ module ciip_idct4 #(
     end
   end
 
+  // Negated slots are complemented ahead of the tree register, so the trees
+  // see no sign controls and their negate inputs are tied low.
+  logic [1:0][7:0][15:0] pick_odd_signed;
+  logic [1:0][7:0][15:0] pick_even_signed;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        pick_odd_signed[half][slot]  = pick_odd[half][slot] ^ {16{pick_odd_negate[half][slot]}};
+        pick_even_signed[half][slot] = pick_even[half][slot] ^ {16{pick_even_negate[half][slot]}};
+      end
+    end
+  end
+
   // Optional register between the slot multiplexers and the trees
   logic [1:0][7:0][15:0] odd_value;
   logic [1:0][7:0][15:0] even_value;
-  logic [1:0][7:0]       odd_negate;
   logic [1:0][SUM_W-1:0] odd_offset;
-  logic [1:0][7:0]       even_negate;
   logic [1:0][SUM_W-1:0] even_offset;
   logic                  tree_valid;
-  logic                  tree_wide;
   logic [TAG_W-1:0]      tree_tag;
+
+  logic [1:0]            odd_wide;
+  logic [1:0]            even_wide;
 
   if (IN_REG) begin : g_in_reg
     always_ff @(posedge clk) begin
@@ -233,28 +247,42 @@ module ciip_idct4 #(
       end
     end
 
+    // One width flag per tree to split its fan-out. The keep on each block
+    // stops synthesis from merging the copies back into one flop.
+    for (genvar half = 0; half < 2; half++) begin : g_wide
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (in_valid) begin
+          odd_wide[half] <= in_wide;
+        end
+      end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (in_valid) begin
+          even_wide[half] <= in_wide;
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (in_valid) begin
-        tree_wide   <= in_wide;
         tree_tag    <= in_tag;
-        odd_negate  <= pick_odd_negate;
         odd_offset  <= pick_odd_offset;
-        even_negate <= pick_even_negate;
         even_offset <= pick_even_offset;
-        odd_value   <= pick_odd;
-        even_value  <= pick_even;
+        odd_value   <= pick_odd_signed;
+        even_value  <= pick_even_signed;
       end
     end
   end else begin : g_in_wire
     assign tree_valid  = in_valid;
-    assign tree_wide   = in_wide;
+    assign odd_wide    = {2{in_wide}};
+    assign even_wide   = {2{in_wide}};
     assign tree_tag    = in_tag;
-    assign odd_negate  = pick_odd_negate;
     assign odd_offset  = pick_odd_offset;
-    assign even_negate = pick_even_negate;
     assign even_offset = pick_even_offset;
-    assign odd_value   = pick_odd;
-    assign even_value  = pick_even;
+    assign odd_value   = pick_odd_signed;
+    assign even_value  = pick_even_signed;
   end
 
   // --------------------------------------------------------------------------
@@ -274,9 +302,9 @@ module ciip_idct4 #(
       .K_WIDE  (K_ODD),
       .K_SHORT (K_DUAL)
     ) u_odd (
-      .wide   (tree_wide),
+      .wide   (odd_wide[half]),
       .value  (odd_value[half]),
-      .negate (odd_negate[half]),
+      .negate ('0),
       .offset (odd_offset[half]),
       .sum    (odd_sum[half]),
       .carry  (odd_carry[half])
@@ -289,9 +317,9 @@ module ciip_idct4 #(
       .K_WIDE  (K_EVEN),
       .K_SHORT (K_HALF)
     ) u_even (
-      .wide   (tree_wide),
+      .wide   (even_wide[half]),
       .value  (even_value[half]),
-      .negate (even_negate[half]),
+      .negate ('0),
       .offset (even_offset[half]),
       .sum    (even_sum[half]),
       .carry  (even_carry[half])

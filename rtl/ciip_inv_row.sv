@@ -352,7 +352,7 @@ module ciip_inv_row
     .CLIP    (1'b0),
     .TAG_W   ($bits(row_tag_t)),
     .IN_REG  (1'b1),
-    .OUT_REG (1'b0)
+    .OUT_REG (1'b1)
   ) u_idct (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -303,16 +303,20 @@ module ciip_nbr_store
   logic        bnd_intra_q;
   logic [6:0]  bnd_total_q;
   logic [6:0]  bnd_pos_q;
+  logic [3:0]  bnd_grid_row_q;
+  logic [3:0]  bnd_grid_col_q;
 
   always_ff @(posedge clk) begin
     if (bh_valid) begin
-      bnd_x8_q    <= bh_x8;
-      bnd_y8_q    <= bh_y8;
-      bnd_w8_q    <= 4'(bh_w8m1) + 4'd1;
-      bnd_h8_q    <= 4'(bh_h8m1) + 4'd1;
-      bnd_intra_q <= bh_intra;
-      bnd_total_q <= 7'({5'(bh_w8m1) + 5'(bh_h8m1) + 5'd2, 3'b000} - 8'd1);
-      bnd_pos_q   <= '0;
+      bnd_x8_q       <= bh_x8;
+      bnd_y8_q       <= bh_y8;
+      bnd_w8_q       <= 4'(bh_w8m1) + 4'd1;
+      bnd_h8_q       <= 4'(bh_h8m1) + 4'd1;
+      bnd_grid_row_q <= 4'(bh_y8) + 4'(bh_h8m1) + 4'd1;
+      bnd_grid_col_q <= 4'(bh_x8) + 4'(bh_w8m1) + 4'd1;
+      bnd_intra_q    <= bh_intra;
+      bnd_total_q    <= 7'({5'(bh_w8m1) + 5'(bh_h8m1) + 5'd2, 3'b000} - 8'd1);
+      bnd_pos_q      <= '0;
     end else if (bd_valid) begin
       bnd_pos_q <= bnd_pos_q + 7'd6;
     end
@@ -408,8 +412,8 @@ module ciip_nbr_store
   assign write_top  = cm_valid ? cm_top  : bnd_top;
   assign write_left = cm_valid ? cm_left : bnd_left;
   assign write_flag = cm_valid ? 1'b0 : bnd_intra_q;
-  assign grid_row   = cm_valid ? 4'(cm_y8) + (cm_hlog ? 4'd2 : 4'd1) : 4'(bnd_y8_q) + bnd_h8_q;
-  assign grid_col   = cm_valid ? 4'(cm_x8) + (cm_wlog ? 4'd2 : 4'd1) : 4'(bnd_x8_q) + bnd_w8_q;
+  assign grid_row   = cm_valid ? 4'(cm_y8) + (cm_hlog ? 4'd2 : 4'd1) : bnd_grid_row_q;
+  assign grid_col   = cm_valid ? 4'(cm_x8) + (cm_wlog ? 4'd2 : 4'd1) : bnd_grid_col_q;
 
   // The two ports of a side write consecutive groups, or one group in
   // disjoint lanes, so each lane needs one value for even and one for odd

@@ -501,8 +501,11 @@ module ciip_planar
   //
   // (64 - wL - wT) * P + wL * left + wT * top + 32 is taken as six rows,
   // 64 * P, -wL * P, -wT * P and the edge terms with the rounding, and
-  // reduced to a carry-save pair. The two negations add 2 to the constant.
+  // reduced to two carry-save pairs, one for the edges and one for the
+  // planar terms. The two negations add 2 to the constant.
   logic                          p2_valid_q;
+  logic [LANES-1:0][16:0]        p2_edge_sum_q;
+  logic [LANES-1:0][16:0]        p2_edge_carry_q;
   logic [LANES-1:0][16:0]        p2_sum_q;
   logic [LANES-1:0][16:0]        p2_carry_q;
   logic [1:0]                    p2_wgt_q;
@@ -513,7 +516,8 @@ module ciip_planar
   logic [LANES-1:0][15:0]        top_edge;
   logic [LANES-1:0][16:0]        left_weighted;
   logic [LANES-1:0][16:0]        top_weighted;
-  logic [LANES-1:0][5:0][16:0]   filter_rows;
+  logic [LANES-1:0][16:0]        edge_sum;
+  logic [LANES-1:0][16:0]        edge_carry;
   logic [LANES-1:0][16:0]        filter_sum;
   logic [LANES-1:0][16:0]        filter_carry;
 
@@ -531,21 +535,24 @@ module ciip_planar
         left_weighted[l] |= {17{p1_left_sel_q[l][k]}} & (17'(planar[l]) << (5 - k));
         top_weighted[l]  |= {17{p1_top_sel_q[k]}} & (17'(planar[l]) << (5 - k));
       end
-      filter_rows[l][0] = 17'(left_edge[l]);
-      filter_rows[l][1] = 17'(top_edge[l]);
-      filter_rows[l][2] = 17'd34;
-      filter_rows[l][3] = {1'b0, planar[l], 6'b000000};
-      filter_rows[l][4] = ~left_weighted[l];
-      filter_rows[l][5] = ~top_weighted[l];
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_filter
     ciip_csa_tree #(
-      .ROWS  (6),
+      .ROWS  (3),
       .WIDTH (17)
-    ) u_filter_tree (
-      .rows  (filter_rows[lane]),
+    ) u_edge_tree (
+      .rows  ({17'(left_edge[lane]), 17'(top_edge[lane]), 17'd34}),
+      .sum   (edge_sum[lane]),
+      .carry (edge_carry[lane])
+    );
+
+    ciip_csa_tree #(
+      .ROWS  (3),
+      .WIDTH (17)
+    ) u_planar_tree (
+      .rows  ({{1'b0, planar[lane], 6'b000000}, ~left_weighted[lane], ~top_weighted[lane]}),
       .sum   (filter_sum[lane]),
       .carry (filter_carry[lane])
     );
@@ -561,9 +568,11 @@ module ciip_planar
 
   always_ff @(posedge clk) begin
     if (p1_valid_q) begin
-      p2_sum_q   <= filter_sum;
-      p2_carry_q <= filter_carry;
-      p2_wgt_q   <= p1_wgt_q;
+      p2_edge_sum_q   <= edge_sum;
+      p2_edge_carry_q <= edge_carry;
+      p2_sum_q        <= filter_sum;
+      p2_carry_q      <= filter_carry;
+      p2_wgt_q        <= p1_wgt_q;
     end
   end
 
@@ -571,14 +580,27 @@ module ciip_planar
   // Stage 3: filter add
   // ==========================================================================
 
+  logic [LANES-1:0][16:0]        mixed_sum;
+  logic [LANES-1:0][16:0]        mixed_carry;
   logic [LANES-1:0][16:0]        mixed;
   logic                          p3_valid_q;
   sample_t [LANES-1:0]           p3_data_q;
   logic [1:0]                    p3_wgt_q;
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_mixed
+    ciip_csa_tree #(
+      .ROWS  (4),
+      .WIDTH (17)
+    ) u_mixed_tree (
+      .rows  ({p2_edge_sum_q[lane], p2_edge_carry_q[lane], p2_sum_q[lane], p2_carry_q[lane]}),
+      .sum   (mixed_sum[lane]),
+      .carry (mixed_carry[lane])
+    );
+  end
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      mixed[l] = p2_sum_q[l] + p2_carry_q[l];
+      mixed[l] = mixed_sum[l] + mixed_carry[l];
     end
   end
 

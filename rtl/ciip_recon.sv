@@ -113,6 +113,10 @@ module ciip_recon
   logic [4:0]        pred_limit_q;
   logic              pred_last;
   logic [8:0]        stash_ahead_q;
+  logic              stash_any_q;
+  logic              pred_take;
+  logic [8:0]        stash_ahead_next;
+  logic              stash_any_next;
   logic [PRED_W-1:0] pred_out_q;
   logic              pred_pop;
 
@@ -121,14 +125,37 @@ module ciip_recon
   assign pred_rd_word = {ctx_rslot[pred_cand], pred_word_q};
 
   // A prediction word is read only after its stash write
-  assign pred_rd = (pred_ptr != wr_ptr) & (stash_ahead_q != 9'd0)
+  assign pred_rd = (pred_ptr != wr_ptr) & stash_any_q
                  & (pred_out_q != PRED_W'(PRED_CREDITS));
+
+  // The grant comes back late from the memory unit, so the stash count and
+  // its nonzero flag are formed for every step first and the grant only
+  // selects. stash_any_q always equals stash_ahead_q != 0.
+  assign pred_take = pred_rd & pred_rd_grant;
+
+  always_comb begin
+    case ({stash_wr, pred_take})
+      2'b10: begin
+        stash_ahead_next = stash_ahead_q + 9'd1;
+        stash_any_next   = stash_ahead_q != 9'h1ff;
+      end
+      2'b01: begin
+        stash_ahead_next = stash_ahead_q - 9'd1;
+        stash_any_next   = stash_ahead_q != 9'd1;
+      end
+      default: begin
+        stash_ahead_next = stash_ahead_q;
+        stash_any_next   = stash_any_q;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pred_ptr      <= '0;
       pred_word_q   <= '0;
       stash_ahead_q <= '0;
+      stash_any_q   <= 1'b0;
       pred_out_q    <= '0;
     end else begin
       if (pred_rd & pred_rd_grant) begin
@@ -136,7 +163,8 @@ module ciip_recon
         if (pred_last)
           pred_ptr <= pred_ptr + 4'd1;
       end
-      stash_ahead_q <= stash_ahead_q + 9'(stash_wr) - 9'(pred_rd & pred_rd_grant);
+      stash_ahead_q <= stash_ahead_next;
+      stash_any_q   <= stash_any_next;
       pred_out_q    <= pred_out_q + PRED_W'(pred_rd & pred_rd_grant) - PRED_W'(pred_pop);
     end
   end
@@ -507,7 +535,7 @@ module ciip_recon
 
   assign busy = (wr_ptr != use_ptr) | in_valid | j_valid | a_valid | b_valid | c_valid | rb_valid
               | ~write_empty | ~ssd_empty | ~rate_empty | (written_q != 3'd0) | done_valid
-              | ~pred_empty | ~org_empty | (stash_ahead_q != 9'd0);
+              | ~pred_empty | ~org_empty | stash_any_q;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -515,6 +543,8 @@ module ciip_recon
         else $error("ciip_recon: stale prediction word limit");
       assert (!(in_valid && (pred_empty || org_empty)))
         else $error("ciip_recon: prefetch behind the residual stream");
+      assert (stash_any_q == (stash_ahead_q != 9'd0))
+        else $error("ciip_recon: stash flag out of step");
       assert (!(in_valid && in_blk.first && use_ptr == wr_ptr))
         else $error("ciip_recon: residual block without a start");
       assert (!(in_valid && in_blk.cand != order_q[use_ptr[2:0]]))

@@ -523,9 +523,17 @@ module ciip_seq
   assign head_obuf = ctx_obuf[head_cand];
   assign head_mblk = slot_mblk[head_cand];
 
-  assign head_ok = start_count != 4'd0 &&
-                   org_full[head_obuf] && !stale[head_obuf] &&
-                   mrg_cnt_done[head_mblk] &&
+  // Buffer and merge conditions are formed for every slot, so the queue
+  // head only selects one of them and not a chain of table lookups.
+  logic [CAND_SLOTS-1:0] slot_ready;
+
+  always_comb begin
+    for (int c = 0; c < CAND_SLOTS; c++) begin
+      slot_ready[c] = org_full[ctx_obuf[c]] && !stale[ctx_obuf[c]] && mrg_cnt_done[slot_mblk[c]];
+    end
+  end
+
+  assign head_ok = start_count != 4'd0 && slot_ready[head_cand] &&
                    |rslot_free && !nbr_busy && !rg_busy;
 
   assign entry_ok = org_full[cur_obuf] && !stale[cur_obuf] &&
