@@ -78,11 +78,11 @@ project's README.
      - 64
      - 64
    * - Candidate latency, earliest start to cost record
-     - 240
+     - 241
      - 250
    * - Commit latency
      - 4
      - 6
    * - CU turnaround with a 50-cycle mode decision
-     - 296
+     - 297
      -

@@ -112,18 +112,19 @@ first memory read.
    * - Quantizer and dequantizer
      - 6
    * - Inverse column pass, transpose write and read, inverse row pass
-     - 12
+     - 13
    * - Reconstruction, memory write, SSD and record
      - 9
    * - Three block times
      - 192
    * - Total, against a bound of 250
-     - 240
+     - 241
 
 The total is the latency that the testbench measures from a candidate's
 earliest possible start to its cost record. The planned margin of 16 cycles
-was reduced to 10 by the registers that the first placement called for: one
-in the front end, two in each transform and one in the reconstruction.
+was reduced to 9 by the registers that the placements called for: one in
+the front end, two in the forward transform, three in the inverse transform
+and one in the reconstruction.
 
 The rate estimate reads the level store while the inverse transform runs, and
 is ready before the SSD closes. The commit loop has its own bound of 6 cycles

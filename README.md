@@ -22,7 +22,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Core clock, slow corner, setup | 0.943 ns, WNS >= 0 at sign-off | WNS -124 ps, TNS -153 ns after detailed placement, ideal clocks | P2 |
 | Hold at the fast corner | >= 0 | -13 ps, not repaired before the clock tree | P2 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
-| Candidate latency | <= 250 cycles | 240 | bench `test=workload` |
+| Candidate latency | <= 250 cycles | 241 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
 | Cells | about 50,000 | 170,391 (flat synthesis), 157,972 other than buffers and ties | P2 |
 | Starting utilization | 52% | 52% (core 397.44 x 198.72 um) | P2 |
@@ -36,7 +36,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 ## 2 Status
 
 Closed: the specification (`doc/`), the bit-exact reference model, the full
-RTL at four lanes, the self-checking testbench (eleven runs, all passing,
+RTL at four lanes, the self-checking testbench (twelve runs, all passing,
 with coverage of 99.6% of lines and 99.4% of branches and mutants caught as
 sign-off requires), the constraints of both modes, synthesis and the
 project's own stages from floorplan to detailed placement, and the landing
