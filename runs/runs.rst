@@ -41,6 +41,16 @@ the clock tree yet. Area is the placed standard-cell and macro area.
      - not routed
      - 40,862
      - Second Placement After RTL Pipelining
+   * - P3
+     - 0bac0ed
+     - detailed placement
+     - -102
+     - -100,107
+     - -15
+     - not routed
+     - not routed
+     - 40,722
+     - Third Placement After the Second Round
 
 The checks of the flow were each seen to fail on a broken input, as the
 record Flow Checks on Bad Inputs gives.

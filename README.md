@@ -9,7 +9,7 @@ at 1.06 GHz with 17 SRAM macros and a four-lane datapath.
 
 ![Placed layout](runs/pictures/placed.png)
 
-The picture shows the detailed placement of run P2 (macros dark, standard
+The picture shows the detailed placement of run P3 (macros dark, standard
 cells coloured by unit where their names keep it, grey otherwise).
 
 ## 1 Targets and results
@@ -19,16 +19,16 @@ results and the run that gave each. Each run has a record in the run table of `r
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 0.943 ns, WNS >= 0 at sign-off | WNS -124 ps, TNS -153 ns after detailed placement, ideal clocks | P2 |
-| Hold at the fast corner | >= 0 | -13 ps, not repaired before the clock tree | P2 |
+| Core clock, slow corner, setup | 0.943 ns, WNS >= 0 at sign-off | WNS -102 ps, TNS -100 ns after detailed placement, ideal clocks | P3 |
+| Hold at the fast corner | >= 0 | -15 ps, not repaired before the clock tree | P3 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
 | Candidate latency | <= 250 cycles | 241 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
-| Cells | about 50,000 | 170,391 (flat synthesis), 157,972 other than buffers and ties | P2 |
-| Starting utilization | 52% | 52% (core 397.44 x 198.72 um) | P2 |
-| SLVT share | <= 32% of cells | 12.6% of placed cells | P2 |
-| Signal layers | M1 to M7, M8 and M9 for power | grid M1, M2, M5, M6, M8, M9, pins on M9 | P2 |
-| Scan chains | 16 | scan flops placed, chains not stitched | P2 |
+| Cells | about 50,000 | 168,565 (flat synthesis), 156,215 other than buffers and ties | P3 |
+| Starting utilization | 52% | 52% (core 397.44 x 198.72 um) | P3 |
+| SLVT share | <= 32% of cells | 12.4% of placed cells | P3 |
+| Signal layers | M1 to M7, M8 and M9 for power | grid M1, M2, M5, M6, M8, M9, pins on M9 | P3 |
+| Scan chains | 16 | scan flops placed, chains not stitched | P3 |
 | Idle power ratio | <= 15% | not measured | |
 | Static IR drop | <= 3% per rail | not measured | |
 | Sign-off at both corners | SIGNOFF PASS | not run on a routed design | |
@@ -44,15 +44,19 @@ check.
 
 Open:
 
-1. Setup at the slow corner is not met at placement (run P2).
+1. Setup at the slow corner is not met at placement: WNS -102 ps (run P3)
+   against -47 ps for this stage. The forward column pass's snoop path is
+   the worst group.
 2. The synthesized netlist holds about three times the planned 50,000
    cells, and the count other than buffers and ties is at the sign-off size
    limit of 150,000 (section 3).
 3. Scan stitching, the clock tree, routing, GDS and a whole sign-off run are
    not done. The stage scripts after detailed placement are written but have
    not run on the full design.
-4. Six control mutants survive. The mutants check passes its bars, and
-   better tests for the survivors are being added.
+4. Five mutants survive the current draw (28 of 30 over all modules and
+   17 of 20 in control logic, both above the bars). Two need tests that are
+   not written yet, and three cannot be shown at the ports; the cases
+   README lists them.
 
 The design is not signed off.
 
@@ -85,4 +89,5 @@ GNU make.
 
 ## 5 Source of the figures
 
-The figures above come from commit 9cc4be6 (RTL) and the flow of the commit that records run P2.
+The figures above come from the RTL of commit 0bac0ed and the flow of the
+commit that records run P3; the bench figures come from the same RTL.
