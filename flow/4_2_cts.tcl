@@ -48,6 +48,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   $inst setPlacementStatus PLACED
   incr slot
 }
+# From the middle of the die each root gate drives a subtree across it, and
+# ICGx1 took up to 175 ps there. ICGx4 has the same pins and function.
+set strong [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst $root_gates { $inst swapMaster $strong }
 detailed_placement
 foreach inst $root_gates { $inst setPlacementStatus LOCKED }
 

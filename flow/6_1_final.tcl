@@ -36,8 +36,8 @@ foreach inst [$block getInsts] {
   incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
   if {[$master getType] eq "CORE_WELLTAP"} { incr taps }
 }
-set site [lindex [$block getRows] 0]
-set site_area [expr {[[$site getSite] getWidth] * [[$site getSite] getHeight]}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_area [expr {[$site getWidth] * [$site getHeight]}]
 set empty [expr {($row_area - $cell_area) / $site_area}]
 if {$empty != 0} { utl::error FLW 60 "$empty row sites are not filled" }
 if {!$taps} { utl::error FLW 61 "no tap cells left" }

@@ -4,8 +4,7 @@ ciip_eval Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
-with ideal clocks and placement-estimated wires, because no run has reached
-the clock tree yet. Area is the placed standard-cell and macro area.
+with placement-estimated wires, and with ideal clocks except in run C1. Area is the placed standard-cell and macro area.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +50,16 @@ the clock tree yet. Area is the placed standard-cell and macro area.
      - not routed
      - 40,722
      - Third Placement After the Second Round
+   * - C1
+     - before 82819b4 (P1 database)
+     - clock tree and repair
+     - -238
+     - -845,593
+     - -20
+     - not routed
+     - not routed
+     - not recorded
+     - Clock Tree Trial on the First Placement
 
 The checks of the flow were each seen to fail on a broken input, as the
 record Flow Checks on Bad Inputs gives.
