@@ -28,7 +28,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Starting utilization | 52% | 52% (core 397.44 x 198.72 um) | P3 |
 | SLVT share | <= 32% of cells | 12.4% of placed cells | P3 |
 | Signal layers | M1 to M7, M8 and M9 for power | grid M1, M2, M5, M6, M8, M9, pins on M9 | P3 |
-| Scan chains | 16 | scan flops placed, chains not stitched | P3 |
+| Scan chains | 16 | 16 stitched on the first placement (15 of 1,631 or 1,632 flip-flops, one of 82 on pclk) | C1 |
 | Idle power ratio | <= 15% | not measured | |
 | Static IR drop | <= 3% per rail | not measured | |
 | Sign-off at both corners | SIGNOFF PASS | not run on a routed design | |
@@ -51,8 +51,9 @@ Open:
    cells, and the count other than buffers and ties is at the sign-off size
    limit of 150,000 (section 3).
 3. Scan stitching, the clock tree, routing, GDS and a whole sign-off run are
-   not done. The stage scripts after detailed placement are written but have
-   not run on the full design.
+   not done on the current RTL. Scan stitching and the clock tree ran once on
+   the first placement's database (run C1); routing and GDS have run on a
+   small stand-in netlist only.
 4. Five mutants survive the current draw (28 of 30 over all modules and
    17 of 20 in control logic, both above the bars). Two need tests that are
    not written yet, and three cannot be shown at the ports; the cases
