@@ -42,7 +42,7 @@ synth: $(RESULTS_DIR)/1_synth.odb
 # ABC takes about ten minutes, so each netlist is also kept under
 # /var/cache by the hash of its sources, scripts, clock period and Yosys
 # version, and a later run with the same inputs copies it back. A landing
-# check (CI set) always synthesizes afresh, so it starts from nothing.
+# check (CI set) always synthesizes afresh and leaves the cache alone.
 SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth.tcl
 SYNTH_KEY   := $(shell (cat $(SYNTH_INPUTS); grep -m1 -- -period $(SDC_FILE); yosys -V) 2>/dev/null \
                  | sha1sum | cut -c1-16)
@@ -58,10 +58,12 @@ $(RESULTS_DIR)/1_synth.odb: $(SYNTH_INPUTS) $(SDC_FILE)
 	else \
 	  $(ORFS) clean_synth; \
 	  $(ORFS) synth; \
-	  rm -rf $(SYNTH_CACHE).part; \
-	  mkdir -p $(SYNTH_CACHE).part; \
-	  cp $(addprefix $(RESULTS_DIR)/,$(SYNTH_FILES)) $(REPORTS_DIR)/synth_stat.txt $(SYNTH_CACHE).part/; \
-	  mv $(SYNTH_CACHE).part $(SYNTH_CACHE); \
+	  if [[ -z "$${CI:-}" ]]; then \
+	    rm -rf $(SYNTH_CACHE) $(SYNTH_CACHE).part; \
+	    mkdir -p $(SYNTH_CACHE).part; \
+	    cp $(addprefix $(RESULTS_DIR)/,$(SYNTH_FILES)) $(REPORTS_DIR)/synth_stat.txt $(SYNTH_CACHE).part/; \
+	    mv -T $(SYNTH_CACHE).part $(SYNTH_CACHE); \
+	  fi; \
 	fi
 
 # Cell count by module instance, from a netlist that keeps every module.

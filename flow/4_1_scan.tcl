@@ -1,5 +1,5 @@
 # ============================================================================
-# 4_1_scan.tcl  Scan flops and sixteen chains stitched by location
+# 4_1_scan.tcl  Sixteen scan chains stitched by location
 # ============================================================================
 
 source flow/load.tcl

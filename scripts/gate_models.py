@@ -17,12 +17,14 @@ def fail(message):
     sys.exit(1)
 
 
-def cell_models(path):
+def cell_models(path, delayed):
     """Write the kit's RVT models, renamed for every Vt, to path.
 
     The kit ships RVT models only, and the netlist also holds LVT and SLVT
-    cells. Flop outputs get a 1 ns delay, because in a zero-delay netlist a
-    flop behind a deeper clock buffer would see its neighbour's new value.
+    cells. With delayed, flop outputs change 50 ps after the clock, because
+    in Icarus a flop behind a deeper clock buffer of a zero-delay netlist
+    would otherwise see its neighbour's new value. Verilator orders derived
+    clocks itself and runs far slower with delays, so it takes them without.
     """
     files = sorted(name for name in os.listdir(STDCELL) if re.match(r"asap7sc7p5t_\w+\.v$", name))
     if not files:
@@ -34,7 +36,8 @@ def cell_models(path):
             text = source.read()
         primitives += re.findall(r"^primitive\b.*?^endprimitive\b", text, re.S | re.M)
         text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.S | re.M)
-        text = re.sub(r"\bbuf \((QN?), (int_fwire_I?QN?)\);", r"buf #1 (\1, \2);", text)
+        if delayed:
+            text = re.sub(r"\bbuf \((QN?), (int_fwire_I?QN?)\);", r"buf #0.05 (\1, \2);", text)
         modules.append(text)
     with open(path, "w") as out:
         out.write("`timescale 1ns/10ps\n")
