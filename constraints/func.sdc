@@ -66,11 +66,23 @@ set_input_delay  {*}$core -min 0   [get_ports {me_n_valid me_n_data[*] me_s_read
 set_output_delay {*}$core -max 330 [get_ports {me_n_ready me_s_valid me_s_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {me_n_ready me_s_valid me_s_data[*]}]
 
-# South: scan ports, timed at half the core period as in shift
-set_input_delay  {*}$core -max 471 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 471 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+# South: scan ports. With scan_en at 0 the scan inputs still have setup
+# and hold arcs, so the chain ends are timed like port registers. Chain 15
+# holds the pclk registers.
+set scan_core_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                              scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+                              scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+                              scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+                              scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay  {*}$core -max 471 $scan_core_in
+set_input_delay  {*}$core -min 0   $scan_core_in
+set_output_delay {*}$core -max 471 $scan_core_out
+set_output_delay {*}$core -min 0   $scan_core_out
+set_input_delay  {*}$apb  -max 5000 [get_ports {scan_in[15]}]
+set_input_delay  {*}$apb  -min 0    [get_ports {scan_in[15]}]
+set_output_delay {*}$apb  -max 5000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb  -min 0    [get_ports {scan_out[15]}]
 
 # South: APB
 set_input_delay  {*}$apb -max 5000 [get_ports {paddr[*] psel penable pwrite pwdata[*]}]

@@ -10,6 +10,17 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The channel-mouth blockages steer global placement only. Left in, they
+# make each later legalization reject the taps and end caps under them.
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    incr soft
+  }
+}
+utl::info FLW 19 "$soft soft placement blockages removed"
+
 # ----------------------------------------------------------------------------
 # Nets and drivers
 # ----------------------------------------------------------------------------

@@ -168,6 +168,7 @@ module ciip_east
   // --------------------------------------------------------------------------
 
   logic rec_out_valid;
+  logic rec_out_last;
 
   ciip_skid #(
     .WIDTH (129)
@@ -179,11 +180,13 @@ module ciip_east
     .in_data   ({rod_last, rod_data}),
     .out_valid (rec_out_valid),
     .out_ready (rec_ready),
-    .out_data  ({rec_last, rec_data})
+    .out_data  ({rec_out_last, rec_data})
   );
 
+  // The slice entries have no reset, so an empty slice shows last low.
   assign rec_valid = rec_out_valid & rst_n_raw;
-  assign rec_done  = rec_out_valid & rec_ready & rec_last;
+  assign rec_last  = rec_out_last & rec_out_valid;
+  assign rec_done  = rec_out_valid & rec_ready & rec_out_last;
 
   assign busy = cmd_msg_valid | cost_out_valid | rec_out_valid;
 
