@@ -29,6 +29,18 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL         = $(wildcard rtl/*.sv rtl/macros/*.sv)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
+# Content stamps. A stamp is rewritten only when its file's content
+# changes, so a stage is redone on a changed input and never on a touched
+# one.
+STAMPS = build/stamps
+stamp  = $(addprefix $(STAMPS)/,$(addsuffix .sha1,$(1)))
+
+$(STAMPS)/%.sha1: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum $< | cmp -s - $@ 2> /dev/null || sha1sum $< > $@
+
+FORCE:
+
 .PHONY: all synth floorplan global_place place early check_floorplan units units_stat ci clean_flow
 
 all: place
@@ -49,7 +61,7 @@ SYNTH_KEY   := $(shell (cat $(SYNTH_INPUTS); grep -m1 -- -period $(SDC_FILE); yo
 SYNTH_CACHE  = /var/cache/ciip/synth/$(FLOW_VARIANT)-$(SYNTH_KEY)
 SYNTH_FILES  = 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc
 
-$(RESULTS_DIR)/1_synth.odb: $(SYNTH_INPUTS) $(SDC_FILE)
+$(RESULTS_DIR)/1_synth.odb: $(call stamp,$(SYNTH_INPUTS) $(SDC_FILE))
 	@if [[ -z "$${CI:-}" && -f $(SYNTH_CACHE)/1_synth.odb ]]; then \
 	  mkdir -p $(RESULTS_DIR) $(REPORTS_DIR); \
 	  cp $(addprefix $(SYNTH_CACHE)/,$(SYNTH_FILES)) $(RESULTS_DIR)/; \
@@ -84,7 +96,7 @@ units_stat:
 # Each stage reads the database of the one before and writes its own, so a
 # change restarts the flow at the first stage that it touches.
 define stage
-$(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(2).odb flow/$(1).tcl flow/load.tcl $(CONSTRAINTS)
+$(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(2).odb $(call stamp,flow/$(1).tcl flow/load.tcl $(CONSTRAINTS))
 	@mkdir -p $(LOG_DIR)
 	@echo "== $(1)"
 	@$(OPENROAD) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -25 $(LOG_DIR)/$(1).log; exit 1)
@@ -117,12 +129,12 @@ early: $(PLACED)
 check_floorplan: $(PLACED)
 	PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The landing check: the model self-test, sign-off's lock, design, bench and
-# mutants, then the flow through global placement with its own checks, the
+# The landing check: the model self-test, sign-off's lock, design, bench,
+# coverage and mutants, then the flow through global placement with its own checks, the
 # early sign-off of that database and the floorplan targets.
 ci:
 	python3 model/test_ciip_model.py
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) global_place
 	$(MAKE) early PLACED=$(RESULTS_DIR)/3_1_global_place.odb
 	$(MAKE) check_floorplan PLACED=$(RESULTS_DIR)/3_1_global_place.odb

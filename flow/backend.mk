@@ -23,18 +23,27 @@ CONSTRAINTS         ?= $(wildcard constraints/*.sdc)
 # The last database of the placement stages.
 export PLACED_STAGE ?= 3_3_detail_place
 
-.PHONY: scan cts grt route final gds backend clock_report clock_report_cts \
+.PHONY: scan cts grt route final gds views backend clock_report clock_report_cts signoff \
         scan_shift xcheck slvt_share idle_power utilization own_checks
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
+STAMPS ?= build/stamps
+stamp   = $(addprefix $(STAMPS)/,$(addsuffix .sha1,$(1)))
+
+$(STAMPS)/%.sha1: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum $< | cmp -s - $@ 2> /dev/null || sha1sum $< > $@
+
+FORCE:
+
 BACKEND_SCRIPTS = flow/load.tcl flow/backend.tcl $(CONSTRAINTS)
 
 # $(1) stage script, $(2) database it reads, $(3) database it writes
 define backend_stage
-$(RESULTS_DIR)/$(3).odb: $(RESULTS_DIR)/$(2).odb flow/$(1).tcl $(BACKEND_SCRIPTS)
+$(RESULTS_DIR)/$(3).odb: $(RESULTS_DIR)/$(2).odb $(call stamp,flow/$(1).tcl $(BACKEND_SCRIPTS))
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@echo "== $(1)"
 	@$(OPENROAD) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -25 $(LOG_DIR)/$(1).log; exit 1)
@@ -86,8 +95,22 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(OBJECTS_DIR)/klayout.ly
 
 gds: $(RESULTS_DIR)/6_final.gds
 
-# GDS, netlist and parasitics of both corners for hand-off.
-backend: gds
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One session for each corner's timing model. The slow session also writes
+# the LEF abstract.
+$(RESULTS_DIR)/ciip_eval_%.lib: $(RESULTS_DIR)/6_final.odb $(call stamp,flow/6_3_views.tcl $(BACKEND_SCRIPTS))
+	@echo "== 6_3_views $*"
+	@LOAD_CORNER=$* $(OPENROAD) flow/6_3_views.tcl > $(LOG_DIR)/6_3_views_$*.log 2>&1 \
+	  || (tail -25 $(LOG_DIR)/6_3_views_$*.log; exit 1)
+
+views: $(RESULTS_DIR)/ciip_eval_slow.lib $(RESULTS_DIR)/ciip_eval_fast.lib
+
+# GDS, LEF abstract, timing models, netlist and parasitics of both corners
+# for hand-off.
+backend: gds views
 
 # ----------------------------------------------------------------------------
 # Clock report
@@ -128,3 +151,12 @@ utilization: $(RESULTS_DIR)/6_final.odb
 	scripts/utilization $(RESULTS_DIR)/2_1_floorplan.odb $(RESULTS_DIR)/6_final.odb
 
 own_checks: scan_shift xcheck slvt_share idle_power utilization
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# From a clean checkout this runs synthesis, every stage to GDS, the clock
+# report and the own checks, then every group of the sign-off command.
+signoff: backend clock_report own_checks
+	signoff run signoff/ciip_eval.toml -D variant=$(FLOW_VARIANT)

@@ -36,9 +36,16 @@ source $platform/liberty_suppressions.tcl
 suppress_message STA 1111
 suppress_message STA 1140
 
-define_corners slow fast
-foreach file [corner_libraries SS] { read_liberty -corner slow $file }
-foreach file [corner_libraries FF] { read_liberty -corner fast $file }
+# A timing view is written with its own corner alone, because with both
+# loaded the fast view takes the slow clock-to-output.
+set corners {slow fast}
+if {[info exists ::env(LOAD_CORNER)]} { set corners $::env(LOAD_CORNER) }
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [corner_libraries [dict get {slow SS fast FF} $corner]] {
+    read_liberty -corner $corner $file
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Stage database

@@ -6,10 +6,13 @@ include  = "signoff/ciip_eval.limits.toml"
 design   = "design.json"
 patience = 3
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/ciip_eval/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/ciip_eval/base/6_final.odb"
-gds   = "build/flow/results/asap7/ciip_eval/base/6_final.gds"
+synth = "build/flow/results/asap7/ciip_eval/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/ciip_eval/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/ciip_eval/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
