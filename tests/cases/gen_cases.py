@@ -396,11 +396,15 @@ class Case:
         if self.message(model.commit_message(tag)) is not None:
             raise CaseError("%s: commit of tag %d takes effect" % (self.name, tag))
 
-    def boundary(self, x, y, w, h, intra, commit=True, values=None, beats=None, burst=False):
-        """Boundary of another mode, samples from the picture unless given."""
+    def boundary(self, x, y, w, h, intra, commit=True, values=None, beats=None, burst=False, samples=None):
+        """Boundary of another mode, samples from the picture unless given flat or as (bottom, right)."""
         if burst:
             self.flush()
-        if values is None:
+        if samples is not None:
+            bottom, right = samples
+            if len(bottom) != w or len(right) != h or bottom[-1] != right[-1]:
+                raise CaseError("%s: boundary samples do not fit a %dx%d CU" % (self.name, w, h))
+        elif values is None:
             bottom = [self.picture.sample(64 * self.xctb + x + c, 64 * self.yctb + y + h - 1) for c in range(w)]
             right = [self.picture.sample(64 * self.xctb + x + w - 1, 64 * self.yctb + y + r) for r in range(h)]
         else:
@@ -694,6 +698,71 @@ def case_slots():
     return case
 
 
+# ----------------------------------------------------------------------------
+# PDPC rounding edges
+# ----------------------------------------------------------------------------
+
+EDGE_ROW = 5
+
+
+def pdpc_row_sums(corner, top, left, w, h, y):
+    """Filtered top references and the PDPC sums of row y before the shift by 6, every reference available."""
+    _, top_f, left_f = model.filter_references(corner, top, left)
+    log2w = model.log2_side(w)
+    log2h = model.log2_side(h)
+    sums = []
+    for x in range(w):
+        vertical = ((h - 1 - y) * top_f[x] + (y + 1) * left_f[h]) << log2w
+        horizontal = ((w - 1 - x) * left_f[y] + (x + 1) * top_f[w]) << log2h
+        planar = (vertical + horizontal + w * h) >> (log2w + log2h + 1)
+        weight_left = 32 >> x
+        weight_top = 32 >> y
+        sums.append(left_f[y] * weight_left + top_f[x] * weight_top + (64 - weight_left - weight_top) * planar + 32)
+    return top_f, sums
+
+
+def rounding_edges(corner, top, left, w, h):
+    """First column of each kind and column phase in row 5. An "up" sum is one below a multiple of 64 at an even
+    top reference, a "down" sum is a multiple of 64 at an odd one."""
+    top_f, sums = pdpc_row_sums(corner, top, left, w, h, EDGE_ROW)
+    found = {}
+    for x in range(w):
+        if top_f[x] % 2 == 0 and sums[x] % 64 == 63:
+            found.setdefault(("up", x % 4), x)
+        if top_f[x] % 2 == 1 and sums[x] % 64 == 0:
+            found.setdefault(("down", x % 4), x)
+    return found
+
+
+def edge_top_row(seed, corner, top, left, w, h, steps=40000):
+    """Raw top references moved at random, a move kept unless it loses an edge, until all eight edges are found."""
+    rng = random.Random(seed)
+    top = list(top)
+    count = len(rounding_edges(corner, top, left, w, h))
+    for _ in range(steps):
+        if count == 8:
+            return top
+        column = rng.randrange(w + 1)
+        old = top[column]
+        top[column] = model.clip3(0, model.MAX_SAMPLE, old + rng.randint(-24, 24))
+        moved = len(rounding_edges(corner, top, left, w, h))
+        if moved >= count:
+            count = moved
+        else:
+            top[column] = old
+    return None
+
+
+def edge_merge(intra, weight, step, near):
+    """Merge sample close to near at which an intra sample one step away changes the blend."""
+    for distance in range(4):
+        for merge in (near + distance, near - distance):
+            blended = [(weight * (intra + d) + (4 - weight) * merge + 2) >> 2 for d in (0, step)]
+            if 0 <= merge <= model.MAX_SAMPLE and blended[0] != blended[1]:
+                return merge
+    raise CaseError("no merge sample moves the blend at intra %d, weight %d" % (intra, weight))
+
+
 def case_corner():
     """Above-left sample kept in the corner table, line above from the top-line memory."""
     picture = Picture(505)
@@ -737,6 +806,42 @@ def case_corner():
     if not case.available(48, 0, 16, 16) & model.AV_ABOVE_RIGHT1:
         raise CaseError("corner: columns 64 to 79 are not in use")
     case.cu(48, 0, 16, 16, 30, 2)
+
+    # PDPC rounding edges. Row 5 is the only row that weights the filtered top reference by one, so the
+    # parity of that reference shows only there, and the line above is searched to put both edges in row 5.
+    x, y, w, h = 16, 32, 16, 16
+    corner = 590
+    left = [560 + 4 * r for r in range(2 * h)]
+    top = None
+    for seed in range(20):
+        top = edge_top_row(seed, corner, [620 + 3 * c for c in range(2 * w)], left, w, h)
+        if top is not None:
+            break
+    if top is None:
+        raise CaseError("corner: no top row puts every column phase on both rounding edges")
+
+    # Line above (row 31, corner in column 15) and left column (column 15) as boundaries of another mode
+    above = [corner] * 8 + top
+    case.boundary(8, 24, 40, 8, 1, samples=(above, [above[-1]] * 8))
+    case.boundary(8, 32, 8, 32, 1, samples=([left[-1]] * 8, left))
+    avail = case.available(x, y, w, h)
+    if avail != model.AV_ALL:
+        raise CaseError("corner: rounding-edge CU has availability %02x" % avail)
+
+    # Merge samples at the edges chosen so that one step of the intra sample changes the blend
+    weight = model.ciip_weight(avail, 1, 1)
+    intra = model.planar(top, left, corner, w, h)
+    if [value >> 6 for value in pdpc_row_sums(corner, top, left, w, h, EDGE_ROW)[1]] != intra[EDGE_ROW]:
+        raise CaseError("corner: row sums differ from the model's planar prediction")
+    edges = rounding_edges(corner, top, left, w, h)
+    indices = []
+    for qp, noise in ((10, 6), (30, 12)):
+        block = case.merge_block(x, y, w, h, noise)
+        for (kind, _), column in edges.items():
+            step = 1 if kind == "up" else -1
+            block[EDGE_ROW][column] = edge_merge(intra[EDGE_ROW][column], weight, step, block[EDGE_ROW][column])
+        indices.append(case.candidate(x, y, w, h, qp, avail=avail, block=block))
+    case.commit(case.best(indices), delay=DECISION_CYCLES)
     case.finish()
     return case
 
@@ -772,6 +877,36 @@ def case_qp():
     if case.record(saturated)[3] != model.WRATE_MAX or case.record(plain)[3] == model.WRATE_MAX:
         raise CaseError("qp: the noisy block does not separate saturation")
     case.commit(plain)
+
+    # Odd rate weights, because the reset weights are multiples of 4 and leave the two lowest bits of the rate
+    # sum at 0. The weighted counts must take both values in every bit below bit 13.
+    rate0 = 0x05031D11
+    rate1 = 0x000D0B07
+    case.write_register(model.ADDR_RATE0, rate0)
+    case.write_register(model.ADDR_RATE1, rate1)
+    weights = model.rate_weights(rate0, rate1)
+    counted = []
+    groups = (((0, 32), ((16, 16, -12, 300), (16, 16, -10, 120), (16, 16, -2, 60), (16, 16, 0, 30),
+                         (16, 16, 1, 200), (16, 16, -1, 10))),
+              ((32, 16), ((16, 16, -12, 500), (8, 8, -12, 80), (16, 8, -10, 40), (8, 16, -2, 150),
+                          (8, 8, 1, 20), (16, 16, 0, 90))))
+    for (x, y), candidates in groups:
+        indices = []
+        for w, h, qp, noise in candidates:
+            block = case.merge_block(x, y, w, h, noise)
+            index = case.candidate(x, y, w, h, qp, avail=0, block=block)
+            flat = [[model.MID_SAMPLE] * w for _ in range(h)]
+            result = model.evaluate_block(case.original(x, y, w, h), block, flat, 1, qp, w, h, case.ev.lam[qp + 12],
+                                          case.ev.qround, weights)
+            if result["wrate"] != case.record(index)[3]:
+                raise CaseError("qp: rate of record %d differs from the block model" % index)
+            if result["counts"]["nonzero"]:
+                counted.append(result["rate"] - weights["w_base"])
+            indices.append(index)
+        case.commit(case.best(indices))
+    for bit in range(13):
+        if len({(value >> bit) & 1 for value in counted}) < 2:
+            raise CaseError("qp: bit %d of the weighted counts never changes" % bit)
 
     # Residuals of full scale. A flat one at QP 63 with the largest rounding offset clips the dequantized
     # DC, and a checkerboard at QP -12 clips levels, dequantized and inverse-transformed values.
