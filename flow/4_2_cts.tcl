@@ -294,26 +294,6 @@ utl::info FLW 42 "$delayed delay buffers put ahead of early port-register branch
 detailed_placement
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Post-tree repair at both corners
-# ----------------------------------------------------------------------------
-
 report_corners "4_2_cts tree"
-
-# Hold buffers on the fakeram inputs are the bulk of the repair, so the
-# buffer limit is raised above the default 20% and the HB delay cells are
-# allowed for it.
-unset_dont_use [get_lib_cells {*/HB*x*}]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold  -hold_margin 15 -max_buffer_percent 40 -verbose
-set_dont_use [get_lib_cells {*/HB*x*}]
-
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-report_corners "4_2_cts repaired"
 report_clock_skew -setup
-report_clock_skew -hold
-
 save_stage 4_2_cts

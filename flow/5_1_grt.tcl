@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage 4_2_cts
+load_stage 4_3_cts_repair
 source flow/backend.tcl
 
 # Signals on M2 to M7 and the tree from M4 up. M8 and M9 carry the grid.
@@ -34,7 +34,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells {*/HB*x*}]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 10 -verbose
 repair_timing -hold  -hold_margin 10 -max_buffer_percent 40 -verbose
 set_dont_use [get_lib_cells {*/HB*x*}]
 global_route -start_incremental

@@ -52,12 +52,13 @@ endef
 
 $(eval $(call backend_stage,4_1_scan,$(PLACED_STAGE),4_1_scan))
 $(eval $(call backend_stage,4_2_cts,4_1_scan,4_2_cts))
-$(eval $(call backend_stage,5_1_grt,4_2_cts,5_1_grt))
+$(eval $(call backend_stage,4_3_cts_repair,4_2_cts,4_3_cts_repair))
+$(eval $(call backend_stage,5_1_grt,4_3_cts_repair,5_1_grt))
 $(eval $(call backend_stage,5_2_route,5_1_grt,5_2_route))
 $(eval $(call backend_stage,6_1_final,5_2_route,6_final))
 
 scan:  $(RESULTS_DIR)/4_1_scan.odb
-cts:   $(RESULTS_DIR)/4_2_cts.odb
+cts:   $(RESULTS_DIR)/4_3_cts_repair.odb
 grt:   $(RESULTS_DIR)/5_1_grt.odb
 route: $(RESULTS_DIR)/5_2_route.odb
 final: $(RESULTS_DIR)/6_final.odb

@@ -2,8 +2,11 @@
 # gate_models.py  Kit cell models and macro stubs for netlist simulation
 # ============================================================================
 
+import glob
+import gzip
 import os
 import re
+import subprocess
 import sys
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -45,6 +48,56 @@ def cell_models(path, delayed):
         for vt in ["R", "L", "SL"]:
             for text in modules:
                 out.write(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{vt}") + "\n")
+
+
+def liberty_models(path, work):
+    """Write zero-delay models of every cell, from the slow Liberty, to path.
+
+    Yosys turns each cell's function and flip-flop group into a model. It
+    leaves out the clock gates, whose latch comes from a state table, so
+    they get the latch written here. Verilator, which does not take the
+    kit's user-defined primitives, runs from these.
+    """
+    libraries = []
+    for vt in ["L", "R", "SL"]:
+        for group in ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]:
+            found = sorted(glob.glob(os.path.join(PLATFORM, "lib", "NLDM",
+                                                  f"asap7sc7p5t_{group}_{vt}VT_SS_nldm_*.lib*")))
+            if not found:
+                fail(f"no {group} {vt}VT slow Liberty in {PLATFORM}")
+            libraries.append(found[0])
+    plain = []
+    gates = []
+    for number, library in enumerate(libraries):
+        opener = gzip.open if library.endswith(".gz") else open
+        with opener(library, "rt") as source:
+            text = source.read()
+        gates += re.findall(r"cell \(\s*(ICG\w+)\s*\)", text)
+        plain.append(os.path.join(work, f"library_{number}.lib"))
+        with open(plain[-1], "w") as out:
+            out.write(text)
+    script = "".join(f"read_liberty -ignore_miss_func {name}\n" for name in plain)
+    script += f"write_verilog -noattr {path}.cells\n"
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
+                            env=dict(os.environ, TMPDIR="/tmp"))
+    if result.returncode or not os.path.exists(f"{path}.cells"):
+        fail("yosys could not model the Liberty cells:\n" + (result.stdout + result.stderr)[-3000:])
+    if not gates:
+        fail("no clock gate cells in the Liberty files")
+    with open(path, "w") as out:
+        out.write("`timescale 1ns/1ps\n")
+        with open(f"{path}.cells") as cells:
+            out.write(cells.read())
+        for gate in sorted(set(gates)):
+            out.write(f"""
+module {gate} (output GCLK, input ENA, input SE, input CLK);
+  reg enable;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+""")
 
 
 def macro_stubs(path):
