@@ -78,11 +78,11 @@ project's README.
      - 64
      - 64
    * - Candidate latency, earliest start to cost record
-     - 241
+     - 242
      - 250
    * - Commit latency
      - 4
      - 6
    * - CU turnaround with a 50-cycle mode decision
-     - 297
+     - 298
      -

@@ -112,18 +112,18 @@ first memory read.
    * - Quantizer and dequantizer
      - 6
    * - Inverse column pass, transpose write and read, inverse row pass
-     - 13
+     - 14
    * - Reconstruction, memory write, SSD and record
      - 9
    * - Three block times
      - 192
    * - Total, against a bound of 250
-     - 241
+     - 242
 
 The total is the latency that the testbench measures from a candidate's
 earliest possible start to its cost record. The planned margin of 16 cycles
-was reduced to 9 by the registers that the placements called for: one in
-the front end, two in the forward transform, three in the inverse transform
+was reduced to 8 by the registers that the placements called for: one in
+the front end, two in the forward transform, four in the inverse transform
 and one in the reconstruction.
 
 The rate estimate reads the level store while the inverse transform runs, and

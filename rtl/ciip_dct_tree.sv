@@ -3,22 +3,27 @@
 // ============================================================================
 
 module ciip_dct_tree #(
-  parameter int                    SLOTS   = 1,
-  parameter int                    IN_W    = 8,
-  parameter int                    SUM_W   = 16,
-  parameter logic [SLOTS-1:0][6:0] K_WIDE  = '0,
-  parameter logic [SLOTS-1:0][6:0] K_SHORT = '0
+  parameter int                    SLOTS      = 1,
+  parameter int                    IN_W       = 8,
+  parameter int                    SUM_W      = 16,
+  parameter logic [SLOTS-1:0][6:0] K_WIDE     = '0,
+  parameter logic [SLOTS-1:0][6:0] K_SHORT    = '0,
+  parameter bit                    WIDE_SPLIT = 1'b0
 ) (
-  input  logic                        wide,
-  input  logic [SLOTS-1:0][IN_W-1:0]  value,
-  input  logic [SLOTS-1:0]            negate,
-  input  logic [SUM_W-1:0]            offset,
-  output logic [SUM_W-1:0]            sum,
-  output logic [SUM_W-1:0]            carry
+  input  logic [(WIDE_SPLIT ? SLOTS * 7 + 1 : 1)-1:0] wide,
+  input  logic [SLOTS-1:0][IN_W-1:0]                  value,
+  input  logic [SLOTS-1:0]                            negate,
+  input  logic [SUM_W-1:0]                            offset,
+  output logic [SUM_W-1:0]                            sum,
+  output logic [SUM_W-1:0]                            carry
 );
 
   // A negated slot adds the ones' complement of its value. The caller puts
   // the missing K per negated slot into offset, together with its rounding.
+  //
+  // With WIDE_SPLIT the width select comes as one copy per constant bit
+  // (index slot * 7 + bit) and one for the sign row (index SLOTS * 7), so
+  // that the caller can drive each product row from its own flop.
 
   function automatic int row_count();
     int count;
@@ -101,12 +106,13 @@ module ciip_dct_tree #(
 
     logic enable;
 
-    assign enable    = wide ? K_WIDE[SLOT][BIT_INDEX] : K_SHORT[SLOT][BIT_INDEX];
+    assign enable    = wide[WIDE_SPLIT ? SLOT * 7 + BIT_INDEX : 0] ? K_WIDE[SLOT][BIT_INDEX]
+                                                                    : K_SHORT[SLOT][BIT_INDEX];
     assign rows[row] = enable ? SUM_W'(biased[SLOT]) << BIT_INDEX : '0;
   end
 
   assign rows[PRODUCT_ROWS]     = offset;
-  assign rows[PRODUCT_ROWS + 1] = wide ? SIGN_WIDE : SIGN_SHORT;
+  assign rows[PRODUCT_ROWS + 1] = wide[WIDE_SPLIT ? SLOTS * 7 : 0] ? SIGN_WIDE : SIGN_SHORT;
 
   ciip_csa_tree #(
     .ROWS  (ROWS),

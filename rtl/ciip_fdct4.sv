@@ -3,11 +3,10 @@
 // ============================================================================
 
 module ciip_fdct4 #(
-  parameter int IN_W  = 12,
-  parameter int SUM_W = 21,
-  parameter int SHIFT = 5,
-  parameter int TAG_W = 1,
-  parameter bit IN_REG = 1'b0,
+  parameter int IN_W    = 12,
+  parameter int SUM_W   = 21,
+  parameter int SHIFT   = 5,
+  parameter int TAG_W   = 1,
   parameter bit OUT_REG = 1'b1
 ) (
   input  logic                      clk,
@@ -18,6 +17,12 @@ module ciip_fdct4 #(
   input  logic [1:0]                in_phase,
   input  logic [15:0][IN_W+1:0]     in_vector,
   input  logic [TAG_W-1:0]          in_tag,
+
+  // Phase 0 of a new line, taken in place of in_vector
+  input  logic                      in_fresh_wide,
+  input  logic                      in_fresh_short,
+  input  logic [15:0][IN_W+1:0]     fresh_wide_vector,
+  input  logic [15:0][IN_W+1:0]     fresh_short_vector,
 
   output logic                      mid_valid,
   output logic [TAG_W-1:0]          mid_tag,
@@ -167,73 +172,81 @@ module ciip_fdct4 #(
   localparam int O_W = IN_W;
   localparam int C_W = IN_W + 1;
 
-  logic [7:0][O_W-1:0]   pick_oa;
-  logic [7:0][C_W-1:0]   pick_ob;
-  logic [3:0][C_W-1:0]   pick_even;
-  logic [1:0][VEC_W-1:0] pick_eo;
-  logic [1:0][VEC_W-1:0] pick_ee;
-  logic                  pick_swap;
+  // The odd tree b holds the 16-point odd constants in slots 0..7 and the
+  // 8-point ones in slots 8..11, and the unused half is fed zeros. This keeps
+  // the size select out of the tree.
+  localparam logic [11:0][6:0] K_OB = {K_DUAL[3:0], K_ODD};
 
-  assign pick_swap = in_wide ? in_phase[1] : in_phase[0];
+  typedef struct packed {
+    logic [7:0][O_W-1:0]   oa;
+    logic [11:0][C_W-1:0]  ob;
+    logic [3:0][C_W-1:0]   even;
+    logic [1:0][VEC_W-1:0] eo;
+    logic [1:0][VEC_W-1:0] ee;
+  } slots_t;
 
-  always_comb begin
+  // Slot values of one phase, already complemented where the sign is
+  // negative, so the trees see no negate select
+  function automatic slots_t pick_slots(input logic [15:0][VEC_W-1:0] vector, input logic wide,
+                                        input logic [1:0] phase);
+    slots_t result;
+    logic   swap;
+    int     row;
+    result = '0;
+    swap = wide ? phase[1] : phase[0];
+
+    row = 2 * phase;
     for (int slot = 0; slot < 8; slot++) begin
-      pick_oa[slot] = O_W'(in_vector[INDEX_O + ODD_INDEX[2 * in_phase][slot]]);
-      if (in_wide) begin
-        pick_ob[slot] = C_W'(in_vector[INDEX_O + ODD_INDEX[2 * in_phase + 1][slot]]);
-      end else if (slot < 4) begin
-        pick_ob[slot] = C_W'(in_vector[INDEX_C + EVEN_INDEX[2 * in_phase[0] + 1][slot]]);
-      end else begin
-        pick_ob[slot] = '0;
+      result.oa[slot] = O_W'(vector[INDEX_O + ODD_INDEX[row][slot]]) ^ {O_W{ODD_NEG[row][slot]}};
+    end
+
+    if (wide) begin
+      row = 2 * phase + 1;
+      for (int slot = 0; slot < 8; slot++) begin
+        result.ob[slot] = C_W'(vector[INDEX_O + ODD_INDEX[row][slot]]) ^ {C_W{ODD_NEG[row][slot]}};
+      end
+    end else begin
+      row = 2 * phase[0] + 1;
+      for (int slot = 0; slot < 4; slot++) begin
+        result.ob[8 + slot] = C_W'(vector[INDEX_C + EVEN_INDEX[row][slot]]) ^ {C_W{EVEN_NEG[row][slot]}};
       end
     end
 
+    row = wide ? int'(phase) : 2 * int'(phase[0]);
     for (int slot = 0; slot < 4; slot++) begin
-      pick_even[slot] = C_W'(in_vector[INDEX_C + EVEN_INDEX[in_wide ? in_phase : 2 * in_phase[0]][slot]]);
+      result.even[slot] = C_W'(vector[INDEX_C + EVEN_INDEX[row][slot]]) ^ {C_W{EVEN_NEG[row][slot]}};
     end
 
-    pick_eo[0] = pick_swap ? in_vector[INDEX_EO1] : in_vector[INDEX_EO0];
-    pick_eo[1] = pick_swap ? in_vector[INDEX_EO0] : in_vector[INDEX_EO1];
-    pick_ee[0] = in_vector[INDEX_EE0];
-    pick_ee[1] = in_vector[INDEX_EE1];
+    result.eo[0] = swap ? ~vector[INDEX_EO1] : vector[INDEX_EO0];
+    result.eo[1] = swap ? vector[INDEX_EO0] : vector[INDEX_EO1];
+    result.ee[0] = vector[INDEX_EE0];
+    result.ee[1] = swap ? ~vector[INDEX_EE1] : vector[INDEX_EE1];
+    return result;
+  endfunction
+
+  slots_t pick;
+
+  always_comb begin
+    if (in_fresh_wide) begin
+      pick = pick_slots(fresh_wide_vector, 1'b1, 2'd0);
+    end else if (in_fresh_short) begin
+      pick = pick_slots(fresh_short_vector, 1'b0, 2'd0);
+    end else begin
+      pick = pick_slots(in_vector, in_wide, in_phase);
+    end
   end
 
-  // Signs and offsets of the selected slots
+  // Offsets of the selected slots: rounding plus K for each complemented one
   logic [2:0]       mode;
-  logic [7:0]       pick_oa_negate;
   logic [SUM_W-1:0] pick_oa_offset;
-  logic [7:0]       pick_ob_negate;
   logic [SUM_W-1:0] pick_ob_offset;
-  logic [3:0]       pick_even_negate;
   logic [SUM_W-1:0] pick_even_offset;
-  logic [1:0]       pick_eo_negate;
   logic [SUM_W-1:0] pick_eo_offset;
-  logic [1:0]       pick_ee_negate;
   logic [SUM_W-1:0] pick_ee_offset;
 
   assign mode = {in_wide, in_phase};
 
   always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      pick_oa_negate[slot] = ODD_NEG[2 * in_phase][slot];
-      if (in_wide) begin
-        pick_ob_negate[slot] = ODD_NEG[2 * in_phase + 1][slot];
-      end else if (slot < 4) begin
-        pick_ob_negate[slot] = EVEN_NEG[2 * in_phase[0] + 1][slot];
-      end else begin
-        pick_ob_negate[slot] = 1'b0;
-      end
-    end
-
-    for (int slot = 0; slot < 4; slot++) begin
-      pick_even_negate[slot] = EVEN_NEG[in_wide ? in_phase : 2 * in_phase[0]][slot];
-    end
-
-    pick_eo_negate[0] = pick_swap;
-    pick_eo_negate[1] = 1'b0;
-    pick_ee_negate[0] = 1'b0;
-    pick_ee_negate[1] = pick_swap;
-
     pick_oa_offset   = '0;
     pick_ob_offset   = '0;
     pick_even_offset = '0;
@@ -250,84 +263,54 @@ module ciip_fdct4 #(
     end
   end
 
-  // Optional register between the slot multiplexers and the trees
-  logic [7:0][O_W-1:0]   oa_value;
-  logic [7:0][C_W-1:0]   ob_value;
-  logic [3:0][C_W-1:0]   even_value;
-  logic [1:0][VEC_W-1:0] eo_value;
-  logic [1:0][VEC_W-1:0] ee_value;
-  logic [7:0]            oa_negate;
-  logic [SUM_W-1:0]      oa_offset;
-  logic [7:0]            ob_negate;
-  logic [SUM_W-1:0]      ob_offset;
-  logic [3:0]            even_negate;
-  logic [SUM_W-1:0]      even_offset;
-  logic [1:0]            eo_negate;
-  logic [SUM_W-1:0]      eo_offset;
-  logic [1:0]            ee_negate;
-  logic [SUM_W-1:0]      ee_offset;
-  logic                  tree_valid;
-  logic                  tree_wide;
-  logic [TAG_W-1:0]      tree_tag;
+  // --------------------------------------------------------------------------
+  // Slot registers
+  // --------------------------------------------------------------------------
 
-  // Per-lane copies of the stage 1 selects, kept apart in synthesis to split
-  // their fan-out over the lane registers
-  (* keep *) logic [3:0] lane_wide;
-  (* keep *) logic [3:0] lane_swap;
+  slots_t           value;
+  logic [SUM_W-1:0] oa_offset;
+  logic [SUM_W-1:0] ob_offset;
+  logic [SUM_W-1:0] even_offset;
+  logic [SUM_W-1:0] eo_offset;
+  logic [SUM_W-1:0] ee_offset;
+  logic             tree_valid;
+  logic             tree_wide;
+  logic [TAG_W-1:0] tree_tag;
 
-  if (IN_REG) begin : g_in_reg
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        tree_valid <= 1'b0;
-      end else begin
-        tree_valid <= in_valid;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tree_valid <= 1'b0;
+    end else begin
+      tree_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      tree_wide   <= in_wide;
+      tree_tag    <= in_tag;
+      oa_offset   <= pick_oa_offset;
+      ob_offset   <= pick_ob_offset;
+      even_offset <= pick_even_offset;
+      eo_offset   <= pick_eo_offset;
+      ee_offset   <= pick_ee_offset;
+      value       <= pick;
+    end
+  end
+
+  // Lane selects, one register per lane and half. Each copy sits in its own
+  // kept process, because synthesis merges equal registers otherwise.
+  logic [2:0][1:0] lane_select;
+
+  for (genvar lane = 0; lane < 3; lane++) begin : g_lane_select
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (in_valid) begin
+          lane_select[lane][half] <= lane == 0 ? in_wide && in_phase[0] : in_wide;
+        end
       end
     end
-
-    always_ff @(posedge clk) begin
-      if (in_valid) begin
-        tree_wide   <= in_wide;
-        lane_wide   <= {4{in_wide}};
-        lane_swap   <= {4{in_wide && in_phase[0]}};
-        tree_tag    <= in_tag;
-        oa_negate   <= pick_oa_negate;
-        oa_offset   <= pick_oa_offset;
-        ob_negate   <= pick_ob_negate;
-        ob_offset   <= pick_ob_offset;
-        even_negate <= pick_even_negate;
-        even_offset <= pick_even_offset;
-        eo_negate   <= pick_eo_negate;
-        eo_offset   <= pick_eo_offset;
-        ee_negate   <= pick_ee_negate;
-        ee_offset   <= pick_ee_offset;
-        oa_value    <= pick_oa;
-        ob_value    <= pick_ob;
-        even_value  <= pick_even;
-        eo_value    <= pick_eo;
-        ee_value    <= pick_ee;
-      end
-    end
-  end else begin : g_in_wire
-    assign tree_valid  = in_valid;
-    assign tree_wide   = in_wide;
-    assign lane_wide   = {4{in_wide}};
-    assign lane_swap   = {4{in_wide && in_phase[0]}};
-    assign tree_tag    = in_tag;
-    assign oa_negate   = pick_oa_negate;
-    assign oa_offset   = pick_oa_offset;
-    assign ob_negate   = pick_ob_negate;
-    assign ob_offset   = pick_ob_offset;
-    assign even_negate = pick_even_negate;
-    assign even_offset = pick_even_offset;
-    assign eo_negate   = pick_eo_negate;
-    assign eo_offset   = pick_eo_offset;
-    assign ee_negate   = pick_ee_negate;
-    assign ee_offset   = pick_ee_offset;
-    assign oa_value    = pick_oa;
-    assign ob_value    = pick_ob;
-    assign even_value  = pick_even;
-    assign eo_value    = pick_eo;
-    assign ee_value    = pick_ee;
   end
 
   // --------------------------------------------------------------------------
@@ -353,23 +336,23 @@ module ciip_fdct4 #(
     .K_SHORT (K_ODD)
   ) u_odd_a (
     .wide   (1'b1),
-    .value  (oa_value),
-    .negate (oa_negate),
+    .value  (value.oa),
+    .negate ('0),
     .offset (oa_offset),
     .sum    (oa_sum),
     .carry  (oa_carry)
   );
 
   ciip_dct_tree #(
-    .SLOTS   (8),
+    .SLOTS   (12),
     .IN_W    (C_W),
     .SUM_W   (SUM_W),
-    .K_WIDE  (K_ODD),
-    .K_SHORT (K_DUAL)
+    .K_WIDE  (K_OB),
+    .K_SHORT (K_OB)
   ) u_odd_b (
-    .wide   (lane_wide[3]),
-    .value  (ob_value),
-    .negate (ob_negate),
+    .wide   (1'b1),
+    .value  (value.ob),
+    .negate ('0),
     .offset (ob_offset),
     .sum    (ob_sum),
     .carry  (ob_carry)
@@ -383,8 +366,8 @@ module ciip_fdct4 #(
     .K_SHORT (K_EVEN)
   ) u_even (
     .wide   (1'b1),
-    .value  (even_value),
-    .negate (even_negate),
+    .value  (value.even),
+    .negate ('0),
     .offset (even_offset),
     .sum    (even_sum),
     .carry  (even_carry)
@@ -398,8 +381,8 @@ module ciip_fdct4 #(
     .K_SHORT (K_EO)
   ) u_eo (
     .wide   (1'b1),
-    .value  (eo_value),
-    .negate (eo_negate),
+    .value  (value.eo),
+    .negate ('0),
     .offset (eo_offset),
     .sum    (eo_sum),
     .carry  (eo_carry)
@@ -413,8 +396,8 @@ module ciip_fdct4 #(
     .K_SHORT (K_EE)
   ) u_ee (
     .wide   (1'b1),
-    .value  (ee_value),
-    .negate (ee_negate),
+    .value  (value.ee),
+    .negate ('0),
     .offset (ee_offset),
     .sum    (ee_sum),
     .carry  (ee_carry)
@@ -424,11 +407,23 @@ module ciip_fdct4 #(
   // Stage 1, carry-save results by lane
   // --------------------------------------------------------------------------
 
-  logic [3:0][SUM_W-1:0] lane_sum;
-  logic [3:0][SUM_W-1:0] lane_carry;
-  logic                  stage_valid;
-  logic                  stage_wide;
-  logic [TAG_W-1:0]      stage_tag;
+  logic [3:0][1:0][SUM_W-1:0] lane_pair;
+  logic [3:0][SUM_W-1:0]      lane_sum;
+  logic [3:0][SUM_W-1:0]      lane_carry;
+  logic                       stage_valid;
+  logic                       stage_wide;
+  logic [TAG_W-1:0]           stage_tag;
+
+  always_comb begin
+    lane_pair[0][0] = lane_select[0][0] ? eo_sum : ee_sum;
+    lane_pair[0][1] = lane_select[0][1] ? eo_carry : ee_carry;
+    lane_pair[1][0] = lane_select[1][0] ? oa_sum : even_sum;
+    lane_pair[1][1] = lane_select[1][1] ? oa_carry : even_carry;
+    lane_pair[2][0] = lane_select[2][0] ? even_sum : eo_sum;
+    lane_pair[2][1] = lane_select[2][1] ? even_carry : eo_carry;
+    lane_pair[3][0] = ob_sum;
+    lane_pair[3][1] = ob_carry;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -442,32 +437,12 @@ module ciip_fdct4 #(
     if (tree_valid) begin
       stage_wide <= tree_wide;
       stage_tag  <= tree_tag;
-      if (lane_swap[0]) begin
-        lane_sum[0]   <= eo_sum;
-        lane_carry[0] <= eo_carry;
-      end else begin
-        lane_sum[0]   <= ee_sum;
-        lane_carry[0] <= ee_carry;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_sum[lane]   <= lane_pair[lane][0];
+        lane_carry[lane] <= lane_pair[lane][1];
       end
-      if (lane_wide[1]) begin
-        lane_sum[1]   <= oa_sum;
-        lane_carry[1] <= oa_carry;
-      end else begin
-        lane_sum[1]   <= even_sum;
-        lane_carry[1] <= even_carry;
-      end
-      if (lane_wide[2]) begin
-        lane_sum[2]   <= even_sum;
-        lane_carry[2] <= even_carry;
-      end else begin
-        lane_sum[2]   <= eo_sum;
-        lane_carry[2] <= eo_carry;
-      end
-      lane_sum[3]   <= ob_sum;
-      lane_carry[3] <= ob_carry;
     end
   end
-
 
   // --------------------------------------------------------------------------
   // Stage 2, carry-propagate and scale
@@ -515,6 +490,14 @@ module ciip_fdct4 #(
   end
 
   assign busy = tree_valid || stage_valid || out_valid;
+
+  // A new line starts at phase 0 with its own size
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid && (in_fresh_wide || in_fresh_short)) begin
+      assert (in_phase == 2'd0 && in_wide == in_fresh_wide && !(in_fresh_wide && in_fresh_short))
+        else $error("ciip_fdct4: new line not at phase 0 of its size");
+    end
+  end
 
   // Scaled results must fit the 16-bit coefficient
   always_ff @(posedge clk) begin

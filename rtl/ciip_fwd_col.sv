@@ -14,6 +14,7 @@ module ciip_fwd_col
   input  logic [3:0]                   wr_seq,
   input  logic [3:0]                   wr_row,
   input  logic [1:0]                   wr_group,
+  input  logic [63:0]                  next_wr_data,
   input  logic [3:0]                   done_seq,
   input  logic [15:0]                  done_rows,
   input  logic [3:0]                   done_row,
@@ -207,23 +208,21 @@ module ciip_fwd_col
     end
   end
 
-  // Registers at the regfile outputs, one per regfile
+  // Registers at the regfile outputs, one per regfile. Bank 0 holds the
+  // even row of every pair and bank 1 the odd one. A snooped row is taken
+  // from the row pass a cycle before its write into a register of its own,
+  // which keeps the ring's write data off the accumulator path.
   logic [1:0][3:0][Y_W-1:0] fetch_bank;
-
-  // Accumulator selects of the pair, decoded a cycle ahead as one-hot masks
-  logic [7:0] capture_o_sel;
-  logic [3:0] capture_c_sel;
-  logic [3:0] capture_d_sel;
-  logic [1:0] capture_e_sel;
-  logic       capture_c_minus;
-  logic       capture_eo_minus;
-  logic       capture_tall;
+  logic [3:0][Y_W-1:0]      snoop_word;
+  logic                     capture_tall;
 
   logic [1:0] c_index;
   logic [1:0] b_index;
+  logic [1:0] e_index;
 
   assign c_index = fetch_index[2] ? 2'(7 - fetch_index) : fetch_index[1:0];
   assign b_index = desc.hlog ? c_index : fetch_index[1:0];
+  assign e_index = (b_index == 2'd1 || b_index == 2'd2) ? 2'd1 : 2'd0;
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -231,16 +230,55 @@ module ciip_fwd_col
       fetch_index <= issue_index;
     end
     if (fetch_valid) begin
-      capture_snoop    <= fetch_snoop;
-      capture_index    <= fetch_index;
-      capture_o_sel    <= 8'(1) << fetch_index;
-      capture_c_sel    <= 4'(1) << c_index;
-      capture_d_sel    <= 4'(1) << fetch_index[1:0];
-      capture_e_sel    <= (b_index == 2'd1 || b_index == 2'd2) ? 2'b10 : 2'b01;
-      capture_c_minus  <= fetch_index[2];
-      capture_eo_minus <= b_index[1];
-      capture_tall     <= desc.hlog;
-      fetch_bank       <= rd_data;
+      capture_snoop <= fetch_snoop;
+      capture_index <= fetch_index;
+      capture_tall  <= desc.hlog;
+      fetch_bank    <= rd_data;
+    end
+    if (fetch_valid && fetch_snoop) begin
+      snoop_word <= next_wr_data;
+    end
+  end
+
+  // Accumulator selects of the pair, decoded a cycle ahead with the capture
+  // valid folded in. Each column has its own copy in a kept process, because
+  // synthesis merges equal registers otherwise.
+  typedef struct packed {
+    logic [7:0] o_load;
+    logic [3:0] c_add;
+    logic [3:0] d_load;
+    logic [1:0] e_add;
+    logic       c_minus;
+    logic       eo_minus;
+    logic       snoop_even;
+    logic       snoop_odd;
+    logic       a_odd;
+  } capture_ctl_t;
+
+  capture_ctl_t       fetch_ctl;
+  capture_ctl_t [3:0] capture_ctl;
+
+  always_comb begin
+    fetch_ctl            = '0;
+    fetch_ctl.o_load     = fetch_valid && desc.hlog ? 8'(1) << fetch_index : '0;
+    fetch_ctl.c_add      = fetch_valid && desc.hlog ? 4'(1) << c_index : '0;
+    fetch_ctl.d_load     = fetch_valid && !desc.hlog ? 4'(1) << fetch_index[1:0] : '0;
+    fetch_ctl.e_add      = fetch_valid ? 2'(1) << e_index : '0;
+    fetch_ctl.c_minus    = fetch_index[2];
+    fetch_ctl.eo_minus   = b_index[1];
+    fetch_ctl.snoop_even = fetch_snoop && fetch_index[0];
+    fetch_ctl.snoop_odd  = fetch_snoop && !fetch_index[0];
+    fetch_ctl.a_odd      = fetch_index[0];
+  end
+
+  for (genvar column = 0; column < 4; column++) begin : g_capture_ctl
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        capture_ctl[column] <= '0;
+      end else begin
+        capture_ctl[column] <= fetch_ctl;
+      end
     end
   end
 
@@ -250,12 +288,6 @@ module ciip_fwd_col
 
   // With e = Ya + Yb: o[p] = Ya - Yb, and e adds into one c, one ee and one
   // eo. An 8-point pair gives c[p] = Ya - Yb and adds Ya + Yb into ee and eo.
-  logic [3:0][Y_W-1:0] capture_a;
-  logic [3:0][Y_W-1:0] capture_b;
-
-  assign capture_a = fetch_bank[capture_index[0]];
-  assign capture_b = capture_snoop ? wr_data : fetch_bank[!capture_index[0]];
-
   logic [3:0][7:0][O_W-1:0] fill_o;
   logic [3:0][3:0][C_W-1:0] fill_c;
   logic [3:0][1:0][E_W-1:0] fill_ee;
@@ -267,54 +299,61 @@ module ciip_fwd_col
 
   // Every accumulator has its own adder, so the selects act after the sums
   always_comb begin
-    next_o  = fill_o;
-    next_c  = fill_c;
-    next_ee = fill_ee;
-    next_eo = fill_eo;
     for (int column = 0; column < 4; column++) begin
-      logic signed [E_W-1:0] ya;
-      logic signed [E_W-1:0] yb;
+      capture_ctl_t          ctl;
+      logic [Y_W-1:0]        even_word;
+      logic [Y_W-1:0]        odd_word;
+      logic signed [E_W-1:0] even;
+      logic signed [E_W-1:0] odd;
       logic signed [E_W-1:0] pair_sum;
       logic signed [E_W-1:0] pair_diff;
-      ya        = E_W'($signed(capture_a[column]));
-      yb        = E_W'($signed(capture_b[column]));
-      pair_sum  = ya + yb;
-      pair_diff = ya - yb;
-      if (capture_valid) begin
-        for (int n = 0; n < 8; n++) begin
-          if (capture_tall && capture_o_sel[n]) begin
-            next_o[column][n] = O_W'(pair_diff);
-          end
+      ctl       = capture_ctl[column];
+      even_word = ctl.snoop_even ? snoop_word[column] : fetch_bank[0][column];
+      odd_word  = ctl.snoop_odd ? snoop_word[column] : fetch_bank[1][column];
+      even      = E_W'($signed(even_word));
+      odd       = E_W'($signed(odd_word));
+      pair_sum  = even + odd;
+      pair_diff = ctl.a_odd ? odd - even : even - odd;
+      for (int n = 0; n < 8; n++) begin
+        next_o[column][n] = ctl.o_load[n] ? O_W'(pair_diff) : fill_o[column][n];
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (ctl.c_add[n]) begin
+          next_c[column][n] = ctl.c_minus ? fill_c[column][n] - C_W'(pair_sum)
+                                          : fill_c[column][n] + C_W'(pair_sum);
+        end else if (ctl.d_load[n]) begin
+          next_c[column][n] = C_W'(pair_diff);
+        end else begin
+          next_c[column][n] = fill_c[column][n];
         end
-        for (int n = 0; n < 4; n++) begin
-          if (capture_tall && capture_c_sel[n]) begin
-            next_c[column][n] = capture_c_minus ? fill_c[column][n] - C_W'(pair_sum)
-                                                : fill_c[column][n] + C_W'(pair_sum);
-          end else if (!capture_tall && capture_d_sel[n]) begin
-            next_c[column][n] = C_W'(pair_diff);
-          end
-        end
-        for (int n = 0; n < 2; n++) begin
-          if (capture_e_sel[n]) begin
-            next_ee[column][n] = fill_ee[column][n] + pair_sum;
-            next_eo[column][n] = capture_eo_minus ? fill_eo[column][n] - pair_sum
-                                                  : fill_eo[column][n] + pair_sum;
-          end
+      end
+      for (int n = 0; n < 2; n++) begin
+        if (ctl.e_add[n]) begin
+          next_ee[column][n] = fill_ee[column][n] + pair_sum;
+          next_eo[column][n] = ctl.eo_minus ? fill_eo[column][n] - pair_sum : fill_eo[column][n] + pair_sum;
+        end else begin
+          next_ee[column][n] = fill_ee[column][n];
+          next_eo[column][n] = fill_eo[column][n];
         end
       end
     end
   end
 
+  // The clear follows a transfer or an empty queue, registered per column
+  logic [3:0] fill_clear;
+
   always_ff @(posedge clk) begin
     fill_o <= next_o;
-    if (transfer || !fill_active) begin
-      fill_c  <= '0;
-      fill_ee <= '0;
-      fill_eo <= '0;
-    end else begin
-      fill_c  <= next_c;
-      fill_ee <= next_ee;
-      fill_eo <= next_eo;
+    for (int column = 0; column < 4; column++) begin
+      if (fill_clear[column]) begin
+        fill_c[column]  <= '0;
+        fill_ee[column] <= '0;
+        fill_eo[column] <= '0;
+      end else begin
+        fill_c[column]  <= next_c[column];
+        fill_ee[column] <= next_ee[column];
+        fill_eo[column] <= next_eo[column];
+      end
     end
   end
 
@@ -335,10 +374,12 @@ module ciip_fwd_col
   } work_entry_t;
 
   work_entry_t [1:0] queue;
+  work_entry_t [1:0] queue_next;
   work_entry_t       arriving;
   work_entry_t       keep_0;
   work_entry_t       keep_1;
   logic [3:0]        step;
+  logic [3:0]        step_next;
   logic              step_last;
   logic              finish;
   logic              room;
@@ -350,34 +391,109 @@ module ciip_fwd_col
   assign keep_1    = finish ? '0 : queue[1];
 
   // A 16-point group needs the whole buffer, an 8-point group either half
-  always_comb begin
-    room_high = keep_0.valid && !keep_0.high;
-    if (desc.hlog) begin
-      room = !keep_0.valid;
-    end else begin
-      room = !keep_1.valid && !(keep_0.valid && keep_0.tall);
+  function automatic logic has_room(input work_entry_t first, input work_entry_t second, input logic tall);
+    if (tall) begin
+      return !first.valid;
     end
-  end
+    return !second.valid && !(first.valid && first.tall);
+  endfunction
 
-  assign transfer = fill_done && room;
-  assign arriving = '{valid: 1'b1, tall: desc.hlog, high: !desc.hlog && room_high,
-                      first: fill_group == 2'd0, last: group_last, cand: desc.cand, wide: desc.wlog};
+  assign room      = has_room(keep_0, keep_1, desc.hlog);
+  assign room_high = keep_0.valid && !keep_0.high;
+  assign arriving  = '{valid: 1'b1, tall: desc.hlog, high: !desc.hlog && room_high,
+                       first: fill_group == 2'd0, last: group_last, cand: desc.cand, wide: desc.wlog};
+
+  always_comb begin
+    queue_next[0] = keep_0;
+    queue_next[1] = keep_1;
+    if (transfer) begin
+      if (keep_0.valid) begin
+        queue_next[1] = arriving;
+      end else begin
+        queue_next[0] = arriving;
+      end
+    end
+    step_next = (finish || !queue[0].valid) ? '0 : step + 4'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue <= '0;
       step  <= '0;
     end else begin
-      queue[0] <= keep_0;
-      queue[1] <= keep_1;
-      if (transfer) begin
-        if (keep_0.valid) begin
-          queue[1] <= arriving;
-        end else begin
-          queue[0] <= arriving;
-        end
+      queue <= queue_next;
+      step  <= step_next;
+    end
+  end
+
+  // Transfer and work selects of the next cycle. A cycle that transfers
+  // never transfers again in the next one, because the fill restarts, so
+  // the next transfer is judged on the queue as it stands without arrivals.
+  // The fill is then complete when no pair is needed, since no pair can be
+  // issued in this cycle either.
+  logic        ahead_finish;
+  work_entry_t ahead_keep_0;
+  work_entry_t ahead_keep_1;
+  logic        ahead_room_high;
+  logic        ahead_transfer;
+  logic        ahead_tall;
+  logic        ahead_short_high;
+  logic        ahead_low;
+  logic        ahead_turn_low;
+  logic        ahead_turn_high;
+  logic        ahead_clear;
+  logic [3:0]  desc_count_next;
+
+  assign ahead_finish    = queue_next[0].valid && step_next == (queue_next[0].tall ? 4'd15 : 4'd7);
+  assign ahead_keep_0    = ahead_finish ? queue_next[1] : queue_next[0];
+  assign ahead_keep_1    = ahead_finish ? '0 : queue_next[1];
+  assign ahead_room_high = ahead_keep_0.valid && !ahead_keep_0.high;
+  assign ahead_transfer  = fill_active && !transfer && (need & pair_mask) == '0
+                           && has_room(ahead_keep_0, ahead_keep_1, desc.hlog);
+
+  assign ahead_tall       = ahead_transfer && desc.hlog;
+  assign ahead_short_high = ahead_transfer && !desc.hlog && ahead_room_high;
+  assign ahead_low        = ahead_transfer && !ahead_short_high;
+  assign ahead_turn_low   = queue_next[0].valid && !queue_next[0].high;
+  assign ahead_turn_high  = queue_next[0].valid && (queue_next[0].high || queue_next[0].tall);
+  assign desc_count_next  = desc_count + 4'(blk_push) - 4'(desc_pop);
+  assign ahead_clear      = ahead_transfer || desc_count_next == '0;
+
+  logic work_high_enable;
+  logic work_low_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer         <= 1'b0;
+      work_high_enable <= 1'b0;
+      work_low_enable  <= 1'b0;
+    end else begin
+      transfer         <= ahead_transfer;
+      work_high_enable <= ahead_tall || ahead_short_high || ahead_turn_high;
+      work_low_enable  <= ahead_low || ahead_turn_low;
+    end
+  end
+
+  // Load selects and the fill clear, one copy per column
+  logic [3:0] load_tall;
+  logic [3:0] load_short_high;
+  logic [3:0] load_low;
+
+  for (genvar column = 0; column < 4; column++) begin : g_work_ctl
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_clear[column] <= 1'b1;
+      end else begin
+        fill_clear[column] <= ahead_clear;
       end
-      step <= (finish || !queue[0].valid) ? '0 : step + 4'd1;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      load_tall[column]       <= ahead_tall;
+      load_short_high[column] <= ahead_short_high;
+      load_low[column]        <= ahead_low;
     end
   end
 
@@ -385,39 +501,36 @@ module ciip_fwd_col
   logic [3:0][3:0][C_W-1:0] work_c;
   logic [3:0][1:0][E_W-1:0] work_ee;
   logic [3:0][1:0][E_W-1:0] work_eo;
-  logic                     load_low;
-  logic                     load_high;
-  logic                     turn_low;
-  logic                     turn_high;
-
-  assign load_low  = transfer && !arriving.high;
-  assign load_high = transfer && (arriving.tall || arriving.high);
-  assign turn_low  = queue[0].valid && !queue[0].high;
-  assign turn_high = queue[0].valid && (queue[0].high || queue[0].tall);
 
   always_ff @(posedge clk) begin
-    for (int column = 0; column < 4; column++) begin
-      if (load_high) begin
+    if (work_high_enable) begin
+      for (int column = 0; column < 4; column++) begin
         for (int n = 0; n < 8; n++) begin
-          if (arriving.tall) begin
+          if (load_tall[column]) begin
             work_o[column][n] <= C_W'($signed(next_o[column][n]));
-          end else if (n < 4) begin
-            work_o[column][n] <= next_c[column][n];
+          end else if (load_short_high[column]) begin
+            if (n < 4) begin
+              work_o[column][n] <= next_c[column][n];
+            end else begin
+              work_o[column][n] <= C_W'(n < 6 ? next_ee[column][n - 4] : next_eo[column][n - 6]);
+            end
           end else begin
-            work_o[column][n] <= C_W'(n < 6 ? next_ee[column][n - 4] : next_eo[column][n - 6]);
+            work_o[column][n] <= work_o[(column + 1) % 4][n];
           end
         end
-      end else if (turn_high) begin
-        work_o[column] <= work_o[(column + 1) % 4];
       end
-      if (load_low) begin
-        work_c[column]  <= next_c[column];
-        work_ee[column] <= next_ee[column];
-        work_eo[column] <= next_eo[column];
-      end else if (turn_low) begin
-        work_c[column]  <= work_c[(column + 1) % 4];
-        work_ee[column] <= work_ee[(column + 1) % 4];
-        work_eo[column] <= work_eo[(column + 1) % 4];
+    end
+    if (work_low_enable) begin
+      for (int column = 0; column < 4; column++) begin
+        if (load_low[column]) begin
+          work_c[column]  <= next_c[column];
+          work_ee[column] <= next_ee[column];
+          work_eo[column] <= next_eo[column];
+        end else begin
+          work_c[column]  <= work_c[(column + 1) % 4];
+          work_ee[column] <= work_ee[(column + 1) % 4];
+          work_eo[column] <= work_eo[(column + 1) % 4];
+        end
       end
     end
   end
@@ -464,23 +577,26 @@ module ciip_fwd_col
     .SUM_W   (26),
     .SHIFT   (10),
     .TAG_W   ($bits(col_tag_t)),
-    .IN_REG  (1'b1),
     .OUT_REG (1'b0)
   ) u_fdct (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (queue[0].valid),
-    .in_wide   (queue[0].tall),
-    .in_phase  (step[3:2]),
-    .in_vector (vector),
-    .in_tag    (engine_tag),
-    .mid_valid (),
-    .mid_tag   (),
-    .mid_data  (),
-    .out_valid (out_valid),
-    .out_data  (out_data),
-    .out_tag   (out_tag),
-    .busy      (engine_busy)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .in_valid           (queue[0].valid),
+    .in_wide            (queue[0].tall),
+    .in_phase           (step[3:2]),
+    .in_vector          (vector),
+    .in_tag             (engine_tag),
+    .in_fresh_wide      (1'b0),
+    .in_fresh_short     (1'b0),
+    .fresh_wide_vector  ('0),
+    .fresh_short_vector ('0),
+    .mid_valid          (),
+    .mid_tag            (),
+    .mid_data           (),
+    .out_valid          (out_valid),
+    .out_data           (out_data),
+    .out_tag            (out_tag),
+    .busy               (engine_busy)
   );
 
   logic             turn_valid;
@@ -562,6 +678,7 @@ module ciip_fwd_col
     if (rst_n) begin
       assert (ring_words <= 9'd256) else $error("ciip_fwd_col: ring overflow");
       assert (!(blk_push && desc_count == 4'd8 && !desc_pop)) else $error("ciip_fwd_col: block queue overflow");
+      assert (transfer == (fill_done && room)) else $error("ciip_fwd_col: transfer mispredicted");
       // Groups after the first of a block follow without a gap
       if (finish && !queue[0].last) begin
         assert (keep_0.valid || transfer) else $error("ciip_fwd_col: group late");
@@ -573,6 +690,7 @@ module ciip_fwd_col
         assert (wr_valid && wr_seq == desc.seq && wr_group == fill_group
                 && wr_row == last_row - {1'b0, capture_index})
           else $error("ciip_fwd_col: snooped row missing");
+        assert (snoop_word == wr_data) else $error("ciip_fwd_col: snooped row differs from its write");
       end
     end
   end

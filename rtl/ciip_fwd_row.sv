@@ -19,6 +19,7 @@ module ciip_fwd_row
   output logic [3:0]                    wr_seq,
   output logic [3:0]                    wr_row,
   output logic [1:0]                    wr_group,
+  output logic [63:0]                   next_wr_data,
 
   // Words written so far: whole rows, and the first groups of one row
   output logic [3:0]                    done_seq,
@@ -173,7 +174,7 @@ module ciip_fwd_row
   // finds the engine busy for up to two cycles and waits in pending; the
   // engine is always free again before the next row completes.
   logic                      pend_valid;
-  logic [1:0][LANES-1:0][X_W-1:0] pend_data;
+  logic [15:0][V_W-1:0]      pend_line;
   row_ctx_t                  pend_ctx;
   logic                      line_valid;
   row_ctx_t                  line_ctx;
@@ -218,8 +219,7 @@ module ciip_fwd_row
 
   always_ff @(posedge clk) begin
     if (row_end && !load_row) begin
-      pend_data <= {res_data_q, delay_1};
-      pend_ctx  <= row_ctx;
+      pend_ctx <= row_ctx;
     end
   end
 
@@ -227,43 +227,69 @@ module ciip_fwd_row
   // Butterflies of the completed row
   // --------------------------------------------------------------------------
 
-  logic [15:0][X_W-1:0] x16;
-  logic [7:0][X_W-1:0]  x8;
-  logic [15:0][V_W-1:0] butterfly;
-
-  assign x16 = {res_data_q, delay_1, delay_2, delay_3};
-  assign x8  = load_pend ? pend_data : {res_data_q, delay_1};
-
-  always_comb begin
+  // Both sizes are formed in parallel and chosen after the adders, so the
+  // row size and load selects are off the adder path. A row that waits in
+  // pending is kept as butterflies.
+  function automatic logic [15:0][V_W-1:0] butterfly_16(input logic [15:0][X_W-1:0] row);
     logic signed [V_W-1:0] x [16];
     logic signed [V_W-1:0] b [4];
-    logic signed [V_W-1:0] c [4];
-    butterfly = '0;
+    logic [15:0][V_W-1:0]  result;
     for (int n = 0; n < 16; n++) begin
-      x[n] = V_W'($signed(load_pend || !beat_wlog ? (n < 8 ? x8[n] : '0) : x16[n]));
+      x[n] = V_W'($signed(row[n]));
     end
-    if (load_row && beat_wlog) begin
-      for (int n = 0; n < 8; n++) begin
-        butterfly[n] = V_W'(x[n] - x[15 - n]);
-      end
-      for (int n = 0; n < 4; n++) begin
-        b[n] = x[n] + x[15 - n] + x[7 - n] + x[8 + n];
-        c[n] = x[n] + x[15 - n] - x[7 - n] - x[8 + n];
-      end
-    end else begin
-      for (int n = 0; n < 4; n++) begin
-        b[n] = x[n] + x[7 - n];
-        c[n] = x[n] - x[7 - n];
-      end
+    for (int n = 0; n < 8; n++) begin
+      result[n] = V_W'(x[n] - x[15 - n]);
     end
     for (int n = 0; n < 4; n++) begin
-      butterfly[8 + n] = c[n];
+      b[n]          = x[n] + x[15 - n] + x[7 - n] + x[8 + n];
+      result[8 + n] = x[n] + x[15 - n] - x[7 - n] - x[8 + n];
     end
-    butterfly[12] = b[0] + b[3];
-    butterfly[13] = b[1] + b[2];
-    butterfly[14] = b[0] - b[3];
-    butterfly[15] = b[1] - b[2];
+    result[12] = b[0] + b[3];
+    result[13] = b[1] + b[2];
+    result[14] = b[0] - b[3];
+    result[15] = b[1] - b[2];
+    return result;
+  endfunction
+
+  function automatic logic [15:0][V_W-1:0] butterfly_8(input logic [7:0][X_W-1:0] row);
+    logic signed [V_W-1:0] x [8];
+    logic signed [V_W-1:0] b [4];
+    logic [15:0][V_W-1:0]  result;
+    result = '0;
+    for (int n = 0; n < 8; n++) begin
+      x[n] = V_W'($signed(row[n]));
+    end
+    for (int n = 0; n < 4; n++) begin
+      b[n]          = x[n] + x[7 - n];
+      result[8 + n] = x[n] - x[7 - n];
+    end
+    result[12] = b[0] + b[3];
+    result[13] = b[1] + b[2];
+    result[14] = b[0] - b[3];
+    result[15] = b[1] - b[2];
+    return result;
+  endfunction
+
+  logic [15:0][V_W-1:0] wide_line;
+  logic [15:0][V_W-1:0] short_line;
+  logic [15:0][V_W-1:0] short_fresh;
+  logic [15:0][V_W-1:0] butterfly;
+  logic                 fresh_wide;
+  logic                 fresh_short;
+
+  assign wide_line  = butterfly_16({res_data_q, delay_1, delay_2, delay_3});
+  assign short_line = butterfly_8({res_data_q, delay_1});
+
+  always_ff @(posedge clk) begin
+    if (row_end && !load_row) begin
+      pend_line <= short_line;
+    end
   end
+
+  assign fresh_wide  = load_row && beat_wlog;
+  assign fresh_short = line_load && !fresh_wide;
+  assign short_fresh = load_pend ? pend_line : short_line;
+  assign butterfly   = fresh_wide ? wide_line : short_fresh;
 
   // Line register, stable for the phases of one row
   logic [7:0][O_W-1:0]   line_odd;
@@ -287,19 +313,19 @@ module ciip_fwd_row
   // Transform and ring address
   // --------------------------------------------------------------------------
 
-  // The engine registers its slot inputs, so it is fed with the line of the
-  // next cycle. This keeps the phase multiplexers out of the tree stage
-  // without adding a cycle.
-  logic [15:0][V_W-1:0] next_vector;
+  // The engine registers its slot inputs, so a new line goes straight from
+  // the butterflies into its phase 0 and later phases come from the line
+  // register. This keeps a cycle out of the row pass.
+  logic [15:0][V_W-1:0] line_vector;
   logic [7:0]           next_index;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      next_vector[n] = V_W'($signed(engine_free ? butterfly[n][O_W-1:0] : line_odd[n]));
+      line_vector[n] = V_W'($signed(line_odd[n]));
     end
     for (int n = 0; n < 4; n++) begin
-      next_vector[8 + n]  = V_W'($signed(engine_free ? butterfly[8 + n][O_W:0] : line_c[n]));
-      next_vector[12 + n] = engine_free ? butterfly[12 + n] : line_even[n];
+      line_vector[8 + n]  = V_W'($signed(line_c[n]));
+      line_vector[12 + n] = line_even[n];
     end
   end
 
@@ -336,23 +362,26 @@ module ciip_fwd_row
     .SUM_W   (21),
     .SHIFT   (5),
     .TAG_W   ($bits(word_tag_t)),
-    .IN_REG  (1'b1),
     .OUT_REG (1'b1)
   ) u_fdct (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (next_valid),
-    .in_wide   (next_ctx.wide),
-    .in_phase  (next_phase),
-    .in_vector (next_vector),
-    .in_tag    (next_tag),
-    .mid_valid (mid_valid),
-    .mid_tag   (),
-    .mid_data  (),
-    .out_valid (out_valid),
-    .out_data  (out_data),
-    .out_tag   (out_tag),
-    .busy      ()
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .in_valid           (next_valid),
+    .in_wide            (next_ctx.wide),
+    .in_phase           (next_phase),
+    .in_vector          (line_vector),
+    .in_tag             (next_tag),
+    .in_fresh_wide      (fresh_wide),
+    .in_fresh_short     (fresh_short),
+    .fresh_wide_vector  (wide_line),
+    .fresh_short_vector (short_fresh),
+    .mid_valid          (mid_valid),
+    .mid_tag            (),
+    .mid_data           (next_wr_data),
+    .out_valid          (out_valid),
+    .out_data           (out_data),
+    .out_tag            (out_tag),
+    .busy               ()
   );
 
   assign wr_valid = out_valid;

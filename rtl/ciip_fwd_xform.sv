@@ -27,6 +27,7 @@ module ciip_fwd_xform
   logic        wr_valid;
   logic [7:0]  wr_index;
   logic [63:0] wr_data;
+  logic [63:0] next_wr_data;
   logic [3:0]  done_seq;
   logic [15:0] done_rows;
   logic [3:0]  done_row;
@@ -45,30 +46,31 @@ module ciip_fwd_xform
   logic        row_busy;
 
   ciip_fwd_row u_row (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .res_valid  (res_valid),
-    .res_blk    (res_blk),
-    .res_data   (res_data),
-    .wr_valid   (wr_valid),
-    .wr_index   (wr_index),
-    .wr_data    (wr_data),
-    .wr_seq     (wr_seq),
-    .wr_row     (wr_row),
-    .wr_group   (wr_group),
-    .done_seq    (done_seq),
-    .done_rows   (done_rows),
-    .done_row    (done_row),
-    .done_groups (done_groups),
-    .entry_valid   (entry_valid),
-    .entry_seq     (entry_seq),
-    .entry_row     (entry_row),
-    .entry_group   (entry_group),
-    .blk_push   (blk_push),
-    .blk_seq    (blk_seq),
-    .blk_base   (blk_base),
-    .blk_info   (blk_info),
-    .busy       (row_busy)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .res_valid    (res_valid),
+    .res_blk      (res_blk),
+    .res_data     (res_data),
+    .wr_valid     (wr_valid),
+    .wr_index     (wr_index),
+    .wr_data      (wr_data),
+    .wr_seq       (wr_seq),
+    .wr_row       (wr_row),
+    .wr_group     (wr_group),
+    .next_wr_data (next_wr_data),
+    .done_seq     (done_seq),
+    .done_rows    (done_rows),
+    .done_row     (done_row),
+    .done_groups  (done_groups),
+    .entry_valid  (entry_valid),
+    .entry_seq    (entry_seq),
+    .entry_row    (entry_row),
+    .entry_group  (entry_group),
+    .blk_push     (blk_push),
+    .blk_seq      (blk_seq),
+    .blk_base     (blk_base),
+    .blk_info     (blk_info),
+    .busy         (row_busy)
   );
 
   // --------------------------------------------------------------------------
@@ -100,32 +102,33 @@ module ciip_fwd_xform
   logic col_busy;
 
   ciip_fwd_col u_col (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .wr_valid   (wr_valid),
-    .wr_data    (wr_data),
-    .wr_seq     (wr_seq),
-    .wr_row     (wr_row),
-    .wr_group   (wr_group),
-    .done_seq    (done_seq),
-    .done_rows   (done_rows),
-    .done_row    (done_row),
-    .done_groups (done_groups),
-    .entry_valid   (entry_valid),
-    .entry_seq     (entry_seq),
-    .entry_row     (entry_row),
-    .entry_group   (entry_group),
-    .blk_push   (blk_push),
-    .blk_seq    (blk_seq),
-    .blk_base   (blk_base),
-    .blk_info   (blk_info),
-    .rd_en      (rd_en),
-    .rd_addr    (rd_addr),
-    .rd_data    (rd_data),
-    .coef_valid (coef_valid),
-    .coef_blk   (coef_blk),
-    .coef_data  (coef_data),
-    .busy       (col_busy)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .wr_valid     (wr_valid),
+    .wr_data      (wr_data),
+    .wr_seq       (wr_seq),
+    .wr_row       (wr_row),
+    .wr_group     (wr_group),
+    .next_wr_data (next_wr_data),
+    .done_seq     (done_seq),
+    .done_rows    (done_rows),
+    .done_row     (done_row),
+    .done_groups  (done_groups),
+    .entry_valid  (entry_valid),
+    .entry_seq    (entry_seq),
+    .entry_row    (entry_row),
+    .entry_group  (entry_group),
+    .blk_push     (blk_push),
+    .blk_seq      (blk_seq),
+    .blk_base     (blk_base),
+    .blk_info     (blk_info),
+    .rd_en        (rd_en),
+    .rd_addr      (rd_addr),
+    .rd_data      (rd_data),
+    .coef_valid   (coef_valid),
+    .coef_blk     (coef_blk),
+    .coef_data    (coef_data),
+    .busy         (col_busy)
   );
 
   assign busy = row_busy || col_busy;

@@ -38,6 +38,11 @@ module ciip_idct4 #(
   localparam logic [7:0][6:0] K_EVEN = {7'd18, 7'd50, 7'd75, 7'd89, 7'd36, 7'd83, 7'd64, 7'd64};
   localparam logic [7:0][6:0] K_HALF = {7'd0, 7'd0, 7'd0, 7'd0, 7'd36, 7'd83, 7'd64, 7'd64};
 
+  // Slots 4 to 7 are zero in the 8-point mode, so the trees keep their
+  // 16-point constants in both modes and their rows need no width select.
+  localparam logic [7:0][6:0] K_DUAL_TREE = {K_ODD[7:4], K_DUAL[3:0]};
+  localparam logic [7:0][6:0] K_HALF_TREE = {K_EVEN[7:4], K_HALF[3:0]};
+
   // O[x] for 16 points: the odd coefficient and sign at each slot
   localparam int ODD_INDEX [8][8] = '{
     '{ 1,  3,  5,  7,  9, 11, 13, 15},
@@ -235,8 +240,10 @@ module ciip_idct4 #(
   logic                  tree_valid;
   logic [TAG_W-1:0]      tree_tag;
 
-  logic [1:0]            odd_wide;
-  logic [1:0]            even_wide;
+  localparam int WIDE_COUNT = 8 * 7 + 1;
+
+  logic [1:0][WIDE_COUNT-1:0] odd_wide;
+  logic [1:0][WIDE_COUNT-1:0] even_wide;
 
   if (IN_REG) begin : g_in_reg
     always_ff @(posedge clk) begin
@@ -247,20 +254,47 @@ module ciip_idct4 #(
       end
     end
 
-    // One width flag per tree to split its fan-out. The keep on each block
-    // stops synthesis from merging the copies back into one flop.
+    // One width flag per product row whose constant bit differs between the
+    // two sizes, and one per sign row that differs, so that each flag drives
+    // a single 16-bit row. The keep stops synthesis from merging the copies
+    // again. Rows with equal bits ignore the flag and get a tie.
     for (genvar half = 0; half < 2; half++) begin : g_wide
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (in_valid) begin
-          odd_wide[half] <= in_wide;
-        end
-      end
+      for (genvar index = 0; index < WIDE_COUNT; index++) begin : g_copy
+        localparam int SLOT      = (index / 7) % 8;
+        localparam int BIT_INDEX = index % 7;
+        localparam bit ODD_USED  = index == WIDE_COUNT - 1 ? K_ODD != K_DUAL_TREE
+                                                           : K_ODD[SLOT][BIT_INDEX] != K_DUAL_TREE[SLOT][BIT_INDEX];
+        localparam bit EVEN_USED = index == WIDE_COUNT - 1 ? K_EVEN != K_HALF_TREE
+                                                           : K_EVEN[SLOT][BIT_INDEX] != K_HALF_TREE[SLOT][BIT_INDEX];
 
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (in_valid) begin
-          even_wide[half] <= in_wide;
+        if (ODD_USED) begin : g_odd
+          (* keep *) logic copy;
+
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (in_valid) begin
+              copy <= in_wide;
+            end
+          end
+
+          assign odd_wide[half][index] = copy;
+        end else begin : g_odd_tie
+          assign odd_wide[half][index] = 1'b0;
+        end
+
+        if (EVEN_USED) begin : g_even
+          (* keep *) logic copy;
+
+          (* keep *)
+          always_ff @(posedge clk) begin
+            if (in_valid) begin
+              copy <= in_wide;
+            end
+          end
+
+          assign even_wide[half][index] = copy;
+        end else begin : g_even_tie
+          assign even_wide[half][index] = 1'b0;
         end
       end
     end
@@ -276,8 +310,8 @@ module ciip_idct4 #(
     end
   end else begin : g_in_wire
     assign tree_valid  = in_valid;
-    assign odd_wide    = {2{in_wide}};
-    assign even_wide   = {2{in_wide}};
+    assign odd_wide    = {(2 * WIDE_COUNT){in_wide}};
+    assign even_wide   = {(2 * WIDE_COUNT){in_wide}};
     assign tree_tag    = in_tag;
     assign odd_offset  = pick_odd_offset;
     assign even_offset = pick_even_offset;
@@ -296,11 +330,12 @@ module ciip_idct4 #(
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     ciip_dct_tree #(
-      .SLOTS   (8),
-      .IN_W    (16),
-      .SUM_W   (SUM_W),
-      .K_WIDE  (K_ODD),
-      .K_SHORT (K_DUAL)
+      .SLOTS      (8),
+      .IN_W       (16),
+      .SUM_W      (SUM_W),
+      .K_WIDE     (K_ODD),
+      .K_SHORT    (K_DUAL_TREE),
+      .WIDE_SPLIT (1'b1)
     ) u_odd (
       .wide   (odd_wide[half]),
       .value  (odd_value[half]),
@@ -311,11 +346,12 @@ module ciip_idct4 #(
     );
 
     ciip_dct_tree #(
-      .SLOTS   (8),
-      .IN_W    (16),
-      .SUM_W   (SUM_W),
-      .K_WIDE  (K_EVEN),
-      .K_SHORT (K_HALF)
+      .SLOTS      (8),
+      .IN_W       (16),
+      .SUM_W      (SUM_W),
+      .K_WIDE     (K_EVEN),
+      .K_SHORT    (K_HALF_TREE),
+      .WIDE_SPLIT (1'b1)
     ) u_even (
       .wide   (even_wide[half]),
       .value  (even_value[half]),
@@ -360,16 +396,18 @@ module ciip_idct4 #(
   // --------------------------------------------------------------------------
 
   // The difference adds the complements of both odd rows and 2.
-  logic [3:0][SUM_W-1:0] total;
-  logic [3:0][15:0]      result;
+  localparam int HIGH_W = SUM_W - SHIFT;
+
+  logic [3:0][SUM_W-1:0]  lane_sum;
+  logic [3:0][SUM_W-1:0]  lane_carry;
+  logic [3:0][HIGH_W-1:0] scaled;
+  logic [3:0][15:0]       result;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     localparam int HALF  = (lane == 1 || lane == 2) ? 1 : 0;
     localparam bit MINUS = (lane >= 2);
 
     logic [4:0][SUM_W-1:0] rows;
-    logic [SUM_W-1:0]      sum;
-    logic [SUM_W-1:0]      carry;
 
     assign rows[0] = even_sum_q[HALF];
     assign rows[1] = even_carry_q[HALF];
@@ -382,34 +420,41 @@ module ciip_idct4 #(
       .WIDTH (SUM_W)
     ) u_csa (
       .rows  (rows),
-      .sum   (sum),
-      .carry (carry)
+      .sum   (lane_sum[lane]),
+      .carry (lane_carry[lane])
     );
-
-    assign total[lane] = sum + carry;
   end
 
-  // Saturate when the bits above the 16-bit result are not all sign bits
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [SUM_W-SHIFT-1:0] scaled;
-      logic                   all_ones;
-      logic                   all_zeros;
-      scaled    = total[lane][SUM_W-1:SHIFT];
-      all_ones  = &scaled[SUM_W-SHIFT-1:15];
-      all_zeros = ~|scaled[SUM_W-SHIFT-1:15];
-      if (CLIP && !scaled[SUM_W-SHIFT-1] && !all_zeros) begin
-        result[lane] = 16'h7fff;
-      end else if (CLIP && scaled[SUM_W-SHIFT-1] && !all_ones) begin
-        result[lane] = 16'h8000;
-      end else begin
-        result[lane] = scaled[15:0];
+  // The final add is a Kogge-Stone prefix adder written out, because the
+  // adder that synthesis maps from + comes out as a carry chain here. The
+  // bits below SHIFT only reach the result as a carry, and the output
+  // register holds the bits above.
+  function automatic logic [SUM_W-1:0] prefix_sum(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b);
+    logic [SUM_W-1:0] carry_generate;
+    logic [SUM_W-1:0] carry_propagate;
+    carry_generate  = a & b;
+    carry_propagate = a ^ b;
+    for (int span = 1; span < SUM_W; span *= 2) begin
+      for (int index = SUM_W - 1; index >= span; index--) begin
+        carry_generate[index]  = carry_generate[index] | carry_propagate[index] & carry_generate[index - span];
+        carry_propagate[index] = carry_propagate[index] & carry_propagate[index - span];
       end
     end
+    return (a ^ b) ^ {carry_generate[SUM_W-2:0], 1'b0};
+  endfunction
+
+  logic [3:0][HIGH_W-1:0] high_sum;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_total
+    logic [SUM_W-1:0] total;
+
+    assign total          = prefix_sum(lane_sum[lane], lane_carry[lane]);
+    assign high_sum[lane] = total[SUM_W-1:SHIFT];
   end
 
-  // Without the output register the results leave in the second stage
   if (OUT_REG) begin : g_out_reg
+    logic [3:0][HIGH_W-1:0] high_q;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_valid <= 1'b0;
@@ -420,23 +465,44 @@ module ciip_idct4 #(
 
     always_ff @(posedge clk) begin
       if (stage_valid) begin
-        out_tag  <= stage_tag;
-        out_data <= result;
+        out_tag <= stage_tag;
+        high_q  <= high_sum;
       end
     end
+
+    assign scaled = high_q;
   end else begin : g_out_wire
     assign out_valid = stage_valid;
     assign out_tag   = stage_tag;
-    assign out_data  = result;
+    assign scaled    = high_sum;
+  end
+
+  assign out_data = result;
+
+  // Saturate when the bits above the 16-bit result are not all sign bits
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic all_ones;
+      logic all_zeros;
+      all_ones  = &scaled[lane][HIGH_W-1:15];
+      all_zeros = ~|scaled[lane][HIGH_W-1:15];
+      if (CLIP && !scaled[lane][HIGH_W-1] && !all_zeros) begin
+        result[lane] = 16'h7fff;
+      end else if (CLIP && scaled[lane][HIGH_W-1] && !all_ones) begin
+        result[lane] = 16'h8000;
+      end else begin
+        result[lane] = scaled[lane][15:0];
+      end
+    end
   end
 
   assign busy = tree_valid || stage_valid || out_valid;
 
   // Without the clip, results must fit 16 bits
   always_ff @(posedge clk) begin
-    if (rst_n && stage_valid && !CLIP) begin
+    if (rst_n && out_valid && !CLIP) begin
       for (int lane = 0; lane < 4; lane++) begin
-        assert ($signed(total[lane]) >>> SHIFT == $signed(SUM_W'($signed(result[lane]))));
+        assert ($signed(scaled[lane]) == $signed(HIGH_W'($signed(result[lane]))));
       end
     end
   end

@@ -58,22 +58,27 @@ module ciip_inv_col
   logic       beat_wlog;
   logic       beat_hlog;
   logic [2:0] beat_cand;
-  logic [3:0] beat_row;
-  logic [1:0] beat_group;
   logic [3:0] beat_seq;
   logic [7:0] beat_base;
+  logic       row_end;
+  logic       group_last;
   logic       group_end;
   logic       block_end;
 
+  // The row and group counters are back at zero when a block ends, so the
+  // first beat needs no select on them. A group never ends on a first beat,
+  // and inside a block every cycle carries a beat, so the end flags come from
+  // registers alone and keep the coefficient stream's control off the paths
+  // to the fill and work registers.
   assign beat_wlog  = dq_blk.first ? dq_blk.wlog : in_wlog;
   assign beat_hlog  = dq_blk.first ? dq_blk.hlog : in_hlog;
   assign beat_cand  = dq_blk.first ? dq_blk.cand : in_cand;
-  assign beat_row   = dq_blk.first ? 4'd0 : in_row;
-  assign beat_group = dq_blk.first ? 2'd0 : in_group;
   assign beat_seq   = dq_blk.first ? next_seq : in_seq;
   assign beat_base  = dq_blk.first ? next_base : in_base;
-  assign group_end  = dq_valid && beat_row == (beat_hlog ? 4'd15 : 4'd7);
-  assign block_end  = group_end && beat_group == (beat_wlog ? 2'd3 : 2'd1);
+  assign row_end    = in_row == (in_hlog ? 4'd15 : 4'd7);
+  assign group_last = in_group == (in_wlog ? 2'd3 : 2'd1);
+  assign group_end  = in_block && row_end;
+  assign block_end  = group_end && group_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,8 +99,12 @@ module ciip_inv_col
       in_cand  <= beat_cand;
       in_seq   <= beat_seq;
       in_base  <= beat_base;
-      in_row   <= group_end ? 4'd0 : beat_row + 4'd1;
-      in_group <= group_end ? beat_group + 2'd1 : beat_group;
+      in_row   <= group_end ? 4'd0 : in_row + 4'd1;
+      if (block_end) begin
+        in_group <= 2'd0;
+      end else if (group_end) begin
+        in_group <= in_group + 2'd1;
+      end
       if (dq_blk.first) begin
         next_seq  <= next_seq + 4'd1;
         next_base <= next_base + {dq_blk.wlog & dq_blk.hlog, dq_blk.wlog ^ dq_blk.hlog,
@@ -146,7 +155,7 @@ module ciip_inv_col
   always_comb begin
     fill_next = fill;
     if (dq_valid) begin
-      fill_next[write_half][beat_row[2:0]] = dq_data;
+      fill_next[write_half][in_row[2:0]] = dq_data;
     end
   end
 
@@ -158,15 +167,15 @@ module ciip_inv_col
   always_comb begin
     arriving       = '0;
     arriving.valid = group_end;
-    arriving.tall  = beat_hlog;
-    arriving.half  = beat_hlog ? !write_half : write_half;
-    arriving.group = beat_group;
-    arriving.first = beat_group == 2'd0;
+    arriving.tall  = in_hlog;
+    arriving.half  = in_hlog ? !write_half : write_half;
+    arriving.group = in_group;
+    arriving.first = in_group == 2'd0;
     arriving.last  = block_end;
-    arriving.cand  = beat_cand;
-    arriving.wide  = beat_wlog;
-    arriving.seq   = beat_seq;
-    arriving.base  = beat_base;
+    arriving.cand  = in_cand;
+    arriving.wide  = in_wlog;
+    arriving.seq   = in_seq;
+    arriving.base  = in_base;
   end
 
   // --------------------------------------------------------------------------
@@ -234,12 +243,12 @@ module ciip_inv_col
         ready <= arriving;
       end
 
-      if (dq_valid && beat_row[2:0] == 3'd7) begin
+      if (dq_valid && in_row[2:0] == 3'd7) begin
         write_half <= !write_half;
       end
 
       // Halves in use from the first row written until the group moves on
-      if (dq_valid && beat_row[2:0] == 3'd0) begin
+      if (dq_valid && in_row[2:0] == 3'd0) begin
         fill_used[write_half] <= 1'b1;
       end
       if (take) begin
@@ -248,7 +257,7 @@ module ciip_inv_col
         end else begin
           fill_used[candidate.half] <= 1'b0;
         end
-        if (dq_valid && beat_row[2:0] == 3'd0) begin
+        if (dq_valid && in_row[2:0] == 3'd0) begin
           fill_used[write_half] <= 1'b1;
         end
       end
@@ -256,19 +265,14 @@ module ciip_inv_col
   end
 
   logic [1:0][7:0][LANES-1:0][COEF_W-1:0] work;
-  logic [1:0]                             load_half;
   logic [1:0]                             turn_half;
 
+  // A half that no queued group holds follows the fill buffer, so it holds
+  // the group at the edge where the group is taken. This keeps take, which
+  // settles late, off the enables of the work registers. The engine reads a
+  // half only while a group in it is processed.
   always_comb begin
-    load_half = '0;
     turn_half = '0;
-    if (take) begin
-      if (candidate.tall) begin
-        load_half = 2'b11;
-      end else begin
-        load_half[candidate.half] = 1'b1;
-      end
-    end
     if (queue[0].valid) begin
       if (queue[0].tall) begin
         turn_half = 2'b11;
@@ -282,7 +286,7 @@ module ciip_inv_col
   always_ff @(posedge clk) begin
     for (int half = 0; half < 2; half++) begin
       for (int row = 0; row < 8; row++) begin
-        if (load_half[half]) begin
+        if (proc_free[half]) begin
           work[half][row] <= fill_next[half][row];
         end else if (turn_half[half]) begin
           work[half][row] <= {work[half][row][0], work[half][row][LANES-1:1]};
@@ -328,7 +332,7 @@ module ciip_inv_col
     .CLIP    (1'b1),
     .TAG_W   ($bits(col_tag_t)),
     .IN_REG  (1'b1),
-    .OUT_REG (1'b0)
+    .OUT_REG (1'b1)
   ) u_idct (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -434,13 +438,15 @@ module ciip_inv_col
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(dq_valid && dq_blk.first && in_block)) else $error("ciip_inv_col: block started inside a block");
+      assert (!(dq_valid && dq_blk.first && (in_row != '0 || in_group != '0)))
+        else $error("ciip_inv_col: counters not cleared at a block start");
       assert (!(dq_valid && !dq_blk.first && !in_block)) else $error("ciip_inv_col: beat outside a block");
       assert (!(in_block && !dq_valid)) else $error("ciip_inv_col: gap inside a block");
       assert (!(dq_valid && dq_blk.last != block_end)) else $error("ciip_inv_col: last flag not on the last beat");
       assert (!(dq_valid && !dq_blk.first && in_block && (dq_blk.wlog != in_wlog || dq_blk.hlog != in_hlog)))
         else $error("ciip_inv_col: size changed inside a block");
       // A half receives rows only after its previous group has moved on
-      assert (!(dq_valid && beat_row[2:0] == 3'd0 && fill_used[write_half] && !(take
+      assert (!(dq_valid && in_row[2:0] == 3'd0 && fill_used[write_half] && !(take
                 && (candidate.tall || candidate.half == write_half))))
         else $error("ciip_inv_col: coefficient buffer overrun");
       assert (!(ready.valid && arriving.valid && !take)) else $error("ciip_inv_col: two groups waiting");

@@ -53,35 +53,51 @@ module ciip_inv_row
 
   // The second entry is visible, so that a 16-wide block can gather its
   // first row's upper words while the last row of an 8-wide block waits.
+  // The queue is a ring with registered copies of its first two entries, so
+  // that a pop moves two entries and not the whole store.
   blk_desc_t       desc_in;
   blk_desc_t       desc;
   blk_desc_t       desc_next;
   blk_desc_t [7:0] desc_store;
+  logic [2:0]      desc_rd_ptr;
+  logic [2:0]      desc_wr_ptr;
   logic [3:0]      desc_count;
   logic            desc_empty;
   logic            desc_pop;
 
   assign desc_in    = '{seq: blk_seq, base: blk_base, cand: blk_info.cand,
                         wlog: blk_info.wlog, hlog: blk_info.hlog};
-  assign desc       = desc_store[0];
-  assign desc_next  = desc_store[1];
   assign desc_empty = desc_count == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_count <= '0;
+      desc_count  <= '0;
+      desc_rd_ptr <= '0;
+      desc_wr_ptr <= '0;
     end else begin
-      desc_count <= desc_count + 4'(blk_push) - 4'(desc_pop);
+      desc_count  <= desc_count + 4'(blk_push) - 4'(desc_pop);
+      desc_rd_ptr <= desc_rd_ptr + 3'(desc_pop);
+      desc_wr_ptr <= desc_wr_ptr + 3'(blk_push);
     end
   end
 
-  // Entries shift towards the head, so both are registers
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 8; entry++) begin
-      if (blk_push && 4'(entry) == desc_count - 4'(desc_pop)) begin
-        desc_store[entry] <= desc_in;
-      end else if (desc_pop && entry < 7) begin
-        desc_store[entry] <= desc_store[entry + 1];
+    if (blk_push) begin
+      desc_store[desc_wr_ptr] <= desc_in;
+    end
+  end
+
+  // Head copies: a push lands at position desc_count - desc_pop
+  always_ff @(posedge clk) begin
+    if (desc_pop) begin
+      desc      <= (blk_push && desc_count == 4'd1) ? desc_in : desc_next;
+      desc_next <= (blk_push && desc_count == 4'd2) ? desc_in : desc_store[desc_rd_ptr + 3'd2];
+    end else begin
+      if (blk_push && desc_count == 4'd0) begin
+        desc <= desc_in;
+      end
+      if (blk_push && desc_count == 4'd1) begin
+        desc_next <= desc_in;
       end
     end
   end
@@ -297,10 +313,12 @@ module ciip_inv_row
     end
   end
 
-  // A late word is taken from the write in the first phase and kept
+  // A late word is taken from the write in the first phase and kept. The
+  // words follow the gather whenever the engine is free, which keeps the late
+  // load decision off their enables. The engine reads them only after a load.
   always_ff @(posedge clk) begin
     for (int word = 0; word < 4; word++) begin
-      if (load) begin
+      if (engine_free) begin
         line[word] <= gather_next[word];
       end else if (line_late[word]) begin
         line[word] <= wr_data;
@@ -484,6 +502,9 @@ module ciip_inv_row
     if (rst_n) begin
       assert (ring_words <= 9'd256) else $error("ciip_inv_row: ring overflow");
       assert (!(blk_push && desc_count == 4'd8 && !desc_pop)) else $error("ciip_inv_row: block queue overflow");
+      assert (desc_empty || desc == desc_store[desc_rd_ptr]) else $error("ciip_inv_row: queue head out of step");
+      assert (desc_count < 4'd2 || desc_next == desc_store[desc_rd_ptr + 3'd1])
+        else $error("ciip_inv_row: second queue entry out of step");
       // Rows of a block follow without a gap
       if (line_end && !line_ctx.last) begin
         assert (load) else $error("ciip_inv_row: row late");

@@ -296,6 +296,75 @@ module ciip_nbr_store
   // Boundary of another mode
   // ==========================================================================
 
+  // Stream position p runs along the bottom row (p < w) and then down the
+  // right column, so p % 8 is the lane in both. A beat of six samples
+  // touches at most two chunks, the low one at p / 8 and the next.
+  typedef struct packed {
+    logic [7:0] low_mask;
+    logic [7:0] high_mask;
+    logic [7:0] left_low_mask;
+    logic [5:0] end_pick;
+    logic       end_here;
+    logic       top_low_on;
+    logic       top_high_on;
+    logic       left_low_on;
+    logic       left_high_on;
+    logic [2:0] top_low_group;
+    logic [2:0] top_high_group;
+    logic [2:0] left_low_group;
+    logic [2:0] left_high_group;
+  } bnd_beat_t;
+
+  // Masks, enables and groups of the beat at position pos
+  function automatic bnd_beat_t plan_beat(input logic [6:0] pos, input logic [2:0] x8, input logic [2:0] y8,
+                                          input logic [3:0] w8, input logic [3:0] h8, input logic [6:0] total);
+    bnd_beat_t  beat;
+    logic [3:0] low;
+    logic [3:0] high;
+    logic [6:0] remaining;
+    logic [6:0] end_index;
+    logic       end_here;
+    logic       low_top;
+    logic       high_top;
+    low       = pos[6:3];
+    high      = low + 4'd1;
+    remaining = total - pos;
+    end_index = {w8, 3'b000} - 7'd1 - pos;
+    end_here  = end_index < 7'd6;
+    low_top   = low < w8;
+    high_top  = high < w8;
+    beat      = '0;
+    for (int m = 0; m < 6; m++) begin
+      logic [3:0] lane;
+      lane = 4'(pos[2:0]) + 4'(m);
+      if (7'(m) < remaining) begin
+        if (lane < 4'd8) begin
+          beat.low_mask[lane[2:0]] = 1'b1;
+        end else begin
+          beat.high_mask[lane[2:0]] = 1'b1;
+        end
+      end
+      beat.end_pick[m] = end_index == 7'(m);
+    end
+    beat.top_low_on      = low_top && |beat.low_mask;
+    beat.top_high_on     = high_top && |beat.high_mask;
+    beat.left_high_on    = !high_top && |beat.high_mask;
+    beat.top_low_group   = x8 + low[2:0];
+    beat.top_high_group  = x8 + high[2:0];
+    beat.left_high_group = y8 + 3'(high - w8);
+    beat.end_here        = end_here;
+    if (end_here) begin
+      beat.left_low_on    = 1'b1;
+      beat.left_low_group = y8 + 3'(h8 - 4'd1);
+      beat.left_low_mask  = 8'h80;
+    end else begin
+      beat.left_low_on    = !low_top && |beat.low_mask;
+      beat.left_low_group = y8 + 3'(low - w8);
+      beat.left_low_mask  = beat.low_mask;
+    end
+    return beat;
+  endfunction
+
   logic [2:0]  bnd_x8_q;
   logic [2:0]  bnd_y8_q;
   logic [3:0]  bnd_w8_q;
@@ -305,70 +374,60 @@ module ciip_nbr_store
   logic [6:0]  bnd_pos_q;
   logic [3:0]  bnd_grid_row_q;
   logic [3:0]  bnd_grid_col_q;
+  bnd_beat_t   bnd_beat_q;
+  logic [6:0]  bnd_pos_next;
+  logic [3:0]  bh_w8;
+  logic [3:0]  bh_h8;
+  logic [6:0]  bh_total;
 
+  assign bnd_pos_next = bnd_pos_q + 7'd6;
+  assign bh_w8        = 4'(bh_w8m1) + 4'd1;
+  assign bh_h8        = 4'(bh_h8m1) + 4'd1;
+  assign bh_total     = 7'({5'(bh_w8m1) + 5'(bh_h8m1) + 5'd2, 3'b000} - 8'd1);
+
+  // The plan of the next beat is registered with the position, so the
+  // position arithmetic stays off the paths to the write enables.
   always_ff @(posedge clk) begin
     if (bh_valid) begin
       bnd_x8_q       <= bh_x8;
       bnd_y8_q       <= bh_y8;
-      bnd_w8_q       <= 4'(bh_w8m1) + 4'd1;
-      bnd_h8_q       <= 4'(bh_h8m1) + 4'd1;
-      bnd_grid_row_q <= 4'(bh_y8) + 4'(bh_h8m1) + 4'd1;
-      bnd_grid_col_q <= 4'(bh_x8) + 4'(bh_w8m1) + 4'd1;
+      bnd_w8_q       <= bh_w8;
+      bnd_h8_q       <= bh_h8;
+      bnd_grid_row_q <= 4'(bh_y8) + bh_h8;
+      bnd_grid_col_q <= 4'(bh_x8) + bh_w8;
       bnd_intra_q    <= bh_intra;
-      bnd_total_q    <= 7'({5'(bh_w8m1) + 5'(bh_h8m1) + 5'd2, 3'b000} - 8'd1);
+      bnd_total_q    <= bh_total;
       bnd_pos_q      <= '0;
+      bnd_beat_q     <= plan_beat(7'd0, bh_x8, bh_y8, bh_w8, bh_h8, bh_total);
     end else if (bd_valid) begin
-      bnd_pos_q <= bnd_pos_q + 7'd6;
+      bnd_pos_q  <= bnd_pos_next;
+      bnd_beat_q <= plan_beat(bnd_pos_next, bnd_x8_q, bnd_y8_q, bnd_w8_q, bnd_h8_q, bnd_total_q);
     end
   end
 
-  // Stream position p runs along the bottom row (p < w) and then down the
-  // right column, so p % 8 is the lane in both. A beat of six samples
-  // touches at most two chunks, the low one at p / 8 and the next.
-  logic [2:0]      bnd_offset;
-  logic [3:0]      bnd_low;
-  logic [3:0]      bnd_high;
-  logic [6:0]      bnd_remaining;
-  logic [6:0]      bnd_end_index;
-  logic            bnd_end_here;
-  logic [7:0]      low_mask;
-  logic [7:0]      high_mask;
   sample_t [7:0]   low_data;
   sample_t [7:0]   high_data;
-  logic            low_top;
-  logic            high_top;
   sample_t         bnd_end;
   chunk_t  [1:0]   bnd_top;
   chunk_t  [1:0]   bnd_left;
 
-  assign bnd_offset    = bnd_pos_q[2:0];
-  assign bnd_low       = bnd_pos_q[6:3];
-  assign bnd_high      = bnd_low + 4'd1;
-  assign bnd_remaining = bnd_total_q - bnd_pos_q;
-  assign bnd_end_index = {bnd_w8_q, 3'b000} - 7'd1 - bnd_pos_q;
-  assign bnd_end_here  = bnd_end_index < 7'd6;
-  assign low_top       = bnd_low < bnd_w8_q;
-  assign high_top      = bnd_high < bnd_w8_q;
-
   always_comb begin
-    low_mask  = '0;
-    high_mask = '0;
     low_data  = '0;
     high_data = '0;
     bnd_end   = '0;
     for (int m = 0; m < 6; m++) begin
       logic [3:0] lane;
-      lane = 4'(bnd_offset) + 4'(m);
-      if (7'(m) < bnd_remaining) begin
-        if (lane < 4'd8) begin
-          low_mask[lane[2:0]] = 1'b1;
+      lane = 4'(bnd_pos_q[2:0]) + 4'(m);
+      if (lane < 4'd8) begin
+        if (bnd_beat_q.low_mask[lane[2:0]]) begin
           low_data[lane[2:0]] = bd_data[10*m +: SAMPLE_W];
-        end else begin
-          high_mask[lane[2:0]] = 1'b1;
+        end
+      end else begin
+        if (bnd_beat_q.high_mask[lane[2:0]]) begin
           high_data[lane[2:0]] = bd_data[10*m +: SAMPLE_W];
         end
       end
-      if (bnd_end_index == 7'(m)) begin
+      if (bnd_beat_q.end_pick[m]) begin
         bnd_end = bd_data[10*m +: SAMPLE_W];
       end
     end
@@ -377,18 +436,21 @@ module ciip_nbr_store
   // The last bottom-row sample also closes the left column. Its beat never
   // writes a left chunk in the low half, so it takes that port.
   always_comb begin
-    bnd_top[0]  = '{en: bd_valid && low_top && |low_mask, group: bnd_x8_q + bnd_low[2:0],
-                    mask: low_mask, data: low_data};
-    bnd_top[1]  = '{en: bd_valid && high_top && |high_mask, group: bnd_x8_q + bnd_high[2:0],
-                    mask: high_mask, data: high_data};
-    bnd_left[1] = '{en: bd_valid && !high_top && |high_mask,
-                    group: bnd_y8_q + 3'(bnd_high - bnd_w8_q), mask: high_mask, data: high_data};
-    if (bnd_end_here) begin
-      bnd_left[0] = '{en: bd_valid, group: bnd_y8_q + 3'(bnd_h8_q - 4'd1), mask: 8'h80,
-                      data: {bnd_end, 70'd0}};
-    end else begin
-      bnd_left[0] = '{en: bd_valid && !low_top && |low_mask,
-                      group: bnd_y8_q + 3'(bnd_low - bnd_w8_q), mask: low_mask, data: low_data};
+    bnd_top[0]  = '{en: bd_valid && bnd_beat_q.top_low_on, group: bnd_beat_q.top_low_group,
+                    mask: bnd_beat_q.low_mask, data: low_data};
+    bnd_top[1]  = '{en: bd_valid && bnd_beat_q.top_high_on, group: bnd_beat_q.top_high_group,
+                    mask: bnd_beat_q.high_mask, data: high_data};
+    bnd_left[1] = '{en: bd_valid && bnd_beat_q.left_high_on, group: bnd_beat_q.left_high_group,
+                    mask: bnd_beat_q.high_mask, data: high_data};
+    bnd_left[0] = '{en: bd_valid && bnd_beat_q.left_low_on, group: bnd_beat_q.left_low_group,
+                    mask: bnd_beat_q.left_low_mask,
+                    data: bnd_beat_q.end_here ? {bnd_end, 70'd0} : low_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && bd_valid) begin
+      assert (bnd_beat_q == plan_beat(bnd_pos_q, bnd_x8_q, bnd_y8_q, bnd_w8_q, bnd_h8_q, bnd_total_q))
+        else $error("ciip_nbr_store: boundary beat plan out of step");
     end
   end
 
@@ -731,8 +793,8 @@ module ciip_nbr_store
         assert (left_q[{cm_seen_y8_q, 3'b000}] == {1'b0, cm_seen_left_q})
           else $error("commit not in the left column two edges after cm_valid");
       end
-      if (bd_valid && bnd_end_here) begin
-        assert (!(!low_top && |low_mask)) else $error("boundary left port used twice");
+      if (bd_valid && bnd_beat_q.end_here) begin
+        assert (!(bnd_pos_q[6:3] >= bnd_w8_q && |bnd_beat_q.low_mask)) else $error("boundary left port used twice");
       end
       if (rb_q && rb_last_q) begin
         assert (rb_bottom && rb_beat_q == {rb_wlog, 1'b1}) else $error("rb_last on a wrong beat");

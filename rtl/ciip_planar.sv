@@ -598,9 +598,25 @@ module ciip_planar
     );
   end
 
+  // Kogge-Stone prefix adder, written out because the adder that synthesis
+  // maps from + comes out as a carry chain that does not fit the stage
+  function automatic logic [16:0] prefix_sum(input logic [16:0] a, input logic [16:0] b);
+    logic [16:0] carry_generate;
+    logic [16:0] carry_propagate;
+    carry_generate  = a & b;
+    carry_propagate = a ^ b;
+    for (int span = 1; span < 17; span *= 2) begin
+      for (int index = 16; index >= span; index--) begin
+        carry_generate[index]  = carry_generate[index] | carry_propagate[index] & carry_generate[index - span];
+        carry_propagate[index] = carry_propagate[index] & carry_propagate[index - span];
+      end
+    end
+    return (a ^ b) ^ {carry_generate[15:0], 1'b0};
+  endfunction
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      mixed[l] = mixed_sum[l] + mixed_carry[l];
+      mixed[l] = prefix_sum(mixed_sum[l], mixed_carry[l]);
     end
   end
 

@@ -129,13 +129,14 @@ module ciip_quant
   ciip_blk_t                    abs_blk;
   logic [LANES-1:0][COEF_W-1:0] abs_coef;
   logic [LANES-1:0]             abs_negative;
-  logic [14:0]                  blk_scale;
   logic [27:0]                  blk_offset;
   logic [3:0]                   blk_qshift;
   logic [6:0]                   blk_lscale;
   logic [3:0]                   blk_left;
   logic [2:0]                   blk_right;
   logic [6:0]                   blk_qpi;
+
+  (* keep *) logic [LANES-1:0][14:0] blk_scale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,13 +163,27 @@ module ciip_quant
     abs_negative <= coef_negative;
     abs_coef     <= coef_abs;
     if (coef_valid && coef_blk.first) begin
-      blk_scale  <= quant_scale(size_rect, qp_rem);
       blk_offset <= 28'(cfg_qround) << (5'(new_qshift) + 5'd6);
       blk_qshift <= new_qshift;
       blk_lscale <= level_scale(size_rect, qp_rem);
       blk_left   <= new_left;
       blk_right  <= new_right;
       blk_qpi    <= 7'(qp_per) * 7'd6 + 7'(qp_rem);
+    end
+  end
+
+  // One scale copy per lane, so that each bit selects the rows of a single
+  // lane. The keep stops synthesis from merging the copies again.
+  logic [14:0] new_scale;
+
+  assign new_scale = quant_scale(size_rect, qp_rem);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_scale
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (coef_valid && coef_blk.first) begin
+        blk_scale[lane] <= new_scale;
+      end
     end
   end
 
@@ -184,7 +199,7 @@ module ciip_quant
 
     always_comb begin
       for (int bit_index = 0; bit_index < 15; bit_index++) begin
-        rows[bit_index] = blk_scale[bit_index] ? SUM_W'(abs_coef[lane]) << bit_index : '0;
+        rows[bit_index] = blk_scale[lane][bit_index] ? SUM_W'(abs_coef[lane]) << bit_index : '0;
       end
       rows[15] = SUM_W'(blk_offset);
     end

@@ -172,18 +172,23 @@ module ciip_rate
   logic       walk_started;
   logic [1:0] walk_slot;
   logic [3:0] walk_group_next;
+  logic [3:0] walk_offset_next;
+  logic [3:0] walk_group_first;
   logic [3:0] walk_group;
+  logic [3:0] walk_offset;
   logic       read_now;
   logic [6:0] read_addr;
 
-  assign walk_slot    = walk_ptr[1:0];
-  assign walk_pending = walk_ptr != push_ptr;
-  assign walk_group   = walk_started
-                      ? walk_group_next
-                      : 4'((4 << (2'(entry_wlog[walk_slot]) + 2'(entry_hlog[walk_slot]))) - 1);
-  assign read_now     = walk_pending && !write_now;
-  assign read_addr    = entry_base[walk_slot]
-                      + 7'(group_offset(entry_wlog[walk_slot], entry_hlog[walk_slot], walk_group));
+  // The arrival position of the next group is registered with the group, so
+  // walk_started only picks between two ready offsets ahead of the address
+  // adder. The first group of a walk, the highest, sits at its own position.
+  assign walk_slot        = walk_ptr[1:0];
+  assign walk_pending     = walk_ptr != push_ptr;
+  assign walk_group_first = 4'((4 << (2'(entry_wlog[walk_slot]) + 2'(entry_hlog[walk_slot]))) - 1);
+  assign walk_group       = walk_started ? walk_group_next : walk_group_first;
+  assign walk_offset      = walk_started ? walk_offset_next : walk_group_first;
+  assign read_now         = walk_pending && !write_now;
+  assign read_addr        = entry_base[walk_slot] + 7'(walk_offset);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,7 +206,8 @@ module ciip_rate
 
   always_ff @(posedge clk) begin
     if (read_now) begin
-      walk_group_next <= walk_group - 4'd1;
+      walk_group_next  <= walk_group - 4'd1;
+      walk_offset_next <= group_offset(entry_wlog[walk_slot], entry_hlog[walk_slot], walk_group - 4'd1);
     end
   end
 
@@ -469,8 +475,11 @@ module ciip_rate
   logic [8:0]  stat_sig;
   logic [8:0]  stat_above1;
   logic [13:0] stat_rem;
-  logic        stat_done;
+  (* keep *) logic stat_done;
   logic [1:0]  stat_slot;
+
+  logic [4:0]  stat_done_term;
+  logic [3:0]  stat_done_rows;
 
   always_comb begin
     found_before = !c_tag.first && stat_found;
@@ -484,15 +493,43 @@ module ciip_rate
     end
   end
 
+  // Copies of stat_done for the selects ahead of the rate tree, one per
+  // weight term and two per feedback row, so that each drives about a dozen
+  // selects. stat_done itself keeps the register loads. The keep stops
+  // synthesis from merging the copies again.
+  for (genvar copy = 0; copy < 9; copy++) begin : g_done_copy
+    (* keep *) logic done_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        done_copy <= 1'b0;
+      end else begin
+        done_copy <= c_tag.valid && c_tag.last;
+      end
+    end
+
+    if (copy < 5) begin : g_term_copy
+      assign stat_done_term[copy] = done_copy;
+    end else begin : g_rows_copy
+      assign stat_done_rows[copy - 5] = done_copy;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stat_done <= 1'b0;
-      lam_idx   <= 7'd0;
     end else begin
       stat_done <= c_tag.valid && c_tag.last;
-      if (c_tag.valid && c_tag.last) begin
-        lam_idx <= entry_qpi[c_tag.slot];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lam_idx <= 7'd0;
+    end else if (c_tag.valid && c_tag.last) begin
+      lam_idx <= entry_qpi[c_tag.slot];
     end
   end
 
@@ -547,14 +584,25 @@ module ciip_rate
     weight_terms <= {cfg_w_rem, cfg_w_gt1, cfg_w_sig, cfg_w_sig0, cfg_w_pos};
   end
 
-  assign block_counts    = {14'(stat_rem), 14'(stat_above1), 14'(stat_sig), 14'(stat_zero), 14'(stat_pos)};
-  assign engine_rows[10] = stat_done ? '0 : engine_sum << 2;
-  assign engine_rows[11] = stat_done ? '0 : engine_carry << 2;
+  assign block_counts = {14'(stat_rem), 14'(stat_above1), 14'(stat_sig), 14'(stat_zero), 14'(stat_pos)};
+
+  // Feedback rows, cleared in the first pass of a block
+  for (genvar bit_index = 0; bit_index < RATE_W; bit_index++) begin : g_feedback
+    localparam int COPY = 2 * bit_index / RATE_W;
+
+    if (bit_index < 2) begin : g_zero
+      assign engine_rows[10][bit_index] = 1'b0;
+      assign engine_rows[11][bit_index] = 1'b0;
+    end else begin : g_shift
+      assign engine_rows[10][bit_index] = !stat_done_rows[COPY] && engine_sum[bit_index - 2];
+      assign engine_rows[11][bit_index] = !stat_done_rows[2 + COPY] && engine_carry[bit_index - 2];
+    end
+  end
 
   for (genvar term = 0; term < 5; term++) begin : g_term
     assign weight_low[term]          = weight_terms[term][5:0];
-    assign engine_term[term]         = stat_done ? block_counts[term]         : engine_counts[term];
-    assign engine_bits[term]         = stat_done ? weight_terms[term][7:6]    : engine_weights[term][5:4];
+    assign engine_term[term]         = stat_done_term[term] ? block_counts[term]      : engine_counts[term];
+    assign engine_bits[term]         = stat_done_term[term] ? weight_terms[term][7:6] : engine_weights[term][5:4];
     assign engine_rows[2 * term]     = engine_bits[term][1] ? RATE_W'(engine_term[term]) << 1 : '0;
     assign engine_rows[2 * term + 1] = engine_bits[term][0] ? RATE_W'(engine_term[term])      : '0;
   end
@@ -796,6 +844,11 @@ module ciip_rate
         else $error("ciip_rate: rate out of order");
       assert (!stat_done || engine_left == 2'd0)
         else $error("ciip_rate: rate engine still busy");
+      assert (!walk_started
+              || walk_offset_next == group_offset(entry_wlog[walk_slot], entry_hlog[walk_slot], walk_group_next))
+        else $error("ciip_rate: walk offset out of step");
+      assert (walk_group_first == group_offset(entry_wlog[walk_slot], entry_hlog[walk_slot], walk_group_first))
+        else $error("ciip_rate: first group moved by the scan order");
     end
   end
 

@@ -429,6 +429,7 @@ module ciip_recon
   logic [2:0]              c_cand;
   logic [LANES-1:0][19:0]  c_square;
   logic [27:0]             acc_q;
+  logic [27:0]             acc_base_q;
   logic [27:0]             acc_next;
 
   always_ff @(posedge clk) begin
@@ -461,8 +462,20 @@ module ciip_recon
       acc_q <= acc_next;
   end
 
+  // acc_base_q is acc_q, or zero while stage c holds the first beat of a
+  // block. It is formed from the next values of c_first and acc_q, so that
+  // the clear sits behind the adder and not in front of it.
+  always_ff @(posedge clk) begin
+    if (b_valid ? b_first : c_first)
+      acc_base_q <= '0;
+    else if (c_valid)
+      acc_base_q <= acc_next;
+    else
+      acc_base_q <= acc_q;
+  end
+
   // Written as one sum so that it maps to a single compressor tree
-  assign acc_next = (acc_q & {28{~c_first}}) + 28'(c_square[0]) + 28'(c_square[1])
+  assign acc_next = acc_base_q + 28'(c_square[0]) + 28'(c_square[1])
                   + 28'(c_square[2]) + 28'(c_square[3]);
 
   // ==========================================================================
@@ -556,6 +569,8 @@ module ciip_recon
         else $error("ciip_recon: more starts in flight than candidate slots");
       assert (!(write_push && write_full && !rec_wr_grant))
         else $error("ciip_recon: write queue overflow");
+      assert (acc_base_q == (c_first ? 28'd0 : acc_q))
+        else $error("ciip_recon: accumulator base out of step");
       assert (!(c_valid && c_last && ssd_full))
         else $error("ciip_recon: result queue overflow");
       assert (!(rate_valid && rate_full))

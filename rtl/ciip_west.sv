@@ -162,6 +162,7 @@ module ciip_west
   logic       wbuf_q;
   logic [8:0] wcnt_q;
   logic [1:0] full_q;
+  logic [1:0] fill_last_q;
 
   assign org_wr_valid = ~org_empty & ~full_q[wbuf_q];
   assign org_wr_buf   = wbuf_q;
@@ -170,19 +171,24 @@ module ciip_west
   assign org_take     = org_wr_valid & org_wr_grant;
   assign org_full     = full_q;
 
+  // fill_last_q[b] marks that the next word taken is the last of buffer b,
+  // so the grant from the memory unit meets only an AND ahead of the full
+  // flags.
   always_ff @(posedge clk_mem) begin
     if (!rst_n) begin
-      wbuf_q <= 1'b0;
-      wcnt_q <= '0;
-      full_q <= '0;
+      wbuf_q      <= 1'b0;
+      wcnt_q      <= '0;
+      full_q      <= '0;
+      fill_last_q <= '0;
     end else begin
       if (org_take) begin
-        wcnt_q <= wcnt_q + 9'd1;
-        if (&wcnt_q)
+        wcnt_q      <= wcnt_q + 9'd1;
+        fill_last_q <= {2{wcnt_q == 9'd510}} & {wbuf_q, ~wbuf_q};
+        if (fill_last_q != '0)
           wbuf_q <= ~wbuf_q;
       end
       for (int b = 0; b < 2; b++) begin
-        if (org_take && (&wcnt_q) && (wbuf_q == 1'(b)))
+        if (org_take && fill_last_q[b])
           full_q[b] <= 1'b1;
         else if (buf_release[b])
           full_q[b] <= 1'b0;
@@ -335,6 +341,8 @@ module ciip_west
         else $error("ciip_west: block pointer copies disagree");
       assert (!(|(buf_release & ~full_q)))
         else $error("ciip_west: release of a region buffer that is not full");
+      assert (fill_last_q == ({2{&wcnt_q}} & {wbuf_q, ~wbuf_q}))
+        else $error("ciip_west: last-word flags out of step");
     end
   end
 
