@@ -218,7 +218,34 @@ registers at the points that a following CU needs as its above-left sample.
 6 Floorplan and long buses
 ==========================
 
-The outline is a 2:1 rectangle, long east-west. The data flow from west to
+The outline is a 2:1 rectangle, long east-west, and was fixed at RTL freeze
+from the area that run P4 measured. The following table gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - Die
+     - 406.08 x 205.20
+     - 83,327.6
+   * - Core, 2.16 um inside the die
+     - 401.76 x 200.88
+     - 80,705.5
+   * - Synthesized cells (23,108.1), scan twins (2,074.0), hold room (754.2) and macros (15,188.4)
+     -
+     - 41,124.7
+   * - The same at 52% utilization
+     -
+     - 79,086.0
+
+The starting utilization is therefore 51.0%. The hold room is five
+BUFx2 buffers for each of the 2,069 driven macro inputs. The floorplan stage
+stops if a netlist needs more than the fixed core at 52%.
+
+The data flow from west to
 east. The eight 256x128 macros (16.72 x 84 um) stand in the south band in
 back-to-back pairs, from the west original region 0, original region 1, merge,
 and the reconstruction pair near the east edge. Their pin edges face channels

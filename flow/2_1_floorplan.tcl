@@ -54,17 +54,21 @@ set hold_area [expr {5 * $macro_inputs * [area_um2 $hold_buffer]}]
 # Outline
 # ----------------------------------------------------------------------------
 
-# 52% utilization of the cells with their scan twins, the hold room and the
-# macros, in a 2:1 core. Height snaps to 2.16 um (eight rows, and the M4
-# pitch) so that macros on that grid meet both rows and tracks.
+# The outline was fixed at RTL freeze from run P4, where the cells with
+# their scan twins, the hold room and the macros needed 79,086 um2 at 52%
+# utilization. The height is a multiple of 2.16 um (eight rows, and the M4
+# pitch) so that macros on that grid meet both rows and tracks. A netlist
+# that needs more than 52% of this core stops the flow.
 set utilization 0.52
-set needed [expr {($cell_area + $scan_area + $hold_area + $macro_area) / $utilization}]
-set snap   2.16
-set margin 2.16
-set core_height [expr {ceil(sqrt($needed / 2.0) / $snap) * $snap}]
-set core_width  [expr {2.0 * $core_height}]
+set needed      [expr {($cell_area + $scan_area + $hold_area + $macro_area) / $utilization}]
+set margin      2.16
+set core_width  401.76
+set core_height 200.88
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
+if {$needed > $core_width * $core_height} {
+  utl::error FLW 14 "the netlist needs [format %.0f $needed] um2 at 52% utilization, more than the fixed core"
+}
 
 # The south band needs four macro pairs, five 14 um channels and 40 um
 # between merge and reconstruction for the APB registers and the clock
@@ -85,7 +89,7 @@ puts $report [format "%-28s %10d"       "flip-flops"          $flops]
 puts $report [format "%-28s %10d"       "driven macro inputs" $macro_inputs]
 puts $report [format "%-28s %10.1f um2" "hold room"          $hold_area]
 puts $report [format "%-28s %10.1f um2" "macros"             $macro_area]
-puts $report [format "%-28s %10.1f um2" "core at 52%"        $needed]
+puts $report [format "%-28s %10.1f um2" "core needed at 52%" $needed]
 puts $report [format "%-28s %10.2f x %.2f um" "core" $core_width $core_height]
 puts $report [format "%-28s %10.2f x %.2f um" "die"  $die_width $die_height]
 close $report

@@ -50,6 +50,16 @@ with placement-estimated wires, and with ideal clocks except in run C1. Area is 
      - not routed
      - 40,722
      - Third Placement After the Second Round
+   * - P4
+     - 5a5959d
+     - detailed placement
+     - -28
+     - -66
+     - -15
+     - not routed
+     - not routed
+     - 41,124
+     - Fourth Placement After the Third Round
    * - C1
      - before 82819b4 (P1 database)
      - clock tree and repair
