@@ -58,7 +58,7 @@ with placement-estimated wires, and with ideal clocks except in run C1. Area is 
      - -15
      - not routed
      - not routed
-     - 41,124
+     - 40,906
      - Fourth Placement After the Third Round
    * - C1
      - before 82819b4 (P1 database)
