@@ -23,7 +23,7 @@ CONSTRAINTS         ?= $(wildcard constraints/*.sdc)
 # The last database of the placement stages.
 export PLACED_STAGE ?= 3_3_detail_place
 
-.PHONY: scan cts grt route final gds views backend clock_report clock_report_cts signoff \
+.PHONY: scan cts grt route final gds views backend clock_report clock_report_cts signoff bus_plan \
         scan_shift xcheck slvt_share idle_power utilization own_checks
 
 # ----------------------------------------------------------------------------
@@ -131,6 +131,16 @@ clock_report_cts: $(RESULTS_DIR)/4_2_cts.odb
 	  REPORT_DB=$(RESULTS_DIR)/4_2_cts.odb REPORT_CORNER=$$corner \
 	  $(OPENROAD) scripts/clock_report.tcl | tee $(REPORTS_DIR)/clock_cts_$$corner.txt; \
 	done
+
+# ----------------------------------------------------------------------------
+# Bus plan
+# ----------------------------------------------------------------------------
+
+# Stations, layers and slack of each long bus on the extracted layout.
+bus_plan: $(RESULTS_DIR)/6_final.odb
+	BUS_DB=$(RESULTS_DIR)/6_final.odb BUS_SPEF=$(RESULTS_DIR)/6_final_slow.spef \
+	  openroad -no_init -threads 2 -exit scripts/bus_plan.tcl
+	python3 scripts/bus_plan_tables.py $(REPORTS_DIR)/bus_plan_slow.txt > $(REPORTS_DIR)/bus_plan_slow.rst
 
 # ----------------------------------------------------------------------------
 # Own checks
