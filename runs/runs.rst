@@ -4,7 +4,8 @@ ciip_eval Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
-with placement-estimated wires, and with ideal clocks except in run C1. Area is the placed standard-cell and macro area.
+with placement-estimated wires and ideal clocks, except in runs C1 and R1,
+which have a built tree and, in R1, wires from the global route. Area is the placed standard-cell and macro area.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +61,16 @@ with placement-estimated wires, and with ideal clocks except in run C1. Area is 
      - not routed
      - 40,906
      - Fourth Placement After the Third Round
+   * - R1
+     - 0bac0ed (P3 database)
+     - global route and repair
+     - -175
+     - -272,047
+     - -1
+     - 0
+     - not routed
+     - not measured yet
+     - First Pass Through the Back End
    * - C1
      - before 82819b4 (P1 database)
      - clock tree and repair

@@ -9,7 +9,7 @@ at 1.06 GHz with 17 SRAM macros and a four-lane datapath.
 
 ![Placed layout](runs/pictures/placed.png)
 
-The picture shows the detailed placement of run P3 (macros dark, standard
+The picture shows the detailed placement of run P4 (macros dark, standard
 cells coloured by unit where their names keep it, grey otherwise).
 
 ## 1 Targets and results
@@ -19,45 +19,51 @@ results and the run that gave each. Each run has a record in the run table of `r
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 0.943 ns, WNS >= 0 at sign-off | WNS -102 ps, TNS -100 ns after detailed placement, ideal clocks | P3 |
-| Hold at the fast corner | >= 0 | -15 ps, not repaired before the clock tree | P3 |
+| Core clock, slow corner, setup | 0.943 ns, WNS >= 0 at sign-off | WNS -28 ps, TNS -66 ps after detailed placement, ideal clocks | P4 |
+| | | WNS -175 ps, TNS -272 ns after the tree, global route and repair | R1 |
+| Hold | >= 0 at both corners | +13.8 ps slow, -1.1 ps fast after global route and repair | R1 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
-| Candidate latency | <= 250 cycles | 241 | bench `test=workload` |
+| Candidate latency | <= 250 cycles | 242 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
-| Cells | about 50,000 | 168,565 (flat synthesis), 156,215 other than buffers and ties | P3 |
-| Starting utilization | 52% | 52% (core 397.44 x 198.72 um) | P3 |
-| SLVT share | <= 32% of cells | 12.4% of placed cells | P3 |
-| Signal layers | M1 to M7, M8 and M9 for power | grid M1, M2, M5, M6, M8, M9, pins on M9 | P3 |
-| Scan chains | 16 | 16 stitched on the first placement (15 of 1,631 or 1,632 flip-flops, one of 82 on pclk) | C1 |
+| Cells | about 50,000 | 169,755 (flat synthesis), 157,643 other than buffers and ties | P4 |
+| Starting utilization | 52% | 51.0% in the fixed core of 401.76 x 200.88 um | P4 |
+| SLVT share | <= 32% of cells | 10.7% of placed cells | P4 |
+| Signal layers | M1 to M7, M8 and M9 for power | signals M2 to M7, grid M1, M2, M5, M6, M8, M9, pins on M9 | R1 |
+| Global route overflow | 0 | 0 | R1 |
+| Scan chains | 16 | 15 of 1,853 or 1,854 flip-flops on clk, one of 82 on pclk | R1 |
 | Idle power ratio | <= 15% | not measured | |
 | Static IR drop | <= 3% per rail | not measured | |
-| Sign-off at both corners | SIGNOFF PASS | not run on a routed design | |
+| Sign-off at both corners | SIGNOFF PASS | not signed off | |
 
 ## 2 Status
 
+The RTL is frozen at commit 5a5959d. Later RTL changes need a reason from a
+report, a review or a failing test. The outline was fixed at the freeze from
+run P4: a core of 401.76 x 200.88 um (80,705.5 um2) inside a die of
+406.08 x 205.20 um (83,327.6 um2), which the cells, their scan twins, the
+hold room and the macros fill to 51.0% (specification, section 6).
+
 Closed: the specification (`doc/`), the bit-exact reference model, the full
 RTL at four lanes, the self-checking testbench (twelve runs, all passing,
-with coverage of 99.6% of lines and 99.4% of branches and mutants caught as
-sign-off requires), the constraints of both modes, synthesis and the
-project's own stages from floorplan to detailed placement, and the landing
-check.
+with coverage of 99.6% of lines and 99.3% of branches and mutants caught as
+sign-off requires), the constraints of both modes, synthesis, the project's
+own stages from floorplan to GDS, the first bus plan (`doc/bus_plan.rst`) and
+the landing check, which runs coverage since the freeze.
 
 Open:
 
-1. Setup at the slow corner is not met at placement: WNS -102 ps (run P3)
-   against -47 ps for this stage. The forward column pass's snoop path is
-   the worst group.
+1. Setup at the slow corner is not met after the clock tree. Run R1 took the
+   third placement (RTL of commit 0bac0ed) through scan, the tree, repair and
+   global route to WNS -175 ps. The tree leaves 90 to 100 ps of skew inside
+   the larger gated branches, and the repair stages work on a tenth of the
+   failing endpoints to keep their run time.
 2. The synthesized netlist holds about three times the planned 50,000
-   cells, and the count other than buffers and ties is at the sign-off size
-   limit of 150,000 (section 3).
-3. Scan stitching, the clock tree, routing, GDS and a whole sign-off run are
-   not done on the current RTL. Scan stitching and the clock tree ran once on
-   the first placement's database (run C1); routing and GDS have run on a
-   small stand-in netlist only.
-4. Five mutants survive the current draw (28 of 30 over all modules and
-   17 of 20 in control logic, both above the bars). Two need tests that are
-   not written yet, and three cannot be shown at the ports; the cases
-   README lists them.
+   cells, over the sign-off size limit of 150,000 other than buffers and
+   ties (section 3, `signoff/pending`).
+3. The frozen RTL (run P4) has been placed but not yet taken through the
+   clock tree and routing.
+4. Three mutants of the frozen RTL's draw survive in control logic and one
+   in a macro model, all above the bars; the cases README gives the reasons.
 
 The design is not signed off.
 
@@ -73,22 +79,34 @@ products. No function was added or left out to reach a size.
 ## 4 Use
 
 The project needs these tools on the path: `signoff` (the sign-off command of
-this machine), OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`
-with its asap7 platform, Yosys with `read_slang`, Verilator 5, Python 3 and
-GNU make.
+this machine, which alone decides sign-off), OpenROAD and OpenSTA,
+OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Yosys with
+`read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,mutants`, synthesis, the flow to global placement with its checks, `signoff run --early` and the floorplan check |
+| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, the flow to global placement with its checks, `signoff run --early` and the floorplan check |
 | `make synth` | ORFS synthesis at the slow corner |
 | `make place` | floorplan, macros, pins, taps, power grid, scan flops, global placement, repair at both corners, detailed placement |
+| `make scan`, `make cts` | sixteen scan chains stitched by location, then the clock tree under the root gates and repair at both corners |
+| `make grt`, `make route`, `make final`, `make gds` | global route with repair, detailed route, fill, netlist and parasitics of both corners, GDS |
+| `make views` | timing models of both corners, each from its own session, and the LEF abstract |
+| `make clock_report`, `make clock_report_cts` | insertion delay and skew at the port registers and every gated branch, both corners |
+| `make own_checks` | scan shift through every chain, four-state reset check, SLVT share, idle power ratio, utilization |
+| `make bus_plan` | stations, layers and slack of each long bus on the extracted layout |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/ciip_eval.toml` |
 | `make units` | cell count by unit |
 | `make early`, `make check_floorplan` | checks of the placed database |
-| `signoff run signoff/ciip_eval.toml` | the whole sign-off |
 
 `.ci/run` installs what it needs and runs `make ci`. Outputs go to `build/`.
+A stage is redone when the content of its scripts or constraints changes
+(the stamps under `build/stamps`), not when only their dates do.
+`FLOW_VARIANT` selects a results folder, and `signoff run` takes the same
+name through `-D variant=NAME`.
 
 ## 5 Source of the figures
 
-The figures above come from the RTL of commit 0bac0ed and the flow of the
-commit that records run P3; the bench figures come from the same RTL.
+Placement and size figures come from run P4 (the frozen RTL of commit
+5a5959d). Figures after placement come from run R1, which took the third
+placement (RTL of commit 0bac0ed) through the back end with the flow of the
+commit that records it. Bench figures come from the frozen RTL.
