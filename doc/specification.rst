@@ -218,8 +218,10 @@ registers at the points that a following CU needs as its above-left sample.
 6 Floorplan and long buses
 ==========================
 
-The outline is a 2:1 rectangle, long east-west, and was fixed at RTL freeze
-from the area that run P4 measured. The following table gives it.
+The RTL was frozen at commit 5a5959d, and a later change needs a reason
+from a report, a review or a failing test. The outline is a 2:1 rectangle,
+long east-west, and was fixed at the freeze from the area that run P4
+measured. The following table gives it.
 
 .. list-table::
    :header-rows: 1
