@@ -9,7 +9,12 @@ source flow/backend.tcl
 
 # Signals on M2 to M7 and the tree from M4 up. M8 and M9 carry the grid.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# M2 and M3 are kept emptier than the layers above. In run R1, with 0.25
+# on every layer, the global route filled M2 to 42% and M3 to 40%, and the
+# detailed router's first pass left 54,334 markers, 38,000 of them on M2.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.25
 
 # ----------------------------------------------------------------------------
 # Global route
