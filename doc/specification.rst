@@ -339,3 +339,6 @@ The following table gives the targets of the specification.
      - at most 3% per rail
    * - Scan
      - 16 chains
+   * - Cells
+     - 169,755 at synthesis, 157,643 other than buffers and ties, 28,456
+       flip-flops (run P4, corrected from the first estimate of 50,000)
