@@ -32,7 +32,7 @@ stated.
      - port registers on clk 551.4 ps mean at the slow corner (49.5 ps off the mean at most), 321.6 ps at the fast corner (30.4 ps)
    * - ``scripts/scan_shift``
      - R1 netlist after global route, Icarus with the kit's cell models, 37 minutes
-     - 27,882 flip-flops in 16 chains (15 of 1,853 or 1,854, one of 82), every chain shifts its length, ``SCAN_SHIFT PASS``
+     - 27,882 flip-flops in 16 chains (15 of 1,853 or 1,854, one of 82), a random pattern leaves each chain after exactly its length, and the lengths add up to every scan flop, ``SCAN_SHIFT PASS``
    * - ``scripts/idle_power``
      - needs the extracted final layout
      - not run on the design (section 3)
