@@ -144,11 +144,26 @@ those groups.
 ================
 
 Detailed routing ran at ten threads. Its memory rose to 47 GB in the first
-iteration, beyond the machine's 48 GB less the other jobs, so swap space
-was added to the machine during the run and the placement of the frozen
-RTL through the tree was stopped to free memory.
+pass, beyond the machine's 48 GB less the other jobs, so swap space was
+added to the machine during the run and the placement of the frozen RTL
+through the tree was stopped to free memory. The first pass took 52 minutes
+and left 54,334 markers, mostly on M2, as the following excerpt shows::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+    EOL                  0      0   3205      0    600      0    236
+    Metal Spacing      355      0   1457      0   3438      0    771
+    Recheck             62      0   8002      0   4853      0   1271
+    Short                0      2   5384    170   1263     42    638
+    eolKeepOut           0      0  17514      0   2065      0   1080
+
+The run was stopped at the start of the second pass, because the passes
+that remain would not have ended within the working time, and a stopped
+router keeps nothing. Global route of the next pass keeps M2 and M3
+emptier (run R2).
 
 6 Not done
 ==========
 
-The frozen RTL was not taken through this pass.
+Detailed routing, fill, extraction, GDS, the hand-off views and the whole
+sign-off run were not reached. The idle power ratio and the static drop were
+not measured.

@@ -4,8 +4,8 @@ ciip_eval Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
-with placement-estimated wires and ideal clocks, except in runs C1 and R1,
-which have a built tree and, in R1, wires from the global route. Area is the placed standard-cell and macro area.
+with placement-estimated wires and ideal clocks, except in runs C1, R1 and R2,
+which have a built tree and, in R1 and R2, wires from the global route. Area is the placed standard-cell and macro area.
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +68,19 @@ which have a built tree and, in R1, wires from the global route. Area is the pla
      - -272,047
      - -1
      - 0
-     - not routed
-     - not measured yet
+     - 54,334 after the first of the router's passes, stopped
+     - 43,986
      - First Pass Through the Back End
+   * - R2
+     - 5a5959d (P4 database)
+     - global route and repair
+     - -129
+     - -6,497
+     - +10
+     - 0
+     - not routed
+     - 44,242
+     - Frozen RTL Through Global Route
    * - C1
      - before 82819b4 (P1 database)
      - clock tree and repair
@@ -83,4 +93,5 @@ which have a built tree and, in R1, wires from the global route. Area is the pla
      - Clock Tree Trial on the First Placement
 
 The checks of the flow were each seen to fail on a broken input, as the
-record Flow Checks on Bad Inputs gives.
+record Flow Checks on Bad Inputs gives, and the own checks of the back end
+as the record Own Checks of the Back End gives.
