@@ -20,16 +20,17 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner, setup | 0.943 ns, WNS >= 0 at sign-off | WNS -28 ps, TNS -66 ps after detailed placement, ideal clocks | P4 |
-| | | WNS -175 ps, TNS -272 ns after the tree, global route and repair | R1 |
-| Hold | >= 0 at both corners | +13.8 ps slow, -1.1 ps fast after global route and repair | R1 |
+| | | WNS -129 ps, TNS -6.5 ns after the tree, global route and repair | R2 |
+| Hold | >= 0 at both corners | +10.1 ps slow, +9.9 ps fast after global route and repair | R2 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
 | Candidate latency | <= 250 cycles | 242 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
 | Cells | about 50,000 | 169,755 (flat synthesis), 157,643 other than buffers and ties | P4 |
-| Starting utilization | 52% | 51.0% in the fixed core of 401.76 x 200.88 um | P4 |
+| Starting utilization | 52% | 51.0% of the fixed core of 401.76 x 200.88 um with scan twins and hold room, 47.5% without them | P4 |
 | SLVT share | <= 32% of cells | 10.7% of placed cells | P4 |
 | Signal layers | M1 to M7, M8 and M9 for power | signals M2 to M7, grid M1, M2, M5, M6, M8, M9, pins on M9 | R1 |
-| Global route overflow | 0 | 0 | R1 |
+| Global route overflow | 0 | 0 | R1, R2 |
+| Detailed route | no marker | 54,334 markers after the first pass, stopped | R1 |
 | Scan chains | 16 | 15 of 1,853 or 1,854 flip-flops on clk, one of 82 on pclk | R1 |
 | Idle power ratio | <= 15% | not measured | |
 | Static IR drop | <= 3% per rail | not measured | |
@@ -47,22 +48,29 @@ Closed: the specification (`doc/`), the bit-exact reference model, the full
 RTL at four lanes, the self-checking testbench (twelve runs, all passing,
 with coverage of 99.6% of lines and 99.3% of branches and mutants caught as
 sign-off requires), the constraints of both modes, synthesis, the project's
-own stages from floorplan to GDS, the first bus plan (`doc/bus_plan.rst`) and
-the landing check, which runs coverage since the freeze.
+own stages from floorplan to GDS and the hand-off views (run on the full
+design through global route and the first pass of detailed routing), the
+own checks of the back end, the first bus plan (`doc/bus_plan.rst`) and the
+landing check, which runs coverage since the freeze.
 
 Open:
 
-1. Setup at the slow corner is not met after the clock tree. Run R1 took the
-   third placement (RTL of commit 0bac0ed) through scan, the tree, repair and
-   global route to WNS -175 ps. The tree leaves 90 to 100 ps of skew inside
-   the larger gated branches, and the repair stages work on a tenth of the
-   failing endpoints to keep their run time.
-2. The synthesized netlist holds about three times the planned 50,000
-   cells, over the sign-off size limit of 150,000 other than buffers and
-   ties (section 3, `signoff/pending`).
-3. The frozen RTL (run P4) has been placed but not yet taken through the
-   clock tree and routing.
-4. Three mutants of the frozen RTL's draw survive in control logic and one
+1. The design is not routed. Detailed routing of run R1 (the third
+   placement, RTL of commit 0bac0ed) needed 47 GB and left 54,334 markers
+   after its first pass of 52 minutes, and was stopped. GDS, the hand-off
+   views and a whole sign-off run therefore wait for a routed database.
+2. Setup at the slow corner is not met after the clock tree. Run R2 took the
+   frozen RTL through scan, the tree, repair and global route to WNS -129 ps
+   and TNS -6.5 ns. Six merge-port paths carry hold buffers that cost them
+   setup, the tree leaves 80 to 100 ps of skew inside the larger gated
+   branches, and the repair stages work on a tenth of the failing endpoints
+   to keep their run time.
+3. The synthesized netlist holds about three times the first estimate of
+   50,000 cells, over the sign-off size limit of 150,000 other than buffers
+   and ties (section 3, `signoff/pending`).
+4. The idle power ratio and the static drop have not been measured on an
+   extracted layout.
+5. Three mutants of the frozen RTL's draw survive in control logic and one
    in a macro model, all above the bars; the cases README gives the reasons.
 
 The design is not signed off.
@@ -107,6 +115,7 @@ name through `-D variant=NAME`.
 ## 5 Source of the figures
 
 Placement and size figures come from run P4 (the frozen RTL of commit
-5a5959d). Figures after placement come from run R1, which took the third
-placement (RTL of commit 0bac0ed) through the back end with the flow of the
-commit that records it. Bench figures come from the frozen RTL.
+5a5959d), and figures after placement from run R2, which took it through
+global route. Run R1 took the third placement (RTL of commit 0bac0ed)
+through the same stages and into detailed routing; the scan chains and the
+routing markers come from it. Bench figures come from the frozen RTL.
