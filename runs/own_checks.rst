@@ -34,8 +34,8 @@ stated.
      - R1 netlist after global route, Icarus with the kit's cell models, 37 minutes
      - 27,882 flip-flops in 16 chains (15 of 1,853 or 1,854, one of 82), a random pattern leaves each chain after exactly its length, and the lengths add up to every scan flop, ``SCAN_SHIFT PASS``
    * - ``scripts/idle_power``
-     - needs the extracted final layout
-     - not run on the design (section 3)
+     - R1 netlist after global route, with no SPEF, Verilator with Liberty-derived models, 25 minutes
+     - standard cells 2.610 mW idle and 148.300 mW on the workload, ratio 1.8%, ``IDLE_POWER ESTIMATE`` (exit 3, not judged)
 
 2 Bad inputs
 ============
@@ -82,7 +82,11 @@ since changed its cell models, not its judgement.
 3 Not done
 ==========
 
-The idle power ratio needs the extracted final layout and was not measured.
-Its gate-level workload now passes on the synthesized netlist of run P3
+The idle power ratio needs the extracted final layout to be judged. Before
+extraction the script gives only the estimate above, from pin loads without
+wire parasitics, at the typical corner. Its gate-level workload now passes
 with models built from the Liberty files, where the kit's own models had
-failed at cycle 1,148 in the earlier trial.
+failed at cycle 1,148 in the earlier trial. The first run of this pass
+stopped on a fault of the script's own, which read the bench's verdict from
+the last three lines of the log, where Verilator's report stands; it now
+takes the last line before that report.

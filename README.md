@@ -32,7 +32,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Global route overflow | 0 | 0 | R1, R2 |
 | Detailed route | no marker | 54,334 markers after the first pass, stopped | R1 |
 | Scan chains | 16 | 15 of 1,853 or 1,854 flip-flops on clk, one of 82 on pclk | R1 |
-| Idle power ratio | <= 15% | not measured | |
+| Idle power ratio | <= 15% | 1.8% (2.61 mW idle, 148.3 mW workload), an estimate without wire parasitics on the global-route netlist, not judged | R1 |
 | Static IR drop | <= 3% per rail | not measured | |
 | Sign-off at both corners | SIGNOFF PASS | not signed off | |
 
