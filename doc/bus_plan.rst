@@ -334,7 +334,193 @@ level_low 1    0  14  58  23   5   0   0     691    64    64
 level_high 1   0   8  20  28  20  22   2   1,031    64    64
 ============  ==  ==  ==  ==  ==  ==  ==  ======  ====  ====
 
-4 Layers
+4 Hops in run R2
+================
+
+Run R2 is the global route of the fourth placement, from the frozen RTL of
+commit 5a5959d, database ``build/flow/results/asap7/ciip_eval/base/5_1_grt.odb``,
+measured as run R1 was. Its global route keeps M2 and M3 emptier than that
+of run R1. The design's worst setup slack there is -128.7 ps. Three hops miss
+setup: the commit hop into the top-row registers (-18.1 ps) and the forward
+regfile fetch into the column accumulators of both banks (-27.8 and
+-33.8 ps). Every other hop meets setup. The hops and their layers are given
+in the following two tables, generated in the same way as those of
+section 3.
+
+============  ==================================  ==================================  ================  =========  ========  ======  =====
+Hop           From                                To                                  Gates             From x, y   To x, y  Length  Slack
+============  ==================================  ==================================  ================  =========  ========  ======  =====
+stash 1       ``u_blend.stash_*``                 ``u_mem.stash_q_*``                 g_blend to g_mem    281, 48   286, 51       8    595
+stash 2       ``u_mem.stash_q_*``                 ``u_mem.g_rec.u_bank.wdata_q``      g_mem               288, 51   345, 58      65    198
+stash 3       ``u_mem.g_rec.u_bank.wdata_q``      ``u_mem.g_rec.u_bank.u_sram``       g_mem               346, 58   373, 61      31    350
+reread 1      ``u_mem.g_org.u_bank.cap_data``     ``u_recon.u_org_fifo.store``        g_mem                57, 20    60, 32      15    450
+reread 2      ``u_recon.u_org_fifo.store``        ``u_recon.j_org``                   g_mem                61, 32   313, 41     261    279
+reread 3      ``u_recon.j_org``                   ``u_recon.a_org``                   g_mem               314, 41   316, 41       3    558
+reread_req 1  ``u_recon.ssd_*``                   ``u_mem.u_ssd_queue``               g_mem               224, 45   194, 39      36    412
+reread_req 2  ``u_mem.u_ssd_queue``               ``u_mem.g_org.u_bank.addr_q``       g_mem               195, 39   104, 39      92    258
+desc 1        ``u_east.cmd_msg``                  ``u_seq.ctx_*``                     g_port to g_seq     243, 92   227, 71      36    484
+desc 2        ``u_seq.ctx_*``                     ``u_seq.st_*``                      g_seq               223, 64   214, 67      12    398
+desc 3        ``u_seq.st_*``                      ``u_nbr.st_*``                      g_seq to g_nbr      215, 69  124, 106     128    311
+desc 4        ``u_seq.st_*``                      ``u_fe_read.start_*``               g_seq to g_mem      215, 70   117, 56     111    364
+commit 1      ``u_east.cmd_msg``                  ``u_seq.cm_*``                      g_port to g_seq     242, 82   201, 85      44     23
+commit 2      ``u_seq.cm_*``                      ``u_nbr.cm_*``                      g_seq to g_nbr      202, 85  108, 126     136     31
+commit 3      ``u_nbr.cm_*``                      ``u_nbr.top_q``                     g_nbr              124, 135   94, 123      43    -18
+boundary 1    ``u_recon.rb_*``                    ``u_nbr.rb_*``                      g_mem to g_nbr      299, 65   201, 75     107    546
+boundary 2    ``u_nbr.rb_*``                      ``u_nbr.pend_*``                    g_nbr               209, 76  156, 109      87    424
+boundary 3    ``u_nbr.pend_*``                    ``u_nbr.top_q``                     g_nbr              157, 109   95, 123      76    183
+bnd_other 1   ``u_east.cmd_msg``                  ``u_seq.bd_*``                      g_port to g_seq     223, 95  181, 102      48    362
+bnd_other 2   ``u_seq.bd_*``                      ``u_nbr.bnd_*``                     g_seq to g_nbr     182, 102  133, 112      60    206
+bnd_other 3   ``u_nbr.bnd_*``                     ``u_nbr.top_q``                     g_nbr              136, 112   95, 123      52    430
+readout 1     ``u_mem.g_rec.u_bank.cap_data``     ``u_mem.u_rod_fifo.store``          g_mem               371, 21   396, 47      51    522
+readout 2     ``u_mem.u_rod_fifo.store``          ``u_east.rec_slice.entry``          g_mem to g_port     396, 47   398, 61      16    374
+me 1          ``me_n_*``                          ``u_me_north.slice``                port to g_port     208, 205   206, 26     180    148
+me 2          ``u_me_north.slice``                ``u_me_middle.slice``               g_port              207, 26   206, 17      11    535
+me 3          ``u_me_middle.slice``               ``u_me_south.slice``                g_port              207, 16    206, 8      10    535
+me 4          ``u_me_south.slice``                ``me_s_*``                          g_port to port       207, 8    201, 0      13    315
+org0 1        ``u_mem.g_org[0].u_bank.u_sram``    ``u_mem.g_org[0].u_bank.cap_data``  g_mem                16, 20    14, 20       2    654
+org0 2        ``u_mem.g_org[0].u_bank.cap_data``  ``u_fe_read.org_word_q``            g_mem                15, 20    58, 24      47    630
+org0 3        ``u_fe_read.org_word_q``            ``u_fe_read.fe_org_data``           g_mem                59, 24   119, 26      62    534
+org1 1        ``u_mem.g_org[1].u_bank.u_sram``    ``u_mem.g_org[1].u_bank.cap_data``  g_mem                50, 20    52, 20       3    661
+org1 2        ``u_mem.g_org[1].u_bank.cap_data``  ``u_fe_read.org_word_q``            g_mem                53, 20    58, 24       9    670
+org1 3        ``u_fe_read.org_word_q``            ``u_fe_read.fe_org_data``           g_mem                59, 24   119, 26      62    534
+org2 1        ``u_mem.g_org[2].u_bank.u_sram``    ``u_mem.g_org[2].u_bank.cap_data``  g_mem                64, 20    60, 20       4    664
+org2 2        ``u_mem.g_org[2].u_bank.cap_data``  ``u_fe_read.org_word_q``            g_mem                61, 20    58, 24       8    635
+org2 3        ``u_fe_read.org_word_q``            ``u_fe_read.fe_org_data``           g_mem                59, 24   119, 26      62    534
+org3 1        ``u_mem.g_org[3].u_bank.u_sram``    ``u_mem.g_org[3].u_bank.cap_data``  g_mem                97, 20    99, 20       2    654
+org3 2        ``u_mem.g_org[3].u_bank.cap_data``  ``u_fe_read.org_word_q``            g_mem               100, 20    58, 24      46    611
+org3 3        ``u_fe_read.org_word_q``            ``u_fe_read.fe_org_data``           g_mem                59, 24   119, 26      62    534
+mrg0 1        ``u_mem.g_mrg[0].u_bank.u_sram``    ``u_mem.g_mrg[0].u_bank.cap_data``  g_mem               111, 20   109, 20       2    655
+mrg0 2        ``u_mem.g_mrg[0].u_bank.cap_data``  ``u_fe_read.mrg_word_q``            g_mem               110, 20   149, 20      39    630
+mrg0 3        ``u_fe_read.mrg_word_q``            ``u_fe_read.fe_mrg_data``           g_mem               150, 20   151, 25       7    716
+mrg1 1        ``u_mem.g_mrg[1].u_bank.u_sram``    ``u_mem.g_mrg[1].u_bank.cap_data``  g_mem               145, 20   146, 20       2    660
+mrg1 2        ``u_mem.g_mrg[1].u_bank.cap_data``  ``u_fe_read.mrg_word_q``            g_mem               147, 20   149, 20       1    742
+mrg1 3        ``u_fe_read.mrg_word_q``            ``u_fe_read.fe_mrg_data``           g_mem               150, 20   151, 25       7    716
+rec0 1        ``u_mem.g_rec[0].u_bank.u_sram``    ``u_mem.g_rec[0].u_bank.cap_data``  g_mem               356, 20   354, 21       4    668
+rec0 2        ``u_mem.g_rec[0].u_bank.cap_data``  ``u_recon.u_pred_fifo.store``       g_mem               355, 21   345, 24      12    562
+rec1 1        ``u_mem.g_rec[1].u_bank.u_sram``    ``u_mem.g_rec[1].u_bank.cap_data``  g_mem               390, 20   386, 21       5    653
+rec1 2        ``u_mem.g_rec[1].u_bank.cap_data``  ``u_recon.u_pred_fifo.store``       g_mem               387, 21   345, 24      44    513
+line0 1       ``u_nbr.g_line[0].u_sram``          ``u_nbr.u_line.rd_q``               g_nbr               47, 168   50, 168       3    571
+line0 2       ``u_nbr.u_line.rd_q``               ``u_nbr.top_q``                     g_nbr               51, 168   66, 133      50    129
+line1 1       ``u_nbr.g_line[1].u_sram``          ``u_nbr.u_line.rd_q``               g_nbr               80, 168   83, 168       4    610
+line1 2       ``u_nbr.u_line.rd_q``               ``u_nbr.top_q``                     g_nbr               84, 168   66, 133      54    130
+line2 1       ``u_nbr.g_line[2].u_sram``          ``u_nbr.u_line.rd_q``               g_nbr               94, 168   92, 168       3    615
+line2 2       ``u_nbr.u_line.rd_q``               ``u_nbr.top_q``                     g_nbr               93, 168   66, 133      62    138
+fwd0 1        ``u_fwd.g_bank[0].u_rf``            ``u_fwd.u_col.fetch_bank``          g_fwd              180, 173  164, 174      17    689
+fwd0 2        ``u_fwd.u_col.fetch_bank``          ``u_fwd.u_col.work_*``              g_fwd              165, 174  152, 164      23    -28
+inv0 1        ``u_inv.g_bank[0].u_rf``            ``u_inv.u_row.gather``              g_inv              311, 173  329, 175      20    456
+inv0 2        ``u_inv.u_row.gather``              ``u_inv.u_row.line``                g_inv              330, 175  342, 175      12    550
+fwd1 1        ``u_fwd.g_bank[1].u_rf``            ``u_fwd.u_col.fetch_bank``          g_fwd              197, 173  198, 173       1    696
+fwd1 2        ``u_fwd.u_col.fetch_bank``          ``u_fwd.u_col.work_*``              g_fwd              198, 173  152, 164      56    -34
+inv1 1        ``u_inv.g_bank[1].u_rf``            ``u_inv.u_row.gather``              g_inv              327, 173  344, 175      18    503
+inv1 2        ``u_inv.u_row.gather``              ``u_inv.u_row.line``                g_inv              344, 175  351, 174       7    560
+level_low 1   ``u_rate.u_level_low``              ``u_rate.group_data``               g_quant            278, 184  283, 188       8    555
+level_high 1  ``u_rate.u_level_high``             ``u_rate.group_data``               g_quant            245, 184  261, 179      21    552
+============  ==================================  ==================================  ================  =========  ========  ======  =====
+
+============  ==  ==  ==  ==  ==  ==  ==  ======  ====  ====
+Hop           M1  M2  M3  M4  M5  M6  M7    Wire  Nets  Ends
+============  ==  ==  ==  ==  ==  ==  ==  ======  ====  ====
+stash 1        0  23  24  29  10  14   0     517   147    50
+stash 2        0  12  22  55   6   4   0   5,860   551   180
+stash 3        0   9  13  27   4  47   0   6,181   552   180
+reread 1       0  16  14  10   7  52   0  12,614   627   400
+reread 2       0   5   9  26   7  52   1  13,348  1267    40
+reread 3       0  57  29  14   0   0   0     224   129    40
+reread_req 1   0  21  24  54   0   0   0     536    80    51
+reread_req 2   0  14  22  13   4  45   2   1,701   251    40
+desc 1         0  21  37  36   6   0   0   3,242   101   240
+desc 2         0  31  48  17   3   2   0   2,021   353    15
+desc 3         0   5  19  41  17  17   1   2,628    71    25
+desc 4         0   5  17  33  23  23   0   2,064    39     8
+commit 1       0  30  43  27   0   0   0   1,393   169     9
+commit 2       0  19  32  33  10   6   0   6,435   675   240
+commit 3       0  14  28  35   6  16   0  57,678  5930  1842
+boundary 1     0   3   8  71   1  16   0   5,828   148    51
+boundary 2     0  16  33  35  13   3   0   7,281   156  2480
+boundary 3     0  17  23  34   5  22   0  40,497  7659  1770
+bnd_other 1    0  18  29  34   7  11   0   4,232   197    69
+bnd_other 2    0  15  35  19  11  20   0   9,272  1081   391
+bnd_other 3    0  11  20  35   6  27   0  25,661  3474  1770
+readout 1      0   8  23   3  13  52   0   7,201   242   160
+readout 2      0  18  73   2   7   0   0   1,678   586   160
+me 1           0   0   7   1  82   0   9  17,679   298   196
+me 2           0  21  75   2   2   0   0   1,476   496   196
+me 3           0  21  75   2   2   0   0   1,395   496   196
+me 4           0  20  41  22  14   3   0   1,668   486    97
+org0 1         0  26  16  58   0   0   0     233    80    80
+org0 2         0  16  10   5   7  63   0   4,191   240    80
+org0 3         0  10  19   8   5  57   0   3,422   182    40
+org1 1         0  20  20  60   0   0   0     199    80    80
+org1 2         0  38  31   9  22   0   0     902   240    80
+org1 3         0  10  19   8   5  57   0   3,422   182    40
+org2 1         0  26  12  62   0   0   0     309    80    80
+org2 2         0  35  29  19  18   0   0   1,135   290    80
+org2 3         0  10  19   8   5  57   0   3,422   182    40
+org3 1         0  19  21  59   0   0   0     178    80    80
+org3 2         0   7   9  10  12  61   1   4,549   240    80
+org3 3         0  10  19   8   5  57   0   3,422   182    40
+mrg0 1         0  43  16  41   0   0   0     205    80    80
+mrg0 2         0  13  12   2  10  63   0   4,121   160    80
+mrg0 3         0  19  68   2  10   0   0     766   160    40
+mrg1 1         0  26  17  57   0   0   0     187    80    80
+mrg1 2         0  42  57   1   0   0   0     356   160    80
+mrg1 3         0  19  68   2  10   0   0     766   160    40
+rec0 1         0  25  29  45   1   0   0     325    80    80
+rec0 2         0  11  10   8   4  66   0   4,622   183   320
+rec1 1         0  19  14  41   3  23   0     755    80    80
+rec1 2         0  12  11   9   5  64   0   4,124   178   320
+line0 1        0  12   7  42   8  30   2     469    55    55
+line0 2        0   9  26  26  20  19   1  14,801  1370   880
+line1 1        0  17  18  65   0   0   0     204    55    55
+line1 2        0  11  31  28  21   9   0  12,885  1350   880
+line2 1        0  19  20  57   3   0   0     174    55    55
+line2 2        0  11  30  29  21   9   0  12,885  1370   880
+fwd0 1         0   2  14  27  19  28  10   2,340    64    64
+fwd0 2         0  19  38  28  11   5   0  52,703  8785  1024
+inv0 1         0  17  21  22  15  26   0   3,147   572   128
+inv0 2         0  31  18  30   5  16   0   2,345   567   128
+fwd1 1         0   3  32   7  52   1   4   1,145    64    64
+fwd1 2         0  18  36  27  11   7   0  55,479  8804  1024
+inv1 1         0  19  27  44   9   0   0   2,245   573   128
+inv1 2         0  50  26  24   0   0   0   1,416   528   128
+level_low 1    0   5  54  35   6   0   0     707    64    64
+level_high 1   0   2  13  51  16  16   2   1,693    64    64
+============  ==  ==  ==  ==  ==  ==  ==  ======  ====  ====
+
+============  ======  ==========  =========  ========  =========
+Hop           Length  Horizontal  On M4, M6  Vertical  On M5, M7
+============  ======  ==========  =========  ========  =========
+stash 2           65          71         83        28         21
+reread 2         261          83         94        17         47
+reread_req 2      92          72         81        28         21
+desc 3           128          63         92        37         49
+desc 4           111          61         92        40         58
+commit 1          44          57         47        43          0
+commit 2         136          58         67        42         24
+commit 3          43          65         78        34         18
+boundary 1       107          90         97         9         11
+boundary 2        87          54         70        46         28
+boundary 3        76          73         77        28         18
+bnd_other 1       48          63         71        36         19
+bnd_other 2       60          54         72        46         24
+bnd_other 3       52          73         85        26         23
+readout 1         51          63         87        36         36
+me 1             180           1        100        98         93
+org0 2            47          84         81        17         41
+org0 3            62          75         87        24         21
+org1 3            62          75         87        24         21
+org2 3            62          75         87        24         21
+org3 2            46          78         91        22         59
+org3 3            62          75         87        24         21
+rec1 2            44          85         86        16         31
+line0 2           50          54         83        47         45
+line1 2           54          48         77        52         40
+line2 2           62          49         78        51         41
+fwd1 2            56          52         65        47         23
+============  ======  ==========  =========  ========  =========
+
+
+5 Layers
 ========
 
 The specification (section 6) puts horizontal runs on M4 in the channels and
@@ -384,7 +570,7 @@ The one long vertical run, motion-estimation hop 1, lies 58% on M5, as
 planned. Until the bus nets get a layer range, the planned layers are a
 description of intent, and the measured ones are those of the table.
 
-5 Measurement
+6 Measurement
 =============
 
 The table is written by ``scripts/bus_plan.tcl``, which is run from the
@@ -434,7 +620,7 @@ Script copy with stash hop 1 reversed          ``[ERROR FLW-0079] stash: no time
                                                u_mem.stash_q_* to u_blend.stash_*``
 =============================================  =====================================================
 
-6 Not measured
+7 Not measured
 ==============
 
 The following were not measured in run R1:

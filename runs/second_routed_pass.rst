@@ -123,7 +123,23 @@ against each other. The accumulator selects of the forward column pass
 lose about 30 ps more to the skew inside the ``g_fwd`` branch than they did
 at placement.
 
-4 Not done
+4 Early sign-off
+================
+
+``signoff run --early`` on the global-route database is the first early
+run with stitched chains, in which the scan ports drive logic. It failed
+the sdc group at first, because no port budget of the configuration
+covered the scan ports in func::
+
+    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 12 more:
+      no [[timing.port]] gives input_ns (the SDC has [0, 0.471] ns as written at SS)
+
+The configuration now gives every scan port at least 0.471 ns in func, the
+half period that shift gives the chains of clk. The second run passed lock,
+placement, constrained, exceptions and sdc (21 of 21 items), over 118,390
+timed endpoints and 16 exceptions.
+
+5 Not done
 ==========
 
 Detailed routing, extraction, GDS and the whole sign-off run were not made

@@ -58,6 +58,19 @@ stage  = "layout"
 reason = "scan flops replace plain ones after floorplan, and the synthesized clock gates get test_mode on SE there"
 
 # ----------------------------------------------------------------------------
+# Scan port budgets in function
+# ----------------------------------------------------------------------------
+
+# The locked budgets cover the scan ports in shift only. In func the scan
+# inputs still reach the SI pins, so every chain keeps at least the half
+# period that the chains of clk have (chain 15, on pclk, has 5 ns).
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.471]
+output_ns = [0.0, 0.471]
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
