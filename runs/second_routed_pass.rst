@@ -139,6 +139,12 @@ half period that shift gives the chains of clk. The second run passed lock,
 placement, constrained, exceptions and sdc (21 of 21 items), over 118,390
 timed endpoints and 16 exceptions.
 
+``signoff run --only gatesim,size`` on the frozen RTL's synthesized netlist
+passed every run of the bench on it from three random starts and from all
+ones (12 of 13 items). The thirteenth, the final netlist, does not exist
+yet. The size check counted 169,740 cells and stays open on its pending
+row.
+
 5 Not done
 ==========
 
