@@ -587,6 +587,8 @@ Call                               Use
 ``cost_records``, ``cost_masks``   Expected records and their defined bits
 ``rec_beats``, ``rec_masks``       Expected read-out beats as (data, last) and their defined bits
 ``error``                          ERROR register
+``records_taken``                  Cost records transferred so far, or None when every record
+                                   counts as transferred at once
 =================================  ============================================================
 
 The model evaluates a descriptor when ``cmd`` receives it, so its whole original region and its merge

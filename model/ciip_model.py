@@ -577,13 +577,14 @@ def evaluate_block(org, merge, intra, weight, qp, w, h, lam, qround=QROUND_RESET
 class Candidate:
     """A descriptor that holds a candidate slot."""
 
-    def __init__(self, tag, x, y, w, h, rec):
+    def __init__(self, tag, x, y, w, h, rec, record=None):
         self.tag = tag
         self.x = x
         self.y = y
         self.w = w
         self.h = h
         self.rec = rec
+        self.record = record
 
     def overlaps(self, x, y, w, h):
         """True when the CU rectangle meets (x, y, w, h)."""
@@ -601,6 +602,9 @@ class Evaluator:
         self.cost_masks = []
         self.rec_beats = []
         self.rec_masks = []
+
+        # Records transferred on the cost port, None while every issued record counts as transferred
+        self.records_taken = None
         self.reset_core()
 
     # ------------------------------------------------------------------
@@ -860,12 +864,12 @@ class Evaluator:
         if len(block) != w * h // 8:
             self.error |= ERR_MERGE
             self._record(tag, ST_MERGE_LEN, 0, 0, defined=False)
-            self.candidates.append(Candidate(tag, x, y, w, h, None))
+            self.candidates.append(Candidate(tag, x, y, w, h, None, len(self.cost_records) - 1))
             return
 
         result = self._evaluate(x, y, w, h, qp, avail, block)
         self._record(tag, ST_OK, result["ssd"], result["wrate"])
-        self.candidates.append(Candidate(tag, x, y, w, h, result["rec"]))
+        self.candidates.append(Candidate(tag, x, y, w, h, result["rec"], len(self.cost_records) - 1))
 
     def _evaluate(self, x, y, w, h, qp, avail, block):
         """Whole candidate from the neighbour registers, the region and its merge block."""
@@ -964,7 +968,7 @@ class Evaluator:
     def _commit(self, tag):
         """COMMIT by tag: boundary update, losers, read-out."""
         winner = next((c for c in self.candidates if c.tag == tag), None)
-        if winner is None:
+        if winner is None or (self.records_taken is not None and winner.record >= self.records_taken):
             self.error |= ERR_COMMIT
             return
 

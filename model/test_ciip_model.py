@@ -558,6 +558,18 @@ def test_commit_errors():
     assert ev.error == cm.ERR_COMMIT and len(ev.rec_beats) == 8
 
 
+def test_commit_before_record_transferred():
+    ev = make_evaluator()
+    send_region(ev, lambda x, y: 0)
+    send_desc(ev, 1, 0, 0, 8, 8)
+    ev.records_taken = 0
+    ev.cmd(cm.commit_message(1))
+    assert ev.error == cm.ERR_COMMIT and len(ev.rec_beats) == 0 and ev.slots_in_use == 1
+    ev.records_taken = 1
+    ev.cmd(cm.commit_message(1))
+    assert ev.error == cm.ERR_COMMIT and len(ev.rec_beats) == 8 and ev.slots_in_use == 0
+
+
 def test_losers_cancelled():
     ev = make_evaluator()
     send_region(ev, lambda x, y: 0)

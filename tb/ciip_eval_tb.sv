@@ -63,6 +63,8 @@ module ciip_eval_tb;
   localparam logic [7:0] OP_READOUT      = 8'h11;
   localparam logic [7:0] OP_WAIT_APB     = 8'h12;
   localparam logic [7:0] OP_CMD_BURST    = 8'h13;
+  localparam logic [7:0] OP_WAIT_OFFER   = 8'h14;
+  localparam logic [7:0] OP_CLEAR_SEND   = 8'h15;
 
   // ==========================================================================
   // Design under test
@@ -325,6 +327,9 @@ module ciip_eval_tb;
   bit     burst_started;
   int     burst_reported;
 
+  // Message held back until a write to ERROR shows pready
+  bit     send_on_pready;
+
   // Commit latency
   int     readouts_committed;
   bit     commit_pending;
@@ -387,6 +392,7 @@ module ciip_eval_tb;
     burst_started      = 1'b0;
     burst_sent         = 0;
     burst_reported     = -1;
+    send_on_pready     = 1'b0;
     cost_hold          = 1'b0;
     cost_hold_cycles   = 0;
     rec_hold           = 1'b0;
@@ -459,6 +465,11 @@ module ciip_eval_tb;
   endtask
 
   always @(posedge clk) begin : cmd_driver
+    if (send_on_pready && psel && penable && pwrite && paddr == REG_ERROR && pready) begin
+      send_on_pready = 1'b0;
+      no_gap[2]      = 1'b1;
+      cmd_allowed    = cmd_allowed + 1;
+    end
     if (commit_pending && cmd_ready && rst_n) begin
       int latency;
       latency = int'(cycle - commit_time);
@@ -851,6 +862,14 @@ module ciip_eval_tb;
               wait_timeout("merge beats");
           end
 
+        OP_WAIT_OFFER:
+          while (!abort_case && !cost_valid) begin
+            @(negedge clk);
+            waited = waited + 1;
+            if (waited == WAIT_LIMIT)
+              wait_timeout("a cost record offered");
+          end
+
         OP_WAIT_APB:
           while (!abort_case && !apb_init_done) begin
             @(negedge clk);
@@ -912,6 +931,22 @@ module ciip_eval_tb;
         OP_APB_WRITE:
           if (!abort_case)
             case_write(argument[43:32], argument[31:0]);
+
+        OP_CLEAR_SEND:
+          if (!abort_case) begin
+            send_on_pready = 1'b1;
+            case_write(REG_ERROR, 32'(argument[5:0]));
+            if (send_on_pready && !abort_case) begin
+              fail("message after the write to ERROR never released");
+              send_on_pready = 1'b0;
+            end
+            while (!abort_case && cmd_count < cmd_allowed) begin
+              @(negedge clk);
+              waited = waited + 1;
+              if (waited == WAIT_LIMIT)
+                wait_timeout("commands");
+            end
+          end
 
         default: begin
           fail($sformatf("unknown script operation %02h at %0d", op, pc - 1));
@@ -991,6 +1026,7 @@ module ciip_eval_tb;
     commit_pending = 1'b0;
     burst_left     = 0;
     burst_started  = 1'b0;
+    send_on_pready = 1'b0;
     rst_n          = 1'b0;
   endtask
 
@@ -1013,6 +1049,9 @@ module ciip_eval_tb;
     int     turnaround_max;
     int     cu_index;
     int     counted;
+    int     mixed_count;
+    longint mixed_cost;
+    longint mixed_start;
 
     latency_max       = 0;
     interval_max      = 0;
@@ -1021,6 +1060,9 @@ module ciip_eval_tb;
     counted           = 0;
     earliest_previous = 0;
     samples_previous  = 0;
+    mixed_count       = 0;
+    mixed_cost        = 0;
+    mixed_start       = 0;
 
     for (int i = 0; i < desc_count && i < cost_count; i++) begin
       earliest = desc_accept[i];
@@ -1035,6 +1077,16 @@ module ciip_eval_tb;
         counted = counted + 1;
         if (int'(latency) > latency_max)
           latency_max = int'(latency);
+      end
+
+      // Mixed group: a 16x16 record trails the previous one by at most the block times started between them
+      if (desc_group[i] == 2 && desc_samples[i] == 256 && cost_mem[i][55:52] == 4'd0) begin
+        if (mixed_count > 0 && cost_time[i] - mixed_cost > earliest - mixed_start)
+          fail($sformatf("mixed sizes: record %0d came %0d cycles after the previous 16x16 record, pace %0d",
+                         i, cost_time[i] - mixed_cost, earliest - mixed_start));
+        mixed_count = mixed_count + 1;
+        mixed_cost  = cost_time[i];
+        mixed_start = earliest;
       end
 
       // Interval and turnaround of the dependent CUs
@@ -1056,7 +1108,7 @@ module ciip_eval_tb;
     $display("FIGURE commit_latency %0d", commit_latency_max);
     $display("FIGURE cu_turnaround %0d", turnaround_max);
 
-    if (counted == 0 || cu_index < 2)
+    if (counted == 0 || cu_index < 2 || mixed_count < 2)
       fail("workload measured nothing");
     if (interval_max > CANDIDATE_INTERVAL_16)
       fail($sformatf("candidate interval %0d cycles, 16x16 pace %0d", interval_max, CANDIDATE_INTERVAL_16));
@@ -1441,6 +1493,7 @@ module ciip_eval_tb;
     burst_started      = 1'b0;
     burst_sent         = 0;
     burst_reported     = -1;
+    send_on_pready     = 1'b0;
     commit_latency_max = 0;
     commit_count       = 0;
     cmd_count          = 0;

@@ -38,6 +38,8 @@ OP_CLEAR_ERROR  = 0x10
 OP_READOUT      = 0x11
 OP_WAIT_APB     = 0x12
 OP_CMD_BURST    = 0x13
+OP_WAIT_OFFER   = 0x14
+OP_CLEAR_SEND   = 0x15
 
 STATUS_SLOTS    = 0x0000F
 STATUS_READOUTS = 0x00070
@@ -160,6 +162,13 @@ class Case:
     def clear_error(self, bits=model.ERR_ALL):
         self.op(OP_CLEAR_ERROR, bits)
         self.ev.apb_write(model.ADDR_ERROR, bits)
+
+    def clear_then_send(self, bits, word):
+        """Write ERROR, then send one message from the cycle after pready rises."""
+        self.op(OP_CLEAR_SEND, bits)
+        self.ev.apb_write(model.ADDR_ERROR, bits)
+        self.message(word)
+        self.unsent -= 1
 
     def check_status(self, readouts=0, busy=None, buffers=None):
         self.wait_records()
@@ -610,7 +619,7 @@ def case_errors():
     case.check_error()
     case.clear_error()
     case.boundary(0, 0, 64, 64, 1, commit=False, beats=9)
-    case.candidate(16, 16, 8, 8, qp)
+    stray = case.candidate(16, 16, 8, 8, qp)
     case.check_error()
     case.clear_error()
 
@@ -643,6 +652,55 @@ def case_errors():
     case.commit_tag(case.tag_of(first))
     case.check_error()
     case.clear_error()
+
+    # Error raised just after the write that clears it
+    case.message((6 << 61) | 0x77)
+    case.check_error()
+    case.clear_then_send(model.ERR_KIND, model.bdata_message([7, 8, 9, 10, 11, 12]))
+    case.check_error()
+    case.clear_error()
+
+    # Rejected descriptors with merge blocks of the wrong length
+    rejected = [case.candidate(0, 0, 8, 8, -13, avail=0, beats=3),
+                case.candidate(56, 0, 16, 16, qp, avail=0, beats=40),
+                case.candidate(8, 8, 16, 8, qp, avail=0, tag=case.tag_of(stray), beats=1)]
+    if any(case.record(i)[1] != model.ST_BAD_DESC for i in rejected):
+        raise CaseError("errors: a descriptor with a wrong merge length is not rejected")
+    case.check_error()
+    case.clear_error()
+
+    # Extra BDATA after the last beat. It ends the boundary, so the commit after it is refused and the
+    # candidate that overlaps the boundary stays live.
+    overlap = case.candidate(48, 32, 8, 8, qp)
+    case.wait_records()
+    case.boundary(48, 32, 16, 16, 1, commit=False)
+    case.message(model.bdata_message([101, 102, 103, 104, 105, 106]))
+    case.message(model.commit_message(boundary=True))
+    below = case.available(48, 48, 16, 16)
+    if not below & model.AV_ABOVE:
+        raise CaseError("errors: the candidate below the boundary does not predict from it")
+    case.candidate(48, 48, 16, 16, 35, avail=below)
+    case.check_error()
+    case.clear_error()
+    case.commit(overlap)
+
+    # Commit sent before its record is transferred, first in flight and then with the record offered
+    case.wait_readouts()
+    case.op(OP_COST_HOLD, 1)
+    case.ev.records_taken = len(case.ev.cost_records)
+    early = case.candidate(32, 48, 16, 16, qp)
+    case.commit_tag(case.tag_of(early))
+    case.op(OP_CHECK_ERROR, case.ev.error)
+    case.clear_error()
+    case.op(OP_WAIT_OFFER)
+    case.idle(20)
+    case.commit_tag(case.tag_of(early))
+    case.op(OP_CHECK_ERROR, case.ev.error)
+    case.op(OP_CHECK_STATUS, ((STATUS_SLOTS | STATUS_READOUTS) << 32) | case.ev.slots_in_use)
+    case.op(OP_COST_HOLD, 0)
+    case.ev.records_taken = None
+    case.clear_error()
+    case.commit(early)
     case.finish()
     return case
 
@@ -675,8 +733,20 @@ def case_slots():
     # More descriptors than slots, with the record queue backed up
     case.op(OP_COST_HOLD, 1500)
     crowd = [case.candidate(0, 16, 16, 16, qp, noise=4 + 3 * k) for k in range(10)]
+
+    # Invalid descriptors with every slot held, and rejected ones with merge blocks of the wrong length
+    crowd.append(case.candidate(0, 16, 16, 16, -13, avail=0, beats=3))
+    crowd.append(case.candidate(8, 16, 8, 8, qp, tag=case.tag_of(crowd[0])))
+    crowd.append(case.candidate(0, 16, 16, 16, qp, beats=5))
+    crowd.append(case.candidate(0, 56, 16, 16, qp, avail=0, beats=40))
+    if [case.record(i)[1] for i in crowd[-4:]] != [model.ST_BAD_DESC, model.ST_BAD_DESC, model.ST_NO_SLOT,
+                                                   model.ST_BAD_DESC]:
+        raise CaseError("slots: rejected descriptors do not meet a full set of slots")
+
     crowd += [case.candidate(0, 16, 8, 8, qp, noise=5) for _ in range(30)]
     case.check_status()
+    case.check_error()
+    case.clear_error()
     case.commit(case.best(crowd))
     case.check_status()
     again = [case.candidate(16, 16, 16, 16, qp, noise=n) for n in (5, 15)]
@@ -927,6 +997,20 @@ def case_qp():
     indices = [case.candidate(48, 56, 16, 8, -12, block=checker[:8], avail=0),
                case.candidate(56, 48, 8, 16, -12, block=[row[:8] for row in checker], avail=0)]
     case.commit(indices[0])
+
+    # Rounding offset 0, which must change the SSD and the rate of every record against the reset offset
+    case.write_register(model.ADDR_QROUND, 0)
+    indices = []
+    for x, y, w, h, qp, noise in ((0, 0, 16, 16, 1, 30), (16, 0, 8, 16, -1, 50), (32, 0, 16, 8, 0, 20)):
+        block = case.merge_block(x, y, w, h, noise)
+        index = case.candidate(x, y, w, h, qp, avail=0, block=block)
+        flat = [[model.MID_SAMPLE] * w for _ in range(h)]
+        result = model.evaluate_block(case.original(x, y, w, h), block, flat, 1, qp, w, h, case.ev.lam[qp + 12],
+                                      model.QROUND_RESET, model.rate_weights(case.ev.rate0, case.ev.rate1))
+        if result["ssd"] == case.record(index)[2] or result["wrate"] == case.record(index)[3]:
+            raise CaseError("qp: SSD or rate of record %d is the same at rounding offset 0" % index)
+        indices.append(index)
+    case.commit(case.best(indices))
 
     # Leaves KIND set for the register test
     case.message((6 << 61) | 1)
