@@ -280,6 +280,12 @@ logic sit behind one more gate of the same kind, whose enable comes from a
 register that resets to 1 and stays at 1. Every port register is then one gate
 below the root, and the port registers are balanced as one group.
 
+Below the gates, a leaf whose registers fail setup at their data inputs while
+every path that they launch has at least 25 ps of slack gets one or two clock
+buffers of about 25 ps each ahead of its sinks, after global routing. Port
+registers never get such a buffer, since their arrivals are held near the
+group's mean.
+
 Gate enables are registered. A unit's gate opens when work for it is queued and
 closes only when the unit is empty. Work includes a queued message of any kind,
 a candidate in flight, an outstanding commit update or read-out, a top-line

@@ -38,9 +38,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
+source flow/useful_skew.tcl
+delay_early_leaves grt
+report_corners "5_1_grt useful skew"
+
+# Setup first, then hold, then setup again. In run R2 a single hold pass
+# with a 10 ps margin put a second HB4xp67 on input paths a few ps short of
+# it, which cost them up to 250 ps at the slow corner. The last setup pass
+# can size such cells down, since the HB cells are free here.
 unset_dont_use [get_lib_cells {*/HB*x*}]
-repair_timing -setup -setup_margin 0 -repair_tns 10 -verbose
-repair_timing -hold  -hold_margin 10 -max_buffer_percent 40 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold  -hold_margin 5 -max_buffer_percent 40 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set_dont_use [get_lib_cells {*/HB*x*}]
 global_route -start_incremental
 detailed_placement

@@ -23,7 +23,7 @@ CONSTRAINTS         ?= $(wildcard constraints/*.sdc)
 # The last database of the placement stages.
 export PLACED_STAGE ?= 3_3_detail_place
 
-.PHONY: scan cts grt route final gds views backend clock_report clock_report_cts signoff bus_plan \
+.PHONY: scan cts grt route eco final gds views backend clock_report clock_report_cts signoff bus_plan \
         scan_shift xcheck slvt_share idle_power utilization own_checks
 
 # ----------------------------------------------------------------------------
@@ -39,7 +39,7 @@ $(STAMPS)/%.sha1: % FORCE
 
 FORCE:
 
-BACKEND_SCRIPTS = flow/load.tcl flow/backend.tcl $(CONSTRAINTS)
+BACKEND_SCRIPTS = flow/load.tcl flow/backend.tcl flow/useful_skew.tcl $(CONSTRAINTS)
 
 # $(1) stage script, $(2) database it reads, $(3) database it writes
 define backend_stage
@@ -57,10 +57,14 @@ $(eval $(call backend_stage,5_1_grt,4_3_cts_repair,5_1_grt))
 $(eval $(call backend_stage,5_2_route,5_1_grt,5_2_route))
 $(eval $(call backend_stage,6_1_final,5_2_route,6_final))
 
+# Timing ECO on the routed database, not yet part of the chain to GDS.
+$(eval $(call backend_stage,5_3_eco,5_2_route,5_3_eco))
+
 scan:  $(RESULTS_DIR)/4_1_scan.odb
 cts:   $(RESULTS_DIR)/4_3_cts_repair.odb
 grt:   $(RESULTS_DIR)/5_1_grt.odb
 route: $(RESULTS_DIR)/5_2_route.odb
+eco:   $(RESULTS_DIR)/5_3_eco.odb
 final: $(RESULTS_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------------

@@ -4,8 +4,9 @@ ciip_eval Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
-with placement-estimated wires and ideal clocks, except in runs C1, R1 and R2,
-which have a built tree and, in R1 and R2, wires from the global route. Area is the placed standard-cell and macro area.
+with placement-estimated wires and ideal clocks, except in runs C1, R1, R2
+and E1, which have a built tree and, in R1, R2 and E1, wires from the global
+route. Area is the placed standard-cell and macro area.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +82,16 @@ which have a built tree and, in R1 and R2, wires from the global route. Area is 
      - not routed
      - 44,242
      - Frozen RTL Through Global Route
+   * - E1
+     - 5a5959d (R2 database)
+     - global route, leaf clock buffers and repair, not rerouted
+     - -37
+     - -1,012
+     - +5
+     - not rerouted
+     - not routed
+     - not recorded
+     - Useful Skew and Repair Order Trial
    * - C1
      - before 82819b4 (P1 database)
      - clock tree and repair

@@ -98,6 +98,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Yosys with
 | `make place` | floorplan, macros, pins, taps, power grid, scan flops, global placement, repair at both corners, detailed placement |
 | `make scan`, `make cts` | sixteen scan chains stitched by location, then the clock tree under the root gates and repair at both corners |
 | `make grt`, `make route`, `make final`, `make gds` | global route with repair, detailed route, fill, netlist and parasitics of both corners, GDS |
+| `make eco` | timing ECO on the routed database: clock buffers ahead of early leaves, setup and hold repair, reroute of the changed nets (written and tried on a global-route database, not yet run on a routed one) |
 | `make views` | timing models of both corners, each from its own session, and the LEF abstract |
 | `make clock_report`, `make clock_report_cts` | insertion delay and skew at the port registers and every gated branch, both corners |
 | `make own_checks` | scan shift through every chain, four-state reset check, SLVT share, idle power ratio, utilization |
