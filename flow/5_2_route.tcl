@@ -21,12 +21,19 @@ set route_args [list \
   -drc_report_iter_step 5 \
   -verbose              1]
 
+# Optional limits for a time-boxed pass. An empty ROUTE_END_ITER leaves
+# the router's own limit of 64 passes.
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : ""}]
+if {$end_iter ne ""} { lappend route_args -droute_end_iter $end_iter }
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+utl::info FLW 53 "router pass limit [expr {$end_iter eq {} ? {default} : $end_iter}], antenna rounds up to $antenna_rounds"
+
 detailed_route {*}$route_args
 
 # Rerouted nets can break antenna rules again, so repair and route until
-# the check is clean or three rounds have passed.
+# the check is clean or the rounds are spent.
 set round 0
-while {[check_antennas -report_file $reports/drt_antennas.log] && $round < 3} {
+while {[check_antennas -report_file $reports/drt_antennas.log] && $round < $antenna_rounds} {
   repair_antennas
   detailed_route {*}$route_args
   incr round

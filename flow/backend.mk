@@ -20,6 +20,11 @@ OBJECTS_DIR         ?= build/flow/objects/asap7/ciip_eval/$(FLOW_VARIANT)
 OPENROAD            ?= openroad -no_init -threads $(THREADS) -exit
 CONSTRAINTS         ?= $(wildcard constraints/*.sdc)
 
+# Time box of the detailed route: an empty ROUTE_END_ITER leaves the
+# router's own pass limit.
+export ROUTE_END_ITER ?=
+export ANTENNA_ROUNDS ?= 3
+
 # The last database of the placement stages.
 export PLACED_STAGE ?= 3_3_detail_place
 
