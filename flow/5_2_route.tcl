@@ -21,8 +21,9 @@ set route_args [list \
   -drc_report_iter_step 5 \
   -verbose              1]
 
-# Optional limits for a time-boxed pass. An empty ROUTE_END_ITER leaves
-# the router's own limit of 64 passes.
+# Optional limits for a time-boxed pass. ROUTE_END_ITER is the number of
+# the router's last pass, counted from 0, so 1 gives two passes. An empty
+# one leaves the router's own limit.
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : ""}]
 if {$end_iter ne ""} { lappend route_args -droute_end_iter $end_iter }
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]

@@ -20,8 +20,8 @@ OBJECTS_DIR         ?= build/flow/objects/asap7/ciip_eval/$(FLOW_VARIANT)
 OPENROAD            ?= openroad -no_init -threads $(THREADS) -exit
 CONSTRAINTS         ?= $(wildcard constraints/*.sdc)
 
-# Time box of the detailed route: an empty ROUTE_END_ITER leaves the
-# router's own pass limit.
+# Time box of the detailed route: ROUTE_END_ITER is the number of the last
+# pass, counted from 0, and an empty one leaves the router's own limit.
 export ROUTE_END_ITER ?=
 export ANTENNA_ROUNDS ?= 3
 

@@ -4,9 +4,9 @@ ciip_eval Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
-with placement-estimated wires and ideal clocks, except in runs C1, R1, R2
-and E1, which have a built tree and, in R1, R2 and E1, wires from the global
-route. Area is the placed standard-cell and macro area.
+with placement-estimated wires and ideal clocks, except in runs C1, R1, R2,
+R3 and E1, which have a built tree and, in R1, R2, R3 and E1, wires from the
+global route. Area is the placed standard-cell and macro area.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,16 @@ route. Area is the placed standard-cell and macro area.
      - not routed
      - 44,242
      - Frozen RTL Through Global Route
+   * - R3
+     - 5a5959d (clean rebuild)
+     - global route and repair, detailed route stopped in its second pass
+     - -60
+     - -1,392
+     - +5
+     - 0
+     - 44,486 after the router's first pass, not saved
+     - not recorded
+     - Frozen RTL Rebuilt Into Detailed Routing
    * - E1
      - 5a5959d (R2 database)
      - global route, leaf clock buffers and repair, not rerouted
