@@ -20,8 +20,8 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner, setup | 0.943 ns, WNS >= 0 at sign-off | WNS -28 ps, TNS -66 ps after detailed placement, ideal clocks | P4 |
-| | | WNS -129 ps, TNS -6.5 ns after the tree, global route and repair | R2 |
-| Hold | >= 0 at both corners | +10.1 ps slow, +9.9 ps fast after global route and repair | R2 |
+| | | WNS -60 ps, TNS -1.4 ns after the tree, global route, leaf clock buffers and repair | R3 |
+| Hold | >= 0 at both corners | +5.1 ps slow, +4.6 ps fast after global route and repair | R3 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
 | Candidate latency | <= 250 cycles | 242 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
@@ -29,8 +29,8 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Starting utilization | 52% | 51.0% of the fixed core of 401.76 x 200.88 um with scan twins and hold room, 47.5% without them | P4 |
 | SLVT share | <= 32% of cells | 10.7% of placed cells | P4 |
 | Signal layers | M1 to M7, M8 and M9 for power | signals M2 to M7, grid M1, M2, M5, M6, M8, M9, pins on M9 | R1 |
-| Global route overflow | 0 | 0 | R1, R2 |
-| Detailed route | no marker | 54,334 markers after the first pass, stopped | R1 |
+| Global route overflow | 0 | 0 | R1, R2, R3 |
+| Detailed route | no marker | 44,486 markers after the first pass, stopped in the second, not saved | R3 |
 | Scan chains | 16 | 15 of 1,853 or 1,854 flip-flops on clk, one of 82 on pclk | R1 |
 | Idle power ratio | <= 15% | 1.8% (2.61 mW idle, 148.3 mW workload), an estimate without wire parasitics on the global-route netlist, not judged | R1 |
 | Static IR drop | <= 3% per rail | not measured | |
@@ -55,16 +55,18 @@ landing check, which runs coverage since the freeze.
 
 Open:
 
-1. The design is not routed. Detailed routing of run R1 (the third
-   placement, RTL of commit 0bac0ed) needed 47 GB and left 54,334 markers
-   after its first pass of 52 minutes, and was stopped. GDS, the hand-off
-   views and a whole sign-off run therefore wait for a routed database.
-2. Setup at the slow corner is not met after the clock tree. Run R2 took the
-   frozen RTL through scan, the tree, repair and global route to WNS -129 ps
-   and TNS -6.5 ns. Six merge-port paths carry hold buffers that cost them
-   setup, the tree leaves 80 to 100 ps of skew inside the larger gated
-   branches, and the repair stages work on a tenth of the failing endpoints
-   to keep their run time.
+1. The design is not routed. Run R3 rebuilt the frozen RTL from a clean
+   checkout and took it into detailed routing. The router's first pass took
+   70 minutes and 47.8 GB and left 44,486 markers, and the run was stopped
+   in the second pass, since the passes, fill, GDS and a whole sign-off run
+   would not have ended within the working session. The stages up to global
+   route take 3 hours 10 minutes. GDS, the hand-off views and a whole
+   sign-off run therefore still wait for a routed database.
+2. Setup at the slow corner is not met after the clock tree. Run R3 ends
+   global route at WNS -60 ps and TNS -1.4 ns with hold met, over 99
+   endpoints. The merge-port registers are clocked 91 ps before the mean
+   arrival that their input budget counts from, and the forward column
+   pass's accumulators 99 ps before the control registers that feed them.
 3. The synthesized netlist holds about three times the first estimate of
    50,000 cells, over the sign-off size limit of 150,000 other than buffers
    and ties (section 3, `signoff/pending`).
@@ -72,6 +74,8 @@ Open:
    extracted layout.
 5. Three mutants of the frozen RTL's draw survive in control logic and one
    in a macro model, all above the bars; the cases README gives the reasons.
+6. The timing ECO stage of the routed database (`make eco`) has been
+   tried only on a global-route database (run E1).
 
 The design is not signed off.
 
@@ -97,7 +101,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Yosys with
 | `make synth` | ORFS synthesis at the slow corner |
 | `make place` | floorplan, macros, pins, taps, power grid, scan flops, global placement, repair at both corners, detailed placement |
 | `make scan`, `make cts` | sixteen scan chains stitched by location, then the clock tree under the root gates and repair at both corners |
-| `make grt`, `make route`, `make final`, `make gds` | global route with repair, detailed route, fill, netlist and parasitics of both corners, GDS |
+| `make grt`, `make route`, `make final`, `make gds` | global route with repair, detailed route, fill, netlist and parasitics of both corners, GDS (`ROUTE_END_ITER=N` holds the router to its passes 0 to N) |
 | `make eco` | timing ECO on the routed database: clock buffers ahead of early leaves, setup and hold repair, reroute of the changed nets (written and tried on a global-route database, not yet run on a routed one) |
 | `make views` | timing models of both corners, each from its own session, and the LEF abstract |
 | `make clock_report`, `make clock_report_cts` | insertion delay and skew at the port registers and every gated branch, both corners |
@@ -116,7 +120,8 @@ name through `-D variant=NAME`.
 ## 5 Source of the figures
 
 Placement and size figures come from run P4 (the frozen RTL of commit
-5a5959d), and figures after placement from run R2, which took it through
-global route. Run R1 took the third placement (RTL of commit 0bac0ed)
-through the same stages and into detailed routing; the scan chains and the
-routing markers come from it. Bench figures come from the frozen RTL.
+5a5959d), and figures after placement from run R3, which rebuilt it from a
+clean checkout with the flow of commit 4ae419c through global route and the
+first pass of detailed routing. Runs R1 and R2 took earlier placements
+through global route, and the scan chains come from run R1. Bench figures
+come from the frozen RTL.
