@@ -5,9 +5,9 @@ ciip_eval Design Review Findings
 1 Scope
 =======
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked concrete cases through it. Findings DR-01 to DR-14 come from that
-review and DR-15 to DR-20 from a second reading of the plan. Each finding is
+Findings DR-01 to DR-14 come from the design review of the plan, which
+worked concrete cases through it before design work, and DR-15 to DR-20
+from a second reading of the plan. Each finding is
 listed with its failing case, its severity, the fix taken in this design, and
 the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``) in the top-level testbench.
