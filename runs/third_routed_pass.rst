@@ -123,23 +123,30 @@ failing endpoints in the groups of the following table.
      - 1
      - ``u_fwd.u_col.capture_ctl`` to ``fill_ee``
 
-On the worst merge-port path the capture register is clocked at 489.8 ps,
-91 ps before the mean arrival of 580.9 ps that the input budget counts from.
-The path also carries a hold cell and a buffer that together give 371 ps at
-the slow corner, since the hold cell drives 13.4 fF at a slew of 315 ps::
+On the worst merge-port path the input budget counts from the late
+arrival of the reference register that ``at_mean_arrival`` chose, 580.9 ps
+at the slow corner, while the capture register is clocked at 489.8 ps with
+the early derate. The mean arrival of the registers of ``clk`` at the slow
+corner is 535.8 ps, and the capture register's own late arrival is 562.2
+ps. The path also carries a hold cell and a buffer that together give 371
+ps at the slow corner, since the hold cell drives 13.4 fF at a slew of 315
+ps::
 
-    1016.8 ^ mrg_data[21] (in, 425 ps after the mean arrival)
+    1016.8 ^ mrg_data[21] (in, 425 ps after the reference arrival)
     1234.2 ^ hold5533/Y (HB4xp67_ASAP7_75t_R, 13.41 fF)
     1388.3 ^ hold4512/Y (BUFx2_ASAP7_75t_R, 22.71 fF)
     1420.1 ^ u_west.u_mrg_port.store[0][15]$_DFFE_PP_/D
      -57.1   slack (VIOLATED)
 
-The useful skew step leaves port registers alone. Delaying this leaf by up
-to 90 ps would bring it nearer the mean, not further from it, so the rule
-can allow port registers that lie early by more than the delay added. On
-the forward column pass the accumulators are clocked 99 ps before the
-``capture_ctl`` register that selects their inputs, behind a path of 28
-cells, and their own output paths leave too little room for a later leaf.
+A later leaf is no cure here. The register already lies 26 ps after the
+mean, against the sign-off bound of 30 ps for registers on port paths, and
+its leaf also drives one of the tree's dummy loads, which the useful skew
+step does not handle. The cause to remove is the hold cells' delay at the
+slow corner, from a cell that drives a long wire at the fast corner's
+minimum size. On the forward column pass the accumulators are clocked 99 ps
+before the ``capture_ctl`` register that selects their inputs, behind a
+path of 28 cells, and their own output paths leave too little room for a
+later leaf.
 
 5 Detailed route
 ================
