@@ -139,8 +139,8 @@ ps::
      -57.1   slack (VIOLATED)
 
 A later leaf is no cure here. The register already lies 26 ps after the
-mean, against the sign-off bound of 30 ps for registers on port paths, and
-its leaf also drives one of the tree's dummy loads, which the useful skew
+mean, against the sign-off bound for registers on port paths (5% of the
+period or 30 ps on ASAP7), and its leaf also drives one of the tree's dummy loads, which the useful skew
 step does not handle. The cause to remove is the hold cells' delay at the
 slow corner, from a cell that drives a long wire at the fast corner's
 minimum size. On the forward column pass the accumulators are clocked 99 ps
