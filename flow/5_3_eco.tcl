@@ -110,7 +110,7 @@ save_stage 5_3_eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_3_eco.spef
-file delete -force $::env(DESIGN_NAME).totCap
+file delete -force [$block getName].totCap
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_3_eco.spef
 }

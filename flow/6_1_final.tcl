@@ -72,7 +72,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {slow fast} {
   write_spef $results/6_final_$corner.spef
 }
-file delete -force $::env(DESIGN_NAME).totCap
+file delete -force [$block getName].totCap
 
 foreach corner {slow fast} {
   read_spef -corner $corner $results/6_final_$corner.spef
