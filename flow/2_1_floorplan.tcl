@@ -102,4 +102,29 @@ initialize_floorplan \
 
 source $platform/openRoad/make_tracks.tcl
 
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell of each level for the whole block. In run
+# R4 they drove 274 and 489 loads across the die, at slews of 14.8 ns. Each
+# load gets a tie of its own, placed beside it.
+set tie_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} continue
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      set lib [get_name [get_property [lindex [get_lib_cells [$master getName]] 0] library]]
+      lappend tie_pins $lib/[$master getName]/[$mterm getName]
+    }
+  }
+}
+set tie_pins [lsort -unique $tie_pins]
+if {![llength $tie_pins]} { utl::error FLW 15 "no tie cell in the synthesized netlist" }
+foreach tie_pin $tie_pins {
+  repair_tie_fanout -separation 0 $tie_pin
+}
+utl::info FLW 16 "tie fanout repaired for [join $tie_pins {, }]"
+
 save_stage 2_1_floorplan
