@@ -125,6 +125,12 @@ if {![llength $tie_pins]} { utl::error FLW 15 "no tie cell in the synthesized ne
 foreach tie_pin $tie_pins {
   repair_tie_fanout -separation 0 $tie_pin
 }
+
+# The new ties sit beside macro pins that are not placed yet, off the rows.
+# Global placement places them with the other cells.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} { $inst setPlacementStatus UNPLACED }
+}
 utl::info FLW 16 "tie fanout repaired for [join $tie_pins {, }]"
 
 save_stage 2_1_floorplan
