@@ -46,14 +46,9 @@ if {![design_is_routed]} { utl::error FLW 51 "unrouted nets remain" }
 # Summary
 # ----------------------------------------------------------------------------
 
-set markers 0
-if {[file exists $reports/5_route_drc.rpt]} {
-  set file [open $reports/5_route_drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" [string trim $line]]} { incr markers }
-  }
-  close $file
-}
+# The router's own count. Its report file holds at most 10,000 markers of
+# each type, so in run R4 it gave 33,433 of 44,486.
+set markers [detailed_route_num_drvs]
 set summary [open $reports/backend_timing.txt a]
 puts $summary [format "%-24s router markers %d, antenna rounds %d" "5_2_route" $markers $round]
 close $summary
