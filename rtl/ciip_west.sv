@@ -91,8 +91,10 @@ module ciip_west
   logic [1:0]  org_count;
   logic [1:0]  org_count_next;
 
+  // The raw reset masks the port signals only. Inside, the synchronized
+  // reset is already asserted whenever rst_n is low.
   assign org_ready      = org_ready_q & rst_n_raw;
-  assign org_push       = org_valid & org_ready;
+  assign org_push       = org_valid & org_ready_q;
   assign org_pop        = org_take & mem_tick;
   assign org_count_next = org_count + 2'(org_push) - 2'(org_pop);
 
@@ -129,7 +131,7 @@ module ciip_west
   logic [1:0]  mrg_count_next;
 
   assign mrg_ready      = mrg_ready_q & rst_n_raw;
-  assign mrg_push       = mrg_valid & mrg_ready;
+  assign mrg_push       = mrg_valid & mrg_ready_q;
   assign mrg_pop        = mrg_take & mem_tick;
   assign mrg_count_next = mrg_count + 2'(mrg_push) - 2'(mrg_pop);
 
