@@ -35,7 +35,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Default via arrays here break the V6 and V8 spacing rules of the deck.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# A full stack under the 1.6 um M8 strap leaves M6 pads 1.5 um tall, over
+# the deck's 0.64 um maximum (M6.W.2), so four rows at most.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
