@@ -28,6 +28,10 @@ set_case_analysis 1 [get_ports test_mode]
 
 source constraints/shared.sdc
 
+# Shift runs at 10 ns, and the masked outputs' 5 ns budgets count against
+# the raw reset's bound, so the bound is one shift period here.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+
 # ----------------------------------------------------------------------------
 # Port budgets against the mean register clock arrival
 # ----------------------------------------------------------------------------
