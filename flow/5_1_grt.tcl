@@ -45,10 +45,12 @@ report_corners "5_1_grt useful skew"
 # Setup first, then hold, then setup again. In run R2 a single hold pass
 # with a 10 ps margin put a second HB4xp67 on input paths a few ps short of
 # it, which cost them up to 250 ps at the slow corner. The last setup pass
-# can size such cells down, since the HB cells are free here.
+# can size such cells down, since the HB cells are free here. Run R4 lost
+# 37 ps of hold at the slow corner and 30 at the fast one from this stage's
+# estimate (+5 ps) to the extracted layout, so the hold margin is 30 ps.
 unset_dont_use [get_lib_cells {*/HB*x*}]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold  -hold_margin 5 -max_buffer_percent 40 -verbose
+repair_timing -hold  -hold_margin 30 -max_buffer_percent 40 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set_dont_use [get_lib_cells {*/HB*x*}]
 global_route -start_incremental
