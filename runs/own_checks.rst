@@ -90,3 +90,13 @@ failed at cycle 1,148 in the earlier trial. The first run of this pass
 stopped on a fault of the script's own, which read the bench's verdict from
 the last three lines of the log, where Verilator's report stands; it now
 takes the last line before that report.
+
+4 Run R4
+========
+
+Run R4 ran the own checks on its routed netlist after fill, beside the
+whole sign-off run. The scan shift simulation stopped at its own limit of
+3,600 s, which counts as a failure, and the make chain stopped with it. The
+four-state check, the SLVT share, the idle power ratio and the utilization
+were started again on the same databases and gave no result before the
+machine was shut down. None of them has a result on a routed layout yet.

@@ -5,8 +5,8 @@ ciip_eval Run Table
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
 with placement-estimated wires and ideal clocks, except in runs C1, R1, R2,
-R3 and E1, which have a built tree and, in R1, R2, R3 and E1, wires from the
-global route. Area is the placed standard-cell and macro area.
+R3, R4 and E1, which have a built tree and, in R1, R2, R3 and E1, wires from the
+global route. Run R4 is timed on the extracted layout at both corners. Area is the placed standard-cell and macro area.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +92,16 @@ global route. Area is the placed standard-cell and macro area.
      - 44,486 after the router's first pass, not saved
      - not recorded
      - Frozen RTL Rebuilt Into Detailed Routing
+   * - R4
+     - 5a5959d (R3 database)
+     - detailed route (one pass), fill, extraction, GDS, whole sign-off run cut off
+     - -31
+     - -226
+     - -31 slow, -25 fast
+     - 0
+     - 44,486 after the router's one pass
+     - 44,568
+     - First Routed Database, GDS and Sign-off Run
    * - E1
      - 5a5959d (R2 database)
      - global route, leaf clock buffers and repair, not rerouted
