@@ -520,7 +520,28 @@ fwd1 2            56          52         65        47         23
 ============  ======  ==========  =========  ========  =========
 
 
-5 Layers
+5 Hops in run R4
+================
+
+Run R4 is the first routed layout. It took the global route of run R3
+through one pass of the detailed router and fill. The script timed the 65
+hops on the extracted slow-corner parasitics (``BUS_SPEF``) with the routed
+wires. Three hops miss setup and every other hop meets it. The following
+table gives the three misses and the motion-estimation hop from the north
+ports. The full table of the run was not kept.
+
+============  ==================================  ==================================  =====
+Hop           From                                To                                  Slack
+============  ==================================  ==================================  =====
+commit 3      ``u_nbr.cm_*``                      ``u_nbr.top_q``                       -14
+fwd0 2        ``u_fwd.u_col.fetch_bank``          ``u_fwd.u_col.work_*``                 -6
+fwd1 2        ``u_fwd.u_col.fetch_bank``          ``u_fwd.u_col.work_*``                -14
+me 1          ``me_n_*``                          ``u_me_north.slice``                  136
+============  ==================================  ==================================  =====
+
+The same three hops missed in run R2 at global route, by 18, 28 and 34 ps.
+
+6 Layers
 ========
 
 The specification (section 6) puts horizontal runs on M4 in the channels and
@@ -570,7 +591,7 @@ The one long vertical run, motion-estimation hop 1, lies 58% on M5, as
 planned. Until the bus nets get a layer range, the planned layers are a
 description of intent, and the measured ones are those of the table.
 
-6 Measurement
+7 Measurement
 =============
 
 The table is written by ``scripts/bus_plan.tcl``, which is run from the
@@ -620,7 +641,7 @@ Script copy with stash hop 1 reversed          ``[ERROR FLW-0079] stash: no time
                                                u_mem.stash_q_* to u_blend.stash_*``
 =============================================  =====================================================
 
-7 Not measured
+8 Not measured
 ==============
 
 The following were not measured in run R1:
