@@ -7,10 +7,12 @@ prediction, transforms, quantizes and reconstructs the residual, and reports
 the exact SSD and a lambda-weighted rate estimate. It is one flat ASAP7 block
 at 1.06 GHz with 17 SRAM macros and a four-lane datapath.
 
-![Placed layout](runs/pictures/placed.png)
+![Routed layout](runs/pictures/routed.png)
 
-The picture shows the detailed placement of run P4 (macros dark, standard
-cells coloured by unit where their names keep it, grey otherwise).
+The picture shows the routed and filled layout of run R4, after one pass
+of the detailed router (macros with their pins, power grid and signal
+wires by layer). The placed layout of run P4 is in
+`runs/pictures/placed.png`.
 
 ## 1 Targets and results
 
@@ -21,7 +23,9 @@ results and the run that gave each. Each run has a record in the run table of `r
 |---|---|---|---|
 | Core clock, slow corner, setup | 0.943 ns, WNS >= 0 at sign-off | WNS -28 ps, TNS -66 ps after detailed placement, ideal clocks | P4 |
 | | | WNS -60 ps, TNS -1.4 ns after the tree, global route, leaf clock buffers and repair | R3 |
+| | | WNS -30.7 ps, TNS -226 ps on the extracted layout after one routing pass | R4 |
 | Hold | >= 0 at both corners | +5.1 ps slow, +4.6 ps fast after global route and repair | R3 |
+| | | -31.6 ps slow, -25.4 ps fast on the extracted layout | R4 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
 | Candidate latency | <= 250 cycles | 242 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
@@ -30,16 +34,19 @@ results and the run that gave each. Each run has a record in the run table of `r
 | SLVT share | <= 32% of cells | 10.7% of placed cells | P4 |
 | Signal layers | M1 to M7, M8 and M9 for power | signals M2 to M7, grid M1, M2, M5, M6, M8, M9, pins on M9 | R1 |
 | Global route overflow | 0 | 0 | R1, R2, R3 |
-| Detailed route | no marker | 44,486 markers after the first pass, stopped in the second, not saved | R3 |
+| Detailed route | no marker | 44,486 markers after the router's one pass, saved, filled and streamed to GDS | R4 |
 | Scan chains | 16 | 15 of 1,853 or 1,854 flip-flops on clk, one of 82 on pclk | R1 |
 | Idle power ratio | <= 15% | 1.8% (2.61 mW idle, 148.3 mW workload), an estimate without wire parasitics on the global-route netlist, not judged | R1 |
-| Static IR drop | <= 3% per rail | not measured | |
-| Sign-off at both corners | SIGNOFF PASS | not signed off | |
+| Static IR drop | <= 3% per rail | not measured, the whole run was cut off before its ir check | R4 |
+| Sign-off at both corners | SIGNOFF PASS | not signed off, 7 checks failed and 11 gave no result | R4 |
 
 ## 2 Status
 
 The RTL is frozen at commit 5a5959d. Later RTL changes need a reason from a
-report, a review or a failing test. The outline was fixed at the freeze from
+report, a review or a failing test. One such change followed. Commit f6cd0c6
+changes the west stage after the crossings check of run R4 found the raw
+`rst_n` at clock-gate enables there. The bench, coverage and mutants pass
+on it. The outline was fixed at the freeze from
 run P4: a core of 401.76 x 200.88 um (80,705.5 um2) inside a die of
 406.08 x 205.20 um (83,327.6 um2), which the cells, their scan twins, the
 hold room and the macros fill to 51.0% (specification, section 6).
@@ -49,33 +56,46 @@ RTL at four lanes, the self-checking testbench (twelve runs, all passing,
 with coverage of 99.6% of lines and 99.3% of branches and mutants caught as
 sign-off requires), the constraints of both modes, synthesis, the project's
 own stages from floorplan to GDS and the hand-off views (run on the full
-design through global route and the first pass of detailed routing), the
-own checks of the back end, the first bus plan (`doc/bus_plan.rst`) and the
-landing check, which runs coverage since the freeze.
+design in run R4), the own checks of the back end, the first bus plan
+(`doc/bus_plan.rst`) and the landing check, which runs coverage since the
+freeze.
 
-Open:
+Open. Each failing sign-off check has a row in `signoff/pending`.
 
-1. The design is not routed. Run R3 rebuilt the frozen RTL from a clean
-   checkout and took it into detailed routing. The router's first pass took
-   70 minutes and 47.8 GB and left 44,486 markers, and the run was stopped
-   in the second pass, since the passes, fill, GDS and a whole sign-off run
-   would not have ended within the working session. The stages up to global
-   route take 3 hours 10 minutes. GDS, the hand-off views and a whole
-   sign-off run therefore still wait for a routed database.
-2. Setup at the slow corner is not met after the clock tree. Run R3 ends
-   global route at WNS -60 ps and TNS -1.4 ns with hold met, over 99
-   endpoints. The merge-port registers are clocked 91 ps before the mean
-   arrival that their input budget counts from, and the forward column
-   pass's accumulators 99 ps before the control registers that feed them.
-3. The synthesized netlist holds about three times the first estimate of
+1. The route is not clean. Run R4 held the router to its first pass
+   (76 minutes, 47.8 GB), which left 44,486 markers. Sign-off's drc and lvs
+   fail on them (2,679 shorts), and drc also on 307 M6.W.2 markers, the M6
+   pads of the M5 to M8 via stacks under the 1.6 um M8 straps. The grid now
+   holds those stacks to four cut rows, not yet on a routed layout.
+2. Timing misses on the extracted layout of run R4: setup -30.7 ps at the
+   slow corner in the forward column pass and the commit hop, hold -31.6 ps
+   slow and -25.4 ps fast at the north motion-estimation ports and the
+   command ports. The port registers on `clk` spread over 67.7 ps, and the
+   farthest lies 41.4 ps from the mean that the port budgets count from. The
+   timing ECO stage (`make eco`) has not yet run on a routed database.
+3. Sign-off's rtl check fails on run R4 (271 of 330 outputs and 5,184
+   register next states differ) while equiv and gatesim pass. Its cause is
+   not found.
+4. Fixed in the flow, the constraints or the RTL and not yet on a routed
+   layout: one tie cell per load (the tie nets of run R4 had 14.8 ns slews,
+   230 slew misses), the reset masks of the west stage (crossings), and the
+   shift-mode bound of `rst_n` (an output setup miss of -4.42 ns to
+   `cost_valid`, since the core-period bound was applied to a 5 ns shift
+   budget).
+5. The whole sign-off run of run R4 was cut off after 129 minutes, before
+   ir, routing, clocks, sdc, constrained, exceptions, macros, goals, faults,
+   levels and record gave a result. The static drop and the idle power
+   ratio on the extracted layout are therefore not measured.
+6. The scan shift simulation stopped at its own limit of one hour on the
+   loaded machine, which counts as a failure.
+7. The synthesized netlist holds about three times the first estimate of
    50,000 cells, over the sign-off size limit of 150,000 other than buffers
    and ties (section 3, `signoff/pending`).
-4. The idle power ratio and the static drop have not been measured on an
-   extracted layout.
-5. Three mutants of the frozen RTL's draw survive in control logic and one
+8. Three mutants of the frozen RTL's draw survive in control logic and one
    in a macro model, all above the bars; the cases README gives the reasons.
-6. The timing ECO stage of the routed database (`make eco`) has been
-   tried only on a global-route database (run E1).
+9. The stages to global route take over three hours, detailed routing
+   needs 48 GB, and the landing check takes about 45 minutes against an aim
+   of 20.
 
 The design is not signed off.
 
@@ -122,6 +142,9 @@ name through `-D variant=NAME`.
 Placement and size figures come from run P4 (the frozen RTL of commit
 5a5959d), and figures after placement from run R3, which rebuilt it from a
 clean checkout with the flow of commit 4ae419c through global route and the
-first pass of detailed routing. Runs R1 and R2 took earlier placements
-through global route, and the scan chains come from run R1. Bench figures
-come from the frozen RTL.
+first pass of detailed routing. Routed, extracted and sign-off figures come
+from run R4, which took the global-route database of run R3 through one
+routing pass, fill and GDS with the flow of commit c23719f and the fill
+stage of commit 00f3cf5. Runs R1 and R2
+took earlier placements through global route, and the scan chains come from
+run R1. Bench figures come from the RTL of commit f6cd0c6.
