@@ -20,24 +20,58 @@ if {$::env(SYNTH_HIERARCHICAL)} {
 } else {
   yosys proc
   flatten
+  # Register arrays become flip-flops before opt_mem can drop their constant
+  # bits, which renumbered the rest (entry[1][70] held bit 112 of the east
+  # stage's record slice), so that every flip-flop keeps its RTL bit name.
+  memory_collect
+  memory_map
   select -set gate_enables t:$::env(CLOCK_GATE_CELL) %ci1:+\[ENA\] \
     %ci*:-\$dff\[D\]:-\$dffe\[D,EN\]:-\$sdff\[D,SRST\]:-\$sdffe\[D,SRST,EN\]:-\$adff\[D,ARST\] \
     t:\$dff t:\$dffe t:\$sdff t:\$sdffe t:\$adff %u %u %u %u %i
   setattr -set init 1'0 @gate_enables %co1:+\[Q\] w:* %i
-  synth -top $::env(DESIGN_NAME) -flatten -run :fine {*}$::env(SYNTH_ARGS)
+  # The steps of Yosys's synth, with two changes so that every RTL register
+  # keeps a flip-flop of its own name and meaning. FSM recoding is left out
+  # (it turned the 3-bit u_seq.cm_cand into eight one-hot bits of the same
+  # name), and -keepdc stops registers without a reset from being merged
+  # (eight left_own_q bits loaded alike became one) or folded into their
+  # constant input.
+  hierarchy -check -top $::env(DESIGN_NAME)
+  check
+  opt_expr -keepdc
+  opt_clean
+  check
+  opt -nodffe -nosdff -keepdc
+  opt -keepdc
+  wreduce -keepdc
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt -keepdc
+  memory -nomap
+  opt_clean
+  opt -fast -full -keepdc
+  memory_map
+  opt -full -keepdc
+  techmap
+  opt -fast -keepdc
+  hierarchy -check
+  check
 }
-synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+if {$::env(SYNTH_HIERARCHICAL)} {
+  synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+}
 
 chformal -remove
 delete t:\$print
 renames -wire
-opt -purge
+opt -purge -keepdc
 
 if {[env_var_exists_and_non_empty ADDER_MAP_FILE]} {
   extract_fa
   techmap -map $::env(ADDER_MAP_FILE)
   techmap
-  opt -fast -purge
+  opt -fast -purge -keepdc
 }
 
 # ----------------------------------------------------------------------------
@@ -56,7 +90,7 @@ clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
 
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
-opt
+opt -keepdc
 setundef -zero
 log_cmd abc {*}$abc_args
 
