@@ -102,6 +102,16 @@ global route. Run R4 is timed on the extracted layout at both corners. Area is t
      - 44,486 after the router's one pass
      - 44,568
      - First Routed Database, GDS and Sign-off Run
+   * - S1 to S3
+     - f6cd0c6
+     - synthesis, rtl check only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 38,735 in S3 (synthesis)
+     - Synthesis Trials Against the RTL Check
    * - E1
      - 5a5959d (R2 database)
      - global route, leaf clock buffers and repair, not rerouted
