@@ -93,9 +93,9 @@ Open. Each failing sign-off check has a row in `signoff/pending`.
    and ties (section 3, `signoff/pending`).
 8. Three mutants of the frozen RTL's draw survive in control logic and one
    in a macro model, all above the bars; the cases README gives the reasons.
-9. The stages to global route take over three hours, detailed routing
-   needs 48 GB, and the landing check takes about 45 minutes against an aim
-   of 20.
+9. The stages to global route take over two and a half hours, and
+   detailed routing needs 48 GB. The landing check took 18 minutes on a
+   clean clone of commit f6cd0c6, within its aim of 20.
 
 The design is not signed off.
 
