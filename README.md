@@ -74,8 +74,10 @@ Open. Each failing sign-off check has a row in `signoff/pending`.
    farthest lies 41.4 ps from the mean that the port budgets count from. The
    timing ECO stage (`make eco`) has not yet run on a routed database.
 3. Sign-off's rtl check fails on run R4 (271 of 330 outputs and 5,184
-   register next states differ) while equiv and gatesim pass. Its cause is
-   not found.
+   register next states differ) while equiv and gatesim pass. Synthesis had
+   renumbered, recoded, merged and folded registers (run record Synthesis
+   Trials Against the RTL Check). The synthesis of commit ccde928 passes
+   the check on its netlist, and no routed layout has it yet.
 4. Fixed in the flow, the constraints or the RTL and not yet on a routed
    layout: one tie cell per load (the tie nets of run R4 had 14.8 ns slews,
    230 slew misses), the reset masks of the west stage (crossings), and the
