@@ -6,6 +6,25 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Yosys's opt loop with -keepdc on the passes that merge and fold flip-flops
+# only. Four rounds stand in for its loop until nothing changes.
+proc opt_keep_flops {args} {
+  set full [expr {"-full" in $args}]
+  set dff_args [lsearch -all -inline -not -exact $args -full]
+  set expr_args [expr {$full ? {-mux_undef -mux_bool -undriven -fine -full} : {}}]
+  opt_expr {*}$expr_args
+  opt_merge -nomux -keepdc
+  for {set round 0} {$round < 4} {incr round} {
+    opt_muxtree
+    opt_reduce {*}[expr {$full ? {-fine -full} : {}}]
+    opt_merge -keepdc
+    if {$full} { opt_share }
+    opt_dff -keepdc {*}$dff_args
+    opt_clean
+    opt_expr {*}$expr_args
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
@@ -32,29 +51,29 @@ if {$::env(SYNTH_HIERARCHICAL)} {
   # The steps of Yosys's synth, with two changes so that every RTL register
   # keeps a flip-flop of its own name and meaning. FSM recoding is left out
   # (it turned the 3-bit u_seq.cm_cand into eight one-hot bits of the same
-  # name), and -keepdc stops registers without a reset from being merged
-  # (eight left_own_q bits loaded alike became one) or folded into their
-  # constant input.
+  # name), and registers without a reset are neither merged (eight
+  # left_own_q bits loaded alike became one) nor folded into a constant
+  # input. Other logic keeps the don't-care optimizations.
   hierarchy -check -top $::env(DESIGN_NAME)
   check
-  opt_expr -keepdc
+  opt_expr
   opt_clean
   check
-  opt -nodffe -nosdff -keepdc
-  opt -keepdc
-  wreduce -keepdc
+  opt_keep_flops -nodffe -nosdff
+  opt_keep_flops
+  wreduce
   peepopt
   opt_clean
   alumacc
   share
-  opt -keepdc
+  opt_keep_flops
   memory -nomap
   opt_clean
-  opt -fast -full -keepdc
+  opt_keep_flops -full
   memory_map
-  opt -full -keepdc
+  opt_keep_flops -full
   techmap
-  opt -fast -keepdc
+  opt_keep_flops
   hierarchy -check
   check
 }
@@ -65,13 +84,14 @@ if {$::env(SYNTH_HIERARCHICAL)} {
 chformal -remove
 delete t:\$print
 renames -wire
-opt -purge -keepdc
+opt_keep_flops
+opt_clean -purge
 
 if {[env_var_exists_and_non_empty ADDER_MAP_FILE]} {
   extract_fa
   techmap -map $::env(ADDER_MAP_FILE)
   techmap
-  opt -fast -purge -keepdc
+  opt -fast -purge
 }
 
 # ----------------------------------------------------------------------------
@@ -90,7 +110,7 @@ clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
 
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
-opt -keepdc
+opt
 setundef -zero
 log_cmd abc {*}$abc_args
 
