@@ -46,11 +46,12 @@ report_corners "5_1_grt useful skew"
 # with a 10 ps margin put a second HB4xp67 on input paths a few ps short of
 # it, which cost them up to 250 ps at the slow corner. The last setup pass
 # can size such cells down, since the HB cells are free here. Run R4 lost
-# 37 ps of hold at the slow corner and 30 at the fast one from this stage's
-# estimate (+5 ps) to the extracted layout, so the hold margin is 30 ps.
+# 37 ps of hold from this stage's estimate to the extracted layout, but a
+# margin of 30 ps kept run R5's hold pass at 18,311 endpoints for over two
+# hours, so the rest is left to the ECO on the routed database.
 unset_dont_use [get_lib_cells {*/HB*x*}]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold  -hold_margin 30 -max_buffer_percent 40 -verbose
+repair_timing -hold  -hold_margin 5 -max_buffer_percent 40 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set_dont_use [get_lib_cells {*/HB*x*}]
 global_route -start_incremental
