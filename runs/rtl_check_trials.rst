@@ -6,7 +6,7 @@ Synthesis Trials Against the RTL Check
 ======
 
 Sign-off's rtl check failed on the routed netlist of run R4 while equiv and
-gatesim passed. Three runs of the check alone
+gatesim passed. Four runs of the check alone
 (``signoff run signoff/ciip_eval.toml --only rtl``, four cores) were made on
 synthesized netlists of the RTL of commit f6cd0c6, each given to the command
 as the final netlist of a variant of its own. The following table gives
@@ -32,6 +32,10 @@ them.
      - S2 without FSM recoding and with ``-keepdc`` on every optimization
      - 144
      - every item passes (7 of 7 with the pending row, which then has nothing under it)
+   * - S4
+     - S2 without FSM recoding and with ``-keepdc`` only on the passes that merge and fold flip-flops
+     - 583
+     - every item passes, 355 of 90,421 compare points on random cycles
 
 2 Causes
 ========
@@ -55,5 +59,10 @@ and synthesis and not in the back end. Three effects of Yosys caused it.
 ======
 
 Synthesis of run S3 gave 174,455 cells and 38,735 um2, against 169,387
-cells and 37,965 um2 for run S2 (+3.0% cells, +2.0% area). Commit ccde928
-takes the synthesis of run S3 into the flow. No routed layout has it yet.
+cells and 37,965 um2 for run S2 (+3.0% cells, +2.0% area). Its floorplan
+came to 52.1% in the landing check, over the starting utilization of 52%.
+Run S4 keeps the don't-care optimizations of all other logic and gave
+38,500 um2 with 29,020 flip-flops (29,467 in run S3). It folds the
+constant bits of the sample containers again, which the check takes on
+random cycles, so the structure allow list keeps those outputs. The flow
+synthesizes as run S4 does. No routed layout has it yet.

@@ -102,7 +102,27 @@ global route. Run R4 is timed on the extracted layout at both corners. Area is t
      - 44,486 after the router's one pass
      - 44,568
      - First Routed Database, GDS and Sign-off Run
-   * - S1 to S3
+   * - R5
+     - f6cd0c6 (clean rebuild)
+     - global route, stopped in its hold pass
+     - -102
+     - -29,449
+     - -56
+     - not reached
+     - not routed
+     - not recorded
+     - Fifth Pass With the Flow Fixes of Run R4
+   * - R6
+     - f6cd0c6 (synthesis of S3)
+     - clock tree and repair
+     - -82
+     - -16,431
+     - -39
+     - not routed
+     - not routed
+     - not recorded
+     - Fifth Pass With the Flow Fixes of Run R4
+   * - S1 to S4
      - f6cd0c6
      - synthesis, rtl check only
      - not timed
@@ -110,7 +130,7 @@ global route. Run R4 is timed on the extracted layout at both corners. Area is t
      - not timed
      - not routed
      - not routed
-     - 38,735 in S3 (synthesis)
+     - 38,500 in S4 (synthesis)
      - Synthesis Trials Against the RTL Check
    * - E1
      - 5a5959d (R2 database)

@@ -76,14 +76,16 @@ Open. Each failing sign-off check has a row in `signoff/pending`.
 3. Sign-off's rtl check fails on run R4 (271 of 330 outputs and 5,184
    register next states differ) while equiv and gatesim pass. Synthesis had
    renumbered, recoded, merged and folded registers (run record Synthesis
-   Trials Against the RTL Check). The synthesis of commit ccde928 passes
-   the check on its netlist, and no routed layout has it yet.
+   Trials Against the RTL Check). The flow's synthesis now passes the
+   check on its netlist (run S4), and no routed layout has it yet.
 4. Fixed in the flow, the constraints or the RTL and not yet on a routed
    layout: one tie cell per load (the tie nets of run R4 had 14.8 ns slews,
    230 slew misses), the reset masks of the west stage (crossings), and the
    shift-mode bound of `rst_n` (an output setup miss of -4.42 ns to
    `cost_valid`, since the core-period bound was applied to a 5 ns shift
-   budget).
+   budget). Run R5 rebuilt the design with these fixes and was stopped
+   in the hold pass of global route, where a margin of 30 ps had kept it
+   over two hours (run record Fifth Pass With the Flow Fixes of Run R4).
 5. The whole sign-off run of run R4 was cut off after 129 minutes, before
    ir, routing, clocks, sdc, constrained, exceptions, macros, goals, faults,
    levels and record gave a result. The static drop and the idle power
