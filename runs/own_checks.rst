@@ -100,3 +100,10 @@ whole sign-off run. The scan shift simulation stopped at its own limit of
 four-state check, the SLVT share, the idle power ratio and the utilization
 were started again on the same databases and gave no result before the
 machine was shut down. None of them has a result on a routed layout yet.
+
+5 Four-state check of the current RTL
+=====================================
+
+``scripts/xcheck`` ran on the RTL of commit f6cd0c6 in 50 s and found no
+unknown value on the 10 control outputs in 559 cycles after reset
+(``XCHECK PASS``).
