@@ -541,7 +541,193 @@ me 1          ``me_n_*``                          ``u_me_north.slice``          
 
 The same three hops missed in run R2 at global route, by 18, 28 and 34 ps.
 
-6 Layers
+6 Hops in run R7
+================
+
+Run R7 is the first routed layout of the current RTL and synthesis. It
+took its global route through one pass of the detailed router and fill.
+The script timed the 65 hops on the extracted slow-corner parasitics
+(``BUS_SPEF``). Two hops miss setup, the regfile fetch into the column
+accumulators of both forward banks (fwd0 2, -66 ps, and fwd1 2, -58 ps).
+The commit hop into the top-row registers, which missed in run R4, meets
+setup by 6 ps. The hops and their layers are given in the following
+tables, generated from the script's report by
+``scripts/bus_plan_tables.py``.
+
+============  ==================================  ==================================  ================  =========  ========  ======  =====
+Hop           From                                To                                  Gates             From x, y   To x, y  Length  Slack
+============  ==================================  ==================================  ================  =========  ========  ======  =====
+stash 1       ``u_blend.stash_*``                 ``u_mem.stash_q_*``                 g_blend to g_mem    208, 34   322, 44     125    541
+stash 2       ``u_mem.stash_q_*``                 ``u_mem.g_rec.u_bank.wdata_q``      g_mem               323, 44   348, 59      39    231
+stash 3       ``u_mem.g_rec.u_bank.wdata_q``      ``u_mem.g_rec.u_bank.u_sram``       g_mem               349, 59   373, 61      27    452
+reread 1      ``u_mem.g_org.u_bank.cap_data``     ``u_recon.u_org_fifo.store``        g_mem                57, 20    36, 40      42    391
+reread 2      ``u_recon.u_org_fifo.store``        ``u_recon.j_org``                   g_mem                37, 40   313, 41     278    323
+reread 3      ``u_recon.j_org``                   ``u_recon.a_org``                   g_mem               314, 41   316, 42       3    533
+reread_req 1  ``u_recon.ssd_*``                   ``u_mem.u_ssd_queue``               g_mem               213, 41   198, 40      15    100
+reread_req 2  ``u_mem.u_ssd_queue``               ``u_mem.g_org.u_bank.addr_q``       g_mem               199, 41   102, 53     109    202
+desc 1        ``u_east.cmd_msg``                  ``u_seq.ctx_*``                     g_port to g_seq     244, 87   232, 61      37    520
+desc 2        ``u_seq.ctx_*``                     ``u_seq.st_*``                      g_seq               220, 54   209, 55      13    501
+desc 3        ``u_seq.st_*``                      ``u_nbr.st_*``                      g_seq to g_nbr      211, 55  118, 109     147    423
+desc 4        ``u_seq.st_*``                      ``u_fe_read.start_*``               g_seq to g_mem      215, 55   106, 54     110    561
+commit 1      ``u_east.cmd_msg``                  ``u_seq.cm_*``                      g_port to g_seq     243, 73   217, 89      42    128
+commit 2      ``u_seq.cm_*``                      ``u_nbr.cm_*``                      g_seq to g_nbr      218, 89  102, 127     153     16
+commit 3      ``u_nbr.cm_*``                      ``u_nbr.top_q``                     g_nbr              112, 137   90, 127      31      6
+boundary 1    ``u_recon.rb_*``                    ``u_nbr.rb_*``                      g_mem to g_nbr      289, 69   214, 79      86    533
+boundary 2    ``u_nbr.rb_*``                      ``u_nbr.pend_*``                    g_nbr               222, 77  142, 125     128    416
+boundary 3    ``u_nbr.pend_*``                    ``u_nbr.top_q``                     g_nbr              143, 125   91, 126      54    185
+bnd_other 1   ``u_east.cmd_msg``                  ``u_seq.bd_*``                      g_port to g_seq     220, 95  185, 110      50    311
+bnd_other 2   ``u_seq.bd_*``                      ``u_nbr.bnd_*``                     g_seq to g_nbr     186, 110  137, 118      58    236
+bnd_other 3   ``u_nbr.bnd_*``                     ``u_nbr.top_q``                     g_nbr              133, 118   91, 126      51    357
+readout 1     ``u_mem.g_rec.u_bank.cap_data``     ``u_mem.u_rod_fifo.store``          g_mem               374, 20   396, 50      51    541
+readout 2     ``u_mem.u_rod_fifo.store``          ``u_east.rec_slice.entry``          g_mem to g_port     397, 50   397, 65      16    441
+me 1          ``me_n_*``                          ``u_me_north.slice``                port to g_port     207, 205   208, 25     181    120
+me 2          ``u_me_north.slice``                ``u_me_middle.slice``               g_port              209, 25   208, 15      11    546
+me 3          ``u_me_middle.slice``               ``u_me_south.slice``                g_port              210, 15    208, 6      10    550
+me 4          ``u_me_south.slice``                ``me_s_*``                          g_port to port       209, 6    201, 0      14    362
+org0 1        ``u_mem.g_org[0].u_bank.u_sram``    ``u_mem.g_org[0].u_bank.cap_data``  g_mem                16, 20    14, 20       3    651
+org0 2        ``u_mem.g_org[0].u_bank.cap_data``  ``u_fe_read.org_word_q``            g_mem                15, 20    68, 18      54    542
+org0 3        ``u_fe_read.org_word_q``            ``u_fe_read.fe_org_data``           g_mem                68, 18   116, 18      48    451
+org1 1        ``u_mem.g_org[1].u_bank.u_sram``    ``u_mem.g_org[1].u_bank.cap_data``  g_mem                50, 20    52, 20       2    653
+org1 2        ``u_mem.g_org[1].u_bank.cap_data``  ``u_fe_read.org_word_q``            g_mem                53, 20    68, 18      16    576
+org1 3        ``u_fe_read.org_word_q``            ``u_fe_read.fe_org_data``           g_mem                68, 18   116, 18      48    451
+org2 1        ``u_mem.g_org[2].u_bank.u_sram``    ``u_mem.g_org[2].u_bank.cap_data``  g_mem                64, 20    61, 20       3    658
+org2 2        ``u_mem.g_org[2].u_bank.cap_data``  ``u_fe_read.org_word_q``            g_mem                62, 20    68, 18       7    593
+org2 3        ``u_fe_read.org_word_q``            ``u_fe_read.fe_org_data``           g_mem                68, 18   116, 18      48    451
+org3 1        ``u_mem.g_org[3].u_bank.u_sram``    ``u_mem.g_org[3].u_bank.cap_data``  g_mem                97, 20    99, 19       2    654
+org3 2        ``u_mem.g_org[3].u_bank.cap_data``  ``u_fe_read.org_word_q``            g_mem               100, 19    68, 18      34    497
+org3 3        ``u_fe_read.org_word_q``            ``u_fe_read.fe_org_data``           g_mem                68, 18   116, 18      48    451
+mrg0 1        ``u_mem.g_mrg[0].u_bank.u_sram``    ``u_mem.g_mrg[0].u_bank.cap_data``  g_mem               111, 20   108, 19       4    655
+mrg0 2        ``u_mem.g_mrg[0].u_bank.cap_data``  ``u_fe_read.mrg_word_q``            g_mem               109, 19   139, 16      32    618
+mrg0 3        ``u_fe_read.mrg_word_q``            ``u_fe_read.fe_mrg_data``           g_mem               140, 16   152, 18      14    572
+mrg1 1        ``u_mem.g_mrg[1].u_bank.u_sram``    ``u_mem.g_mrg[1].u_bank.cap_data``  g_mem               145, 20   140, 19       5    655
+mrg1 2        ``u_mem.g_mrg[1].u_bank.cap_data``  ``u_fe_read.mrg_word_q``            g_mem               141, 19   139, 16       5    635
+mrg1 3        ``u_fe_read.mrg_word_q``            ``u_fe_read.fe_mrg_data``           g_mem               140, 16   152, 18      14    572
+rec0 1        ``u_mem.g_rec[0].u_bank.u_sram``    ``u_mem.g_rec[0].u_bank.cap_data``  g_mem               356, 20   354, 20       3    662
+rec0 2        ``u_mem.g_rec[0].u_bank.cap_data``  ``u_recon.u_pred_fifo.store``       g_mem               355, 20   346, 23      11    558
+rec1 1        ``u_mem.g_rec[1].u_bank.u_sram``    ``u_mem.g_rec[1].u_bank.cap_data``  g_mem               390, 20   392, 20       2    668
+rec1 2        ``u_mem.g_rec[1].u_bank.cap_data``  ``u_recon.u_pred_fifo.store``       g_mem               393, 20   346, 23      50    632
+line0 1       ``u_nbr.g_line[0].u_sram``          ``u_nbr.u_line.rd_q``               g_nbr               46, 168   78, 176      40    657
+line0 2       ``u_nbr.u_line.rd_q``               ``u_nbr.top_q``                     g_nbr               79, 176   60, 141      54    166
+line1 1       ``u_nbr.g_line[1].u_sram``          ``u_nbr.u_line.rd_q``               g_nbr               80, 168   83, 177      13    654
+line1 2       ``u_nbr.u_line.rd_q``               ``u_nbr.top_q``                     g_nbr               84, 177   60, 141      60    150
+line2 1       ``u_nbr.g_line[2].u_sram``          ``u_nbr.u_line.rd_q``               g_nbr               94, 168   91, 178      13    654
+line2 2       ``u_nbr.u_line.rd_q``               ``u_nbr.top_q``                     g_nbr               92, 178   60, 141      68    153
+fwd0 1        ``u_fwd.g_bank[0].u_rf``            ``u_fwd.u_col.fetch_bank``          g_fwd              179, 173  180, 173       1    676
+fwd0 2        ``u_fwd.u_col.fetch_bank``          ``u_fwd.u_col.work_*``              g_fwd              181, 173  158, 158      37    -66
+inv0 1        ``u_inv.g_bank[0].u_rf``            ``u_inv.u_row.gather``              g_inv              311, 173  338, 180      34    557
+inv0 2        ``u_inv.u_row.gather``              ``u_inv.u_row.line``                g_inv              339, 180  347, 176      11    514
+fwd1 1        ``u_fwd.g_bank[1].u_rf``            ``u_fwd.u_col.fetch_bank``          g_fwd              196, 173  196, 172       1    676
+fwd1 2        ``u_fwd.u_col.fetch_bank``          ``u_fwd.u_col.work_*``              g_fwd              197, 172  158, 158      53    -58
+inv1 1        ``u_inv.g_bank[1].u_rf``            ``u_inv.u_row.gather``              g_inv              328, 173  339, 175      13    563
+inv1 2        ``u_inv.u_row.gather``              ``u_inv.u_row.line``                g_inv              340, 175  344, 174       5    594
+level_low 1   ``u_rate.u_level_low``              ``u_rate.group_data``               g_quant            278, 184  279, 187       5    566
+level_high 1  ``u_rate.u_level_high``             ``u_rate.group_data``               g_quant            244, 184  248, 177      10    560
+============  ==================================  ==================================  ================  =========  ========  ======  =====
+
+============  ==  ==  ==  ==  ==  ==  ==  ======  ====  ====
+Hop           M1  M2  M3  M4  M5  M6  M7    Wire  Nets  Ends
+============  ==  ==  ==  ==  ==  ==  ==  ======  ====  ====
+stash 1        0   5   8  65   2  21   0   6,475   171    51
+stash 2        0  17  27  31  10  14   0   4,507   551   180
+stash 3        0   7  11  25   4  53   0   5,511   564   180
+reread 1       0  14  14   6  10  57   0  12,649   615   400
+reread 2       0   5   8  21   3  64   0  13,026  1237    40
+reread 3       0  55  30  16   0   0   0     228   118    40
+reread_req 1   0  28  43  28   0   0   0   1,005   239    56
+reread_req 2   0   9  20  13  15  44   0   2,190   253    40
+desc 1         0  19  41  29  11   0   0   3,014    92   240
+desc 2         0  39  40  19   1   2   0   1,645   334    15
+desc 3         0   5  20  35  19  21   0   2,853    79    26
+desc 4         0   5  17  34  22  23   0   1,783    39     8
+commit 1       0  28  48  22   3   0   0   1,336   166     4
+commit 2       0  18  30  32   6  15   0   6,408   702   240
+commit 3       0  13  30  31   7  18   0  55,549  5823  1842
+boundary 1     0   3   9  72   4  11   0   4,439   128    51
+boundary 2     0  13  36  40   9   2   0   9,792   227  2480
+boundary 3     0  16  25  29   5  25   0  36,833  7554  1770
+bnd_other 1    0  15  32  40  12   0   0   4,822   207    75
+bnd_other 2    0  16  29  28  17  10   1  12,480  1405   400
+bnd_other 3    0  10  20  31   8  31   0  26,080  3455  1770
+readout 1      0   8  21   4  15  53   0   8,005   243   160
+readout 2      0  15  69   2  15   0   0   1,735   519   160
+me 1           0   0  11   1  80   0   8  17,800   299   196
+me 2           0  17  77   2   4   0   0   1,443   399   196
+me 3           0  24  71   3   2   0   0   1,468   506   196
+me 4           0  15  31  35  15   5   0   1,721   390    97
+org0 1         0  23  19  58   0   0   0     247    80    80
+org0 2         0  15  10   4   8  63   0   5,174   240    80
+org0 3         0  12  16  11   9  52   0   2,770   247    40
+org1 1         0  13  15  72   0   0   0     201    80    80
+org1 2         0  34  23   6  13  23   0   1,975   240    80
+org1 3         0  12  16  11   9  52   0   2,770   247    40
+org2 1         0  21  16  63   0   0   0     232    80    80
+org2 2         0  31  23  11  12  22   0   2,035   240    80
+org2 3         0  12  16  11   9  52   0   2,770   247    40
+org3 1         0  17  22  61   0   0   0     196    80    80
+org3 2         0  14   9   4   9  63   0   5,323   240    80
+org3 3         0  12  16  11   9  52   0   2,770   247    40
+mrg0 1         0  21  31  49   0   0   0     322    80    80
+mrg0 2         0  16  14   4   5  62   0   3,099   160    80
+mrg0 3         0  12  37   7   9  35   0   1,124   177    40
+mrg1 1         0   3   4  12  25  55   1     881    80    80
+mrg1 2         0  20  47   2   5  26   0     733   181    80
+mrg1 3         0  12  37   7   9  35   0   1,124   177    40
+rec0 1         0  26  34  40   0   0   0     320    80    80
+rec0 2         0   8   7   7   5  73   0   4,440   161   320
+rec1 1         0  22  36  42   0   0   0     249    80    80
+rec1 2         0   6   8   7   4  75   0   4,431   160   320
+line0 1        0   2   8  12  16  61   1   2,448    55    55
+line0 2        0  10  26  26  22  14   2  13,926  1392   880
+line1 1        0   7  71  16   6   0   0     702    55    55
+line1 2        0  10  27  27  21  13   2  13,559  1379   880
+line2 1        0   7  73  14   6   0   0     698    55    55
+line2 2        0  10  26  27  22  12   2  13,609  1392   880
+fwd0 1         0   3  23  12  47   4  12   1,545    64    64
+fwd0 2         0  16  36  25  17   6   0  61,334  9531  1024
+inv0 1         0  14  17  26  14  28   0   3,580   557   128
+inv0 2         0  35  31  31   3   1   0   1,904   501   128
+fwd1 1         0   2  25  11  58   2   3   1,386    64    64
+fwd1 2         0  16  36  24  17   7   0  61,861  9538  1024
+inv1 1         0  24  30  34  10   2   0   2,295   543   128
+inv1 2         0  48  31  20   0   2   0   1,207   476   128
+level_low 1    0   5  51  24  17   2   1     824    64    64
+level_high 1   0   6  13  28  36  10   6     763    64    64
+============  ==  ==  ==  ==  ==  ==  ==  ======  ====  ====
+
+============  ======  ==========  =========  ========  =========
+Hop           Length  Horizontal  On M4, M6  Vertical  On M5, M7
+============  ======  ==========  =========  ========  =========
+stash 1          125          91         95        10         20
+reread 1          42          77         82        24         42
+reread 2         278          90         94        11         27
+reread_req 2     109          66         86        35         43
+desc 3           147          61         92        39         49
+desc 4           110          62         92        39         56
+commit 1          42          50         44        51          6
+commit 2         153          65         72        36         17
+boundary 1        86          86         97        13         31
+boundary 2       128          55         76        45         20
+boundary 3        54          70         77        30         17
+bnd_other 1       50          55         73        44         27
+bnd_other 2       58          54         70        47         38
+bnd_other 3       51          72         86        28         29
+readout 1         51          65         88        36         42
+me 1             181           1        100        99         89
+org0 2            54          82         82        18         44
+org0 3            48          75         84        25         36
+org1 3            48          75         84        25         36
+org2 3            48          75         84        25         36
+org3 3            48          75         84        25         36
+rec1 2            50          88         93        12         33
+line0 1           40          75         97        25         68
+line0 2           54          50         80        50         48
+line1 2           60          50         80        50         46
+line2 2           68          49         80        50         48
+fwd1 2            53          47         66        53         32
+============  ======  ==========  =========  ========  =========
+
+
+7 Layers
 ========
 
 The specification (section 6) puts horizontal runs on M4 in the channels and
@@ -591,7 +777,7 @@ The one long vertical run, motion-estimation hop 1, lies 58% on M5, as
 planned. Until the bus nets get a layer range, the planned layers are a
 description of intent, and the measured ones are those of the table.
 
-7 Measurement
+8 Measurement
 =============
 
 The table is written by ``scripts/bus_plan.tcl``, which is run from the
@@ -641,7 +827,7 @@ Script copy with stash hop 1 reversed          ``[ERROR FLW-0079] stash: no time
                                                u_mem.stash_q_* to u_blend.stash_*``
 =============================================  =====================================================
 
-8 Not measured
+9 Not measured
 ==============
 
 The following were not measured in run R1:

@@ -107,3 +107,14 @@ machine was shut down. None of them has a result on a routed layout yet.
 ``scripts/xcheck`` ran on the RTL of commit f6cd0c6 in 50 s and found no
 unknown value on the 10 control outputs in 559 cycles after reset
 (``XCHECK PASS``).
+
+6 Run R7
+========
+
+Run R7 ran every own check on its routed netlist after fill, beside its
+whole sign-off run. The scan shift simulation passed in 33 minutes through
+16 chains of 29,020 flip-flops, the SLVT share is 11.2%, the starting
+utilization 48.2%, the idle power ratio 1.7% with the slow-corner
+parasitics, and the four-state check found no unknown control output.
+The record Seventh Pass, Routed Database and Whole Sign-off gives the
+figures.

@@ -4,9 +4,10 @@ ciip_eval Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
-with placement-estimated wires and ideal clocks, except in runs C1, R1, R2,
-R3, R4 and E1, which have a built tree and, in R1, R2, R3 and E1, wires from the
-global route. Run R4 is timed on the extracted layout at both corners. Area is the placed standard-cell and macro area.
+with placement-estimated wires and ideal clocks, except in runs C1, R1 to R7 and E1, which have a built tree and, in R1, R2,
+R3, R5 and E1, wires from the global route. Runs R4 and R7 are timed on
+the extracted layout at both corners, and run R6 after the tree with
+estimated wires. Area is the placed standard-cell and macro area.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +123,16 @@ global route. Run R4 is timed on the extracted layout at both corners. Area is t
      - not routed
      - not recorded
      - Fifth Pass With the Flow Fixes of Run R4
+   * - R7
+     - f6cd0c6 (clean rebuild, synthesis of S4)
+     - detailed route (one pass), fill, extraction, GDS, whole sign-off run
+     - -66
+     - -2,169
+     - -7 slow, -20 fast
+     - 0
+     - 45,476 after the router's one pass
+     - 45,110
+     - Seventh Pass, Routed Database and Whole Sign-off
    * - S1 to S4
      - f6cd0c6
      - synthesis, rtl check only
