@@ -143,10 +143,10 @@ following table gives every check.
      - 24 items in 704 s and 6 items in 262 s
    * - rtl
      - FAIL
-     - every compare point matches (354 of 90,421 on 20,000 random cycles, the rest by proof). The check fails only because the pending row of the earlier layouts is still listed, and the row is removed after this run
+     - every compare point matches (354 of 90,421 on 20,000 random cycles, the rest by proof). The check fails only because the pending row of the earlier layouts was still listed. With the row removed, a run of rtl alone on this layout passed (7 of 7 items, 672 s)
    * - structure
      - FAIL
-     - the allow entry for ``cost_data[55]`` matches no finding. Status bit 3 comes from scan flip-flops on the final netlist, which the check does not take as constant, where the synthesized netlist ties it. The entry is removed after this run
+     - the allow entry for ``cost_data[55]`` matches no finding. Status bit 3 comes from scan flip-flops on the final netlist, which the check does not take as constant, where the synthesized netlist ties it. With the entry removed, a run of structure alone on this layout passed (7 of 7 items)
    * - size
      - OPEN
      - 160,960 cells other than buffers and ties against 150,000, on the pending list
@@ -214,6 +214,15 @@ have not been traced yet.
 The static drop map of VDD shows the middle rows within 7 mV of the
 supply and the rows between the north macros and along the south macro
 band down to 655 mV. The cause has not been traced yet.
+
+The worst setup path runs from ``u_fwd.u_col.fetch_bank[50]`` through 25
+cells of the forward column pass to ``u_fwd.u_col.work_c[287]``. The data
+path takes 942.7 ps with the register's clock to output, the whole
+period, and the launch clock
+arrives 18.6 ps after the capture clock net of reconvergence pessimism.
+The worst hold path ends on a scan input, from ``u_nbr.u_planar.side_q``
+to ``u_west.u_mrg_port.store``, a chain hop. After the global-route repair
+no hold path had less than 4.7 ps of slack on estimated wires.
 
 The electrical misses come after the last repair, which ran on the global
 route's parasitics. The flow buffers no port, and the 262 ports that meet

@@ -9,7 +9,7 @@ at 1.06 GHz with 17 SRAM macros and a four-lane datapath.
 
 ![Routed layout](runs/pictures/routed.png)
 
-The picture shows the routed and filled layout of run R4, after one pass
+The picture shows the routed and filled layout of run R7, after one pass
 of the detailed router (macros with their pins, power grid and signal
 wires by layer). The placed layout of run P4 is in
 `runs/pictures/placed.png`.
@@ -22,23 +22,24 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner, setup | 0.943 ns, WNS >= 0 at sign-off | WNS -28 ps, TNS -66 ps after detailed placement, ideal clocks | P4 |
-| | | WNS -60 ps, TNS -1.4 ns after the tree, global route, leaf clock buffers and repair | R3 |
-| | | WNS -30.7 ps, TNS -226 ps on the extracted layout after one routing pass | R4 |
-| Hold | >= 0 at both corners | +5.1 ps slow, +4.6 ps fast after global route and repair | R3 |
-| | | -31.6 ps slow, -25.4 ps fast on the extracted layout | R4 |
+| | | WNS -84.5 ps, TNS -4.65 ns after the tree, global route and repair | R7 |
+| | | WNS -66.3 ps, TNS -2.17 ns on the extracted layout after one routing pass (sign-off slack) | R7 |
+| Hold | >= 0 at every corner | +5.4 ps slow, +4.7 ps fast after global route and repair | R7 |
+| | | -7.1 ps slow, -13.8 ps typical, -20.4 ps fast on the extracted layout (sign-off slack) | R7 |
+| Port registers on `clk` | within 5% of the period of their mean arrival (sign-off bar) | 60.6 ps from the mean at the slow corner against 47.15 ps (sign-off clocks) | R7 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
 | Candidate latency | <= 250 cycles | 242 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
-| Cells | about 50,000 | 169,755 (flat synthesis), 157,643 other than buffers and ties | P4 |
-| Starting utilization | 52% | 51.0% of the fixed core of 401.76 x 200.88 um with scan twins and hold room, 47.5% without them | P4 |
-| SLVT share | <= 32% of cells | 10.7% of placed cells | P4 |
-| Signal layers | M1 to M7, M8 and M9 for power | signals M2 to M7, grid M1, M2, M5, M6, M8, M9, pins on M9 | R1 |
-| Global route overflow | 0 | 0 | R1, R2, R3 |
-| Detailed route | no marker | 44,486 markers after the router's one pass, saved, filled and streamed to GDS | R4 |
-| Scan chains | 16 | 15 of 1,853 or 1,854 flip-flops on clk, one of 82 on pclk | R1 |
-| Idle power ratio | <= 15% | 1.8% (2.61 mW idle, 148.3 mW workload), an estimate without wire parasitics on the global-route netlist, not judged | R1 |
-| Static IR drop | <= 3% per rail | not measured, the whole run was cut off before its ir check | R4 |
-| Sign-off at both corners | SIGNOFF PASS | not signed off, 7 checks failed and 11 gave no result | R4 |
+| Cells | about 50,000 | 173,400 (flat synthesis), 160,960 other than buffers and ties | S4, R7 |
+| Starting utilization | 52% | 51.7% of the fixed core of 401.76 x 200.88 um with scan twins and hold room (floorplan report), 48.2% without them | R7 |
+| SLVT share | <= 32% of cells | 11.2% of the routed netlist's cells | R7 |
+| Signal layers | M1 to M7, M8 and M9 for power | signals M2 to M7, grid M1, M2, M5, M6, M8, M9, pins on M9 | R7 |
+| Global route overflow | 0 | 0 | R7 |
+| Detailed route | no marker | 45,476 markers after the router's one pass, saved, filled and streamed to GDS | R7 |
+| Scan chains | 16 | 15 of 1,929 or 1,930 flip-flops on clk, one of 82 on pclk, each shifting in exactly its length | R7 |
+| Idle power ratio | <= 15% | 1.7% (2.84 mW idle, 162.3 mW workload) with the slow-corner parasitics | R7 |
+| Static IR drop | <= 3% per rail | 6.49% on VDD, 6.08% on VSS (sign-off ir) | R7 |
+| Sign-off at every corner | SIGNOFF PASS | SIGNOFF FAIL in the whole run, 18 checks passed, rtl, structure, routing, ir and clocks failed, size, drc, lvs, slack and electrical open | R7 |
 
 ## 2 Status
 
@@ -55,51 +56,44 @@ Closed: the specification (`doc/`), the bit-exact reference model, the full
 RTL at four lanes, the self-checking testbench (twelve runs, all passing,
 with coverage of 99.6% of lines and 99.3% of branches and mutants caught as
 sign-off requires), the constraints of both modes, synthesis, the project's
-own stages from floorplan to GDS and the hand-off views (run on the full
-design in run R4), the own checks of the back end, the first bus plan
-(`doc/bus_plan.rst`) and the landing check, which runs coverage since the
-freeze.
+own stages from floorplan to GDS and the hand-off views, the own checks of
+the back end (all passing on run R7), the bus plan (`doc/bus_plan.rst`)
+and the landing check, which runs coverage since the freeze. Run R7 took
+the current RTL from an empty build folder to GDS and made a whole
+sign-off run on it, in which every check printed a result (run record
+Seventh Pass, Routed Database and Whole Sign-off).
 
 Open. Each failing sign-off check has a row in `signoff/pending`.
 
-1. The route is not clean. Run R4 held the router to its first pass
-   (76 minutes, 47.8 GB), which left 44,486 markers. Sign-off's drc and lvs
-   fail on them (2,679 shorts), and drc also on 307 M6.W.2 markers, the M6
-   pads of the M5 to M8 via stacks under the 1.6 um M8 straps. The grid now
-   holds those stacks to four cut rows, not yet on a routed layout.
-2. Timing misses on the extracted layout of run R4: setup -30.7 ps at the
-   slow corner in the forward column pass and the commit hop, hold -31.6 ps
-   slow and -25.4 ps fast at the north motion-estimation ports and the
-   command ports. The port registers on `clk` spread over 67.7 ps, and the
-   farthest lies 41.4 ps from the mean that the port budgets count from. The
-   timing ECO stage (`make eco`) has not yet run on a routed database.
-3. Sign-off's rtl check fails on run R4 (271 of 330 outputs and 5,184
-   register next states differ) while equiv and gatesim pass. Synthesis had
-   renumbered, recoded, merged and folded registers (run record Synthesis
-   Trials Against the RTL Check). The flow's synthesis now passes the
-   check on its netlist (run S4), and no routed layout has it yet.
-4. Fixed in the flow, the constraints or the RTL and not yet on a routed
-   layout: one tie cell per load (the tie nets of run R4 had 14.8 ns slews,
-   230 slew misses), the reset masks of the west stage (crossings), and the
-   shift-mode bound of `rst_n` (an output setup miss of -4.42 ns to
-   `cost_valid`, since the core-period bound was applied to a 5 ns shift
-   budget). Run R5 rebuilt the design with these fixes and was stopped
-   in the hold pass of global route, where a margin of 30 ps had kept it
-   over two hours (run record Fifth Pass With the Flow Fixes of Run R4).
-5. The whole sign-off run of run R4 was cut off after 129 minutes, before
-   ir, routing, clocks, sdc, constrained, exceptions, macros, goals, faults,
-   levels and record gave a result. The static drop and the idle power
-   ratio on the extracted layout are therefore not measured.
-6. The scan shift simulation stopped at its own limit of one hour on the
-   loaded machine, which counts as a failure.
-7. The synthesized netlist holds about three times the first estimate of
+1. The route is not clean. Run R7 held the router to its first pass
+   (35 minutes at eleven threads, 47.8 GB), which left 45,476 markers.
+   Sign-off's drc fails on 18 rules (M4.S.2 136, V4.S.1-2-3 124, M4.S.1
+   114, M4.AUX.3 110 and smaller counts) in the 173 of 861 windows that it
+   checks, lvs on 2,723 shorts and routing on 38 of its 42 items (13,752
+   M2 end-of-line keep-out markers among them). No M6.W.2 marker was found
+   in those windows.
+2. Timing misses on the extracted layout of run R7: setup -66.3 ps at the
+   slow corner (89 endpoints) in the forward column pass, hold -20.4 ps at
+   the fast corner (34 endpoints) on scan inputs of the west merge store.
+   The timing ECO stage (`make eco`) has not yet run on a routed database.
+3. Clocks. The port registers on `clk` lie up to 60.6 ps from their mean
+   arrival at the slow corner, against 47.15 ps, since the 15 branches
+   that hold them differ by up to 78 ps in mean latency. 122 clock pins
+   have edges up to 132.8 ps at the typical corner, against 60 ps.
+4. Static IR drop of 6.49% on VDD and 6.08% on VSS, against 3%, between
+   the north macros and along the south macro band. The middle rows stay
+   within 7 mV. The cause has not been traced.
+5. Electrical. 197 slew misses up to 422 ps and one capacitance miss after
+   the route, which has no repair after it, and 262 ports that meet logic
+   with no buffer, since the flow buffers no port.
+6. The synthesized netlist holds about three times the first estimate of
    50,000 cells, over the sign-off size limit of 150,000 other than buffers
    and ties (section 3, `signoff/pending`).
-8. Three mutants of the frozen RTL's draw survive in control logic and one
-   in a macro model, all above the bars; the cases README gives the reasons.
-9. The stages to global route take over two and a half hours, and
-   detailed routing needs 48 GB. The landing check took 18 minutes on a
-   clean clone of commit f6cd0c6, within its aim of 20.
+7. Three mutants of the frozen RTL's draw survive in control logic and one
+   in a macro model, all above the bars. The cases README gives the reasons.
+8. A full detailed route of this design has not been run. The landing
+   check took 18 minutes on a clean clone of commit f6cd0c6, within its
+   aim of 20.
 
 The design is not signed off.
 
@@ -143,12 +137,10 @@ name through `-D variant=NAME`.
 
 ## 5 Source of the figures
 
-Placement and size figures come from run P4 (the frozen RTL of commit
-5a5959d), and figures after placement from run R3, which rebuilt it from a
-clean checkout with the flow of commit 4ae419c through global route and the
-first pass of detailed routing. Routed, extracted and sign-off figures come
-from run R4, which took the global-route database of run R3 through one
-routing pass, fill and GDS with the flow of commit c23719f and the fill
-stage of commit 00f3cf5. Runs R1 and R2
-took earlier placements through global route, and the scan chains come from
-run R1. Bench figures come from the RTL of commit f6cd0c6.
+Placement figures marked P4 come from run P4, the frozen RTL of commit
+5a5959d. Every figure marked R7 comes from run R7, which rebuilt the RTL
+of commit f6cd0c6 from an empty build folder with the flow of commit
+cfdfa43, held the router to one pass, and made the whole sign-off run with
+the configuration of that commit. The synthesis count comes from run S4,
+whose netlist run R7 rebuilt. Bench figures come from the RTL of commit
+f6cd0c6.
