@@ -92,7 +92,7 @@ Open. Each failing sign-off check has a row in `signoff/pending`.
 7. Three mutants of the frozen RTL's draw survive in control logic and one
    in a macro model, all above the bars. The cases README gives the reasons.
 8. A full detailed route of this design has not been run. The landing
-   check took 18 minutes on a clean clone of commit f6cd0c6, within its
+   check took 18 minutes on a clean clone of commit 973eca1, within its
    aim of 20.
 
 The design is not signed off.
