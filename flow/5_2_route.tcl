@@ -1,5 +1,5 @@
 # ============================================================================
-# 5_2_route.tcl  Detailed route and antenna check
+# 5_2_route.tcl  Detailed route, first pass
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -21,24 +21,15 @@ set route_args [list \
   -drc_report_iter_step 5 \
   -verbose              1]
 
-# Optional limits for a time-boxed pass. ROUTE_END_ITER is the number of
-# the router's last pass, counted from 0, so 1 gives two passes. An empty
-# one leaves the router's own limit.
-set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : ""}]
+# The first pass only, by default. The hold cells of the ECO stage go in
+# on this layout, and the ECO stage's router then runs the search and
+# repair once, for the new cells and the first pass's markers together.
+# ROUTE_END_ITER is the number of the router's last pass, counted from 0.
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 0}]
 if {$end_iter ne ""} { lappend route_args -droute_end_iter $end_iter }
-set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
-utl::info FLW 53 "router pass limit [expr {$end_iter eq {} ? {default} : $end_iter}], antenna rounds up to $antenna_rounds"
+utl::info FLW 53 "router pass limit [expr {$end_iter eq {} ? {default} : $end_iter}]"
 
 detailed_route {*}$route_args
-
-# Rerouted nets can break antenna rules again, so repair and route until
-# the check is clean or the rounds are spent.
-set round 0
-while {[check_antennas -report_file $reports/drt_antennas.log] && $round < $antenna_rounds} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr round
-}
 
 if {![design_is_routed]} { utl::error FLW 51 "unrouted nets remain" }
 
@@ -50,8 +41,8 @@ if {![design_is_routed]} { utl::error FLW 51 "unrouted nets remain" }
 # each type, so in run R4 it gave 33,433 of 44,486.
 set markers [detailed_route_num_drvs]
 set summary [open $reports/backend_timing.txt a]
-puts $summary [format "%-24s router markers %d, antenna rounds %d" "5_2_route" $markers $round]
+puts $summary [format "%-24s router markers %d after pass %s" "5_2_route" $markers $end_iter]
 close $summary
-utl::info FLW 52 "router markers $markers, antenna rounds $round"
+utl::info FLW 52 "router markers $markers"
 
 save_stage 5_2_route

@@ -1,5 +1,5 @@
 # ============================================================================
-# 5_3_eco.tcl  Hold ECO on the extracted routed database
+# 5_3_eco.tcl  Hold and slew ECO, then the full route
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -28,35 +28,10 @@ set_propagated_clock [all_clocks]
 report_corners "5_3_eco routed"
 
 # ----------------------------------------------------------------------------
-# Snapshot of the placed cells
-# ----------------------------------------------------------------------------
-
-# Each cell's master, origin, orientation and signal nets. After the edits,
-# every net of a cell that is new, gone, resized or moved loses its wires
-# and is routed again.
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
-}
-
-proc signal_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend nets [$net getName] }
-  }
-  return $nets
-}
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [cell_state $inst] [signal_nets $inst]]
-}
-
-# ----------------------------------------------------------------------------
 # Hold delay cells at the failing endpoints
 # ----------------------------------------------------------------------------
 
-# Each endpoint under the margin at the fast corner gets one delay cell
+# Each endpoint under the margin at either corner gets one delay cell
 # ahead of its pin per round, sized to the shortfall, and only where its
 # setup slack can pay about three times the fast delay. The new wires are
 # short and carry no parasitics until the next extraction.
@@ -73,12 +48,18 @@ proc pin_setup_slack {pin} {
 # The global route follows the edits and guides the new nets.
 global_route -start_incremental
 
+# Slew and capacitance on the extracted wires. In run R8 the extracted
+# one-pass layout had 11 slew misses up to 364.5 ps that the global route's
+# estimate, with its 20% margin, did not show.
+repair_design -slew_margin 10 -cap_margin 10
+report_check_types -max_slew -max_capacitance -violators
+
 set inserted 0
 set refused  0
 for {set round 0} {$round < 4} {incr round} {
-  set misses [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+  set misses [find_timing_paths -path_delay min -group_path_count 100000 \
                 -endpoint_path_count 1 -slack_max $hold_margin]
-  utl::info FLW 95 "round $round, [llength $misses] endpoints under $hold_margin ps of hold at fast"
+  utl::info FLW 95 "round $round, [llength $misses] endpoints under $hold_margin ps of hold"
   if {![llength $misses]} break
   # Path objects die with the next timing query, so they are read first.
   set ends {}
@@ -114,40 +95,43 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # ----------------------------------------------------------------------------
-# Route the changed nets
+# Full route with the edits
 # ----------------------------------------------------------------------------
 
-set dirty {}
-dict for {name state} $before {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    lappend dirty {*}[lindex $state 1]
-  } elseif {[cell_state $inst] ne [lindex $state 0]} {
-    lappend dirty {*}[lindex $state 1] {*}[signal_nets $inst]
-  }
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} { lappend dirty {*}[signal_nets $inst] }
-}
+# Every signal wire goes, and the router runs its whole search and repair
+# from the guides, which the incremental global route has updated for the
+# new nets. An incremental detailed route that keeps the first pass's wires
+# needed over 64 GB in run R9 (48 GB of memory and 16 GB of swap at 10% of
+# its first pass) and stopped on pins without an access point (DRT-1231)
+# where the legalizer had moved cells under other nets' wires.
 set destroyed 0
-foreach name [lsort -unique $dirty] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr destroyed
 }
-utl::info FLW 92 "$destroyed nets unrouted for the ECO"
+utl::info FLW 92 "$destroyed nets unrouted for the full route"
 
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted nets can break antenna rules again, so repair and route until
+# the check is clean or the rounds are spent.
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+set round 0
+while {[check_antennas -report_file $reports/drt_antennas.log] && $round < $antenna_rounds} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
 
 if {![design_is_routed]} { utl::error FLW 93 "unrouted nets remain after the ECO" }
 
 set markers [detailed_route_num_drvs]
 set summary [open $reports/backend_timing.txt a]
-puts $summary [format "%-24s hold cells %d, router markers %d" "5_3_eco" $inserted $markers]
+puts $summary [format "%-24s hold cells %d, router markers %d, antenna rounds %d" "5_3_eco" $inserted $markers $round]
 close $summary
 
 save_stage 5_3_eco

@@ -15,14 +15,15 @@ FLOW_VARIANT        ?= base
 THREADS             ?= 8
 export RESULTS_DIR  ?= build/flow/results/asap7/ciip_eval/$(FLOW_VARIANT)
 export REPORTS_DIR  ?= build/flow/reports/asap7/ciip_eval/$(FLOW_VARIANT)
-LOG_DIR             ?= build/flow/logs/asap7/ciip_eval/$(FLOW_VARIANT)
+export LOG_DIR      ?= build/flow/logs/asap7/ciip_eval/$(FLOW_VARIANT)
 OBJECTS_DIR         ?= build/flow/objects/asap7/ciip_eval/$(FLOW_VARIANT)
 OPENROAD            ?= openroad -no_init -threads $(THREADS) -exit
 CONSTRAINTS         ?= $(wildcard constraints/*.sdc)
 
-# Time box of the detailed route: ROUTE_END_ITER is the number of the last
-# pass, counted from 0, and an empty one leaves the router's own limit.
-export ROUTE_END_ITER ?=
+# Passes of the route stage: ROUTE_END_ITER is the number of the last pass,
+# counted from 0, and an empty one leaves the router's own limit. The ECO
+# stage's router finishes the route.
+export ROUTE_END_ITER ?= 0
 export ANTENNA_ROUNDS ?= 3
 
 # The last database of the placement stages.
@@ -125,11 +126,12 @@ backend: gds views
 # ----------------------------------------------------------------------------
 
 # One session per corner, on the extracted final layout, or on the tree
-# with estimated wires.
+# with estimated wires. The kit has one extraction rule set, so the
+# typical corner reads the slow corner's parasitics.
 clock_report: $(RESULTS_DIR)/6_final.odb
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  REPORT_DB=$(RESULTS_DIR)/6_final.odb REPORT_CORNER=$$corner \
-	  REPORT_SPEF=$(RESULTS_DIR)/6_final_$$corner.spef \
+	  REPORT_SPEF=$(RESULTS_DIR)/6_final_$${corner/typical/slow}.spef \
 	  $(OPENROAD) scripts/clock_report.tcl | tee $(REPORTS_DIR)/clock_$$corner.txt; \
 	done
 

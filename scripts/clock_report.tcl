@@ -3,14 +3,15 @@
 # ============================================================================
 
 # openroad -exit scripts/clock_report.tcl, from the repository root, with
-# REPORT_DB, REPORT_CORNER (slow or fast) and optionally REPORT_SPEF.
+# REPORT_DB, REPORT_CORNER (slow, typical or fast) and optionally
+# REPORT_SPEF.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set db_file  $::env(REPORT_DB)
 set corner   $::env(REPORT_CORNER)
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
 
-if {$corner ni {slow fast}} { error "REPORT_CORNER must be slow or fast, not '$corner'" }
+if {$corner ni {slow typical fast}} { error "REPORT_CORNER must be slow, typical or fast, not '$corner'" }
 foreach file [list $db_file $sdc_file] {
   if {![file readable $file]} { error "cannot read $file" }
 }
@@ -21,7 +22,7 @@ foreach file [list $db_file $sdc_file] {
 
 source $platform/liberty_suppressions.tcl
 suppress_message STA 1111
-set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 set libraries [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${kit_corner}_nldm_2*.lib*]
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_128x64} {
   lappend libraries $platform/lib/NLDM/$macro.lib
@@ -183,3 +184,23 @@ if {[llength $unclocked]} {
   puts ""
   puts "[llength $unclocked] registers receive no clock edge, for example [lindex $unclocked 0]"
 }
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+
+# Largest transition at a register or macro clock pin, against the 60 ps
+# that sign-off allows at the typical corner.
+set slew_limit 60.0
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  set value [get_property $pin slew_max]
+  if {![string is double -strict $value]} { error "no slew at [get_full_name $pin]" }
+  lappend slews [list [expr {$value}] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over 0
+foreach entry $slews { if {[lindex $entry 0] > $slew_limit} { incr over } }
+puts ""
+puts [format "Clock-pin slew at corner %s, %d pins, largest %.1f ps at %s, %d over %.0f ps" \
+        $corner [llength $slews] {*}[lindex $slews 0] $over $slew_limit]
