@@ -4,9 +4,10 @@ ciip_eval Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
-with placement-estimated wires and ideal clocks, except in runs C1, R1 to R8 and E1, which have a built tree and, in R1, R2,
+with placement-estimated wires and ideal clocks, except in runs C1, R1 to R9 and E1, which have a built tree and, in R1, R2,
 R3, R5 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
-the extracted layout at both corners, and run R6 after the tree with
+the extracted layout at both corners, and run R9 on the extracted first
+routing pass before its ECO, and run R6 after the tree with
 estimated wires. Area is the placed standard-cell and macro area.
 
 .. list-table::
@@ -143,6 +144,16 @@ estimated wires. Area is the placed standard-cell and macro area.
      - 44,696 after the router's one pass
      - 44,968
      - Eighth Pass, Fixes From the Sign-off of Run R7
+   * - R9
+     - c89ffe7 (R8 database)
+     - ECO and full detailed route, stopped in the final stage by the machine's shutdown
+     - -4
+     - -9
+     - -14 slow, -9 fast
+     - 0
+     - 0 after the full route
+     - not recorded
+     - Ninth Pass, Hold ECO Before the Full Route
    * - S1 to S4
      - f6cd0c6
      - synthesis, rtl check only
