@@ -99,6 +99,11 @@ clock_tree_synthesis \
   -sink_clustering_size 16 \
   -repair_clock_nets
 
+# The builder's clusters still left leaf nets wider than 25 um. Those over
+# 30 um are split into near groups of 12 um, each with its own driver.
+source flow/clock_leaves.tcl
+split_wide_leaves cts 30.0 12.0
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
@@ -213,6 +218,9 @@ estimate_parasitics -placement
 
 source flow/port_balance.tcl
 balance_port_branches cts 15.0 10 {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+balance_port_registers cts 25.0 2 {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 

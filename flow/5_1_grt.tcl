@@ -31,9 +31,11 @@ report_corners "5_1_grt routed"
 # The port-register branches again, now on routed clock wires rather
 # than the tree's M5 estimate. The placer places each new buffer as it is
 # inserted, and needs its rows set up by one legalization first.
+source flow/clock_leaves.tcl
 source flow/port_balance.tcl
 detailed_placement
 balance_port_branches grt 15.0 6 {estimate_parasitics -global_routing} 0
+balance_port_registers grt 25.0 2 {estimate_parasitics -global_routing}
 
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics

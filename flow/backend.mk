@@ -45,7 +45,8 @@ $(STAMPS)/%.sha1: % FORCE
 
 FORCE:
 
-BACKEND_SCRIPTS = flow/load.tcl flow/backend.tcl flow/useful_skew.tcl flow/port_balance.tcl $(CONSTRAINTS)
+BACKEND_SCRIPTS = flow/load.tcl flow/backend.tcl flow/useful_skew.tcl flow/port_balance.tcl flow/clock_leaves.tcl \
+                  $(CONSTRAINTS)
 
 # $(1) stage script, $(2) database it reads, $(3) database it writes
 define backend_stage

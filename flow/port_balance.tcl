@@ -2,6 +2,8 @@
 # port_balance.tcl  Port-register branches delayed to the latest
 # ============================================================================
 
+# Needs near_groups from clock_leaves.tcl.
+
 # Port budgets count from the mean clock arrival of the port registers, and
 # each register must stay within 5% of the period of that mean. The tree
 # builder balances each gated branch on its own, so the branches' means
@@ -102,12 +104,18 @@ proc balance_port_branches {prefix tolerance rounds estimate {lift 1}} {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] ||
             [[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[$inst getMaster] getName]]} continue
-        lappend flops [get_pins [$inst getName]/CLK]
+        lappend flops $iterm
       }
-      for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $flops \
-          -buffer_name ${prefix}_port_balance_$inserted -net_name ${prefix}_port_balance_net_$inserted
-        incr inserted
+      # One buffer chain for each near group, so that no BUFx4 drives the
+      # whole leaf. In run R8 a single one spanned 120 um by 40 um and its
+      # clock pins reached 111.6 ps of slew at the typical corner.
+      foreach group [near_groups $flops 10.0] {
+        set loads [lmap iterm $group {get_pins [[$iterm getInst] getName]/CLK}]
+        for {set i 0} {$i < $count} {incr i} {
+          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+            -buffer_name ${prefix}_port_balance_$inserted -net_name ${prefix}_port_balance_net_$inserted
+          incr inserted
+        }
       }
     }
     {*}$estimate
@@ -136,5 +144,57 @@ proc balance_port_branches {prefix tolerance rounds estimate {lift 1}} {
     {*}$estimate
   }
   utl::info FLW 44 "$moved late port registers moved up one delay buffer"
+  return $inserted
+}
+
+# ----------------------------------------------------------------------------
+# Single port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every port register, not only each branch mean, within
+# 5% of the period of the mean of all of them (47.15 ps). After the branch
+# balancing the farthest register of run R8 stood 52.0 ps from the mean.
+# Groups of near registers on one leaf that are more than tolerance ps
+# ahead of the mean get a delay buffer for about each 30 ps of the
+# shortfall, up to three. Registers behind the mean are left alone.
+proc balance_port_registers {prefix tolerance rounds estimate {step 30.0}} {
+  set pins {}
+  dict for {pin iterm} [port_clock_pins] {
+    if {[gate_of $iterm 1] eq "clk"} { dict set pins $pin $iterm }
+  }
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [lmap pin [dict keys $pins] {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set early {}
+    set over  0
+    dict for {pin iterm} $pins {
+      set short [expr {$mean - [get_property $pin arrival_max_rise]}]
+      if {abs($short) > 47.15} { incr over }
+      if {$short <= $tolerance} continue
+      dict lappend early [[$iterm getNet] getName] [list $iterm $short]
+    }
+    utl::info FLW 45 [format "round %d, %d port registers on clk, mean %.1f ps, min %.1f, max %.1f, %d over 47.15 ps, %d leaves early" \
+      $round [dict size $pins] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      $over [dict size $early]]
+    if {![dict size $early]} break
+    dict for {net members} $early {
+      set by_iterm {}
+      foreach member $members { dict set by_iterm [lindex $member 0] [lindex $member 1] }
+      foreach group [near_groups [dict keys $by_iterm] 10.0] {
+        set shorts [lmap iterm $group {dict get $by_iterm $iterm}]
+        set short  [expr {[tcl::mathop::+ {*}$shorts] / double([llength $shorts])}]
+        set count  [expr {max(1, min(3, round($short / $step)))}]
+        set loads  [lmap iterm $group {get_pins [[$iterm getInst] getName]/CLK}]
+        for {set i 0} {$i < $count} {incr i} {
+          insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+            -buffer_name ${prefix}_port_skew_$inserted -net_name ${prefix}_port_skew_net_$inserted
+          incr inserted
+        }
+      }
+    }
+    {*}$estimate
+  }
+  utl::info FLW 46 "$inserted delay buffers put ahead of early port registers"
   return $inserted
 }
