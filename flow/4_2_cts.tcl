@@ -99,10 +99,12 @@ clock_tree_synthesis \
   -sink_clustering_size 16 \
   -repair_clock_nets
 
-# The builder's clusters still left leaf nets wider than 25 um. Those over
-# 30 um are split into near groups of 12 um, each with its own driver.
+# The builder's clusters still left leaf nets wider than 25 um, and leaf
+# drivers far from their sinks. Leaves over 30 um are split into near
+# groups of 12 um, each with its own driver, and a driver over 20 um from
+# its group moves to it.
 source flow/clock_leaves.tcl
-split_wide_leaves cts 30.0 12.0
+split_wide_leaves cts 30.0 12.0 20.0
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree

@@ -48,37 +48,51 @@ proc group_centre {iterms} {
 # keeps its near group closest to the driver, and each other near group
 # gets a copy of the driver beside it, fed from the driver's input. The
 # slew of such a leaf is the wire's, which a larger driver does not cure.
-# In run R8 a BUFx12 leaf of 10 sinks over 88.6 um by 48.9 um reached
-# 128.6 ps at the typical corner against 60 ps, and leaves of 16 to 21
-# sinks over 36 to 38 um reached 70.6 to 85.7 ps.
-proc split_wide_leaves {prefix span reach} {
+# A driver more than far um (x plus y) from the centre of the group it
+# keeps moves there, with the builder's dummy loads (clkload), which add
+# only capacitance. In run R8 a BUFx12 leaf of 10 sinks over 88.6 um by
+# 48.9 um reached 128.6 ps at the typical corner against 60 ps, and in run
+# R10's tree a leaf of 15 sinks within 9 um by 33 um reached 103.8 ps with
+# its driver and dummy load 43 um east of them.
+proc split_wide_leaves {prefix span reach far} {
   set block [ord::get_db_block]
-  set limit [expr {round($span * [$block getDbUnitsPerMicron])}]
-  set nets  0
+  set dbu   [$block getDbUnitsPerMicron]
+  set limit [expr {round($span * $dbu)}]
+  set apart [expr {round($far * $dbu)}]
+  set split  0
   set clones 0
+  set moved  0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set source [$driver getInst]
     if {![string match BUF* [[$source getMaster] getName]]} continue
-    set sinks {}
+    set sinks   {}
+    set dummies {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      set master [[$iterm getInst] getMaster]
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+        continue
+      }
       if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} {
         set sinks {}
         break
       }
       lappend sinks $iterm
     }
-    if {[llength $sinks] < 2} continue
+    if {![llength $sinks]} continue
     set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
     set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
-    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $limit &&
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $limit} continue
-    set groups [near_groups $sinks $reach]
-    if {[llength $groups] < 2} continue
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $limit ||
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $limit} {
+      set groups [near_groups $sinks $reach]
+    } else {
+      set groups [list $sinks]
+    }
 
     # The driver keeps the group nearest to it.
     lassign [$source getLocation] sx sy
@@ -92,6 +106,15 @@ proc split_wide_leaves {prefix span reach} {
         set nearest $i
       }
     }
+    if {$best > $apart} {
+      lassign [group_centre [lindex $groups $nearest]] gx gy
+      foreach inst [concat [list $source] $dummies] {
+        $inst setLocation $gx $gy
+        $inst setPlacementStatus PLACED
+      }
+      incr moved
+    }
+    if {[llength $groups] < 2} continue
     set input [[$source findITerm A] getNet]
     for {set i 0} {$i < [llength $groups]} {incr i} {
       if {$i == $nearest} continue
@@ -110,9 +133,9 @@ proc split_wide_leaves {prefix span reach} {
       }
       incr clones
     }
-    incr nets
+    incr split
   }
   global_connect
-  utl::info FLW 47 "$nets clock leaves wider than $span um split, $clones driver copies placed"
+  utl::info FLW 47 "$split clock leaves wider than $span um split, $clones driver copies placed, $moved drivers moved to their sinks"
   return $clones
 }
