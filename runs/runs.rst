@@ -4,10 +4,10 @@ ciip_eval Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
-with placement-estimated wires and ideal clocks, except in runs C1, R1 to R9 and E1, which have a built tree and, in R1, R2,
+with placement-estimated wires and ideal clocks, except in runs C1, R1 to R10 and E1, which have a built tree and, in R1, R2,
 R3, R5 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
-the extracted layout at both corners, and run R9 on the extracted first
-routing pass before its ECO, and run R6 after the tree with
+the extracted layout at both corners, and runs R9 and R10 on the extracted
+first routing pass before the ECO, and run R6 after the tree with
 estimated wires. Area is the placed standard-cell and macro area.
 
 .. list-table::
@@ -154,6 +154,16 @@ estimated wires. Area is the placed standard-cell and macro area.
      - 0 after the full route
      - not recorded
      - Ninth Pass, Hold ECO Before the Full Route
+   * - R10
+     - c89ffe7 (clean rebuild)
+     - first detailed routing pass and ECO, full route stopped at 50% of its first pass
+     - -2
+     - -2
+     - -24 slow, -21 fast
+     - 0
+     - 44,251 after the router's first pass
+     - not recorded
+     - Tenth Pass, Clock Leaves and the Full Route
    * - S1 to S4
      - f6cd0c6
      - synthesis, rtl check only

@@ -10,7 +10,7 @@ at 1.06 GHz with 17 SRAM macros and a four-lane datapath.
 ![Routed layout](runs/pictures/routed.png)
 
 The picture shows the routed and filled layout of run R8, after one pass
-of the detailed router (macros with their pins, power grid and signal
+of the detailed router, the last run streamed to GDS (macros with their pins, power grid and signal
 wires by layer). The placed layout of run P4 is in
 `runs/pictures/placed.png`.
 
@@ -26,11 +26,18 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | WNS -66.3 ps, TNS -2.17 ns on the extracted layout after one routing pass (sign-off slack) | R7 |
 | | | WNS +2.1 ps, TNS 0 after the tree, global route and repair | R8 |
 | | | WNS -3.8 ps, TNS -9.1 ps on the extracted layout after one routing pass (final stage report, not sign-off) | R8 |
+| | | WNS +4.4 ps, TNS 0 after the tree, global route and repair | R10 |
+| | | WNS -2.4 ps, TNS -2.4 ps on the extracted first routing pass (ECO stage report, not sign-off) | R10 |
 | Hold | >= 0 at every corner | +5.4 ps slow, +4.7 ps fast after global route and repair | R7 |
 | | | -7.1 ps slow, -13.8 ps typical, -20.4 ps fast on the extracted layout (sign-off slack) | R7 |
 | | | -13.7 ps slow, -8.7 ps fast on the extracted layout, no hold ECO (final stage report, not sign-off) | R8 |
+| | | -24.4 ps slow, -20.7 ps fast on the extracted first routing pass, before 224 hold delay cells (ECO stage report, not sign-off) | R10 |
 | Port registers on `clk` | within 5% of the period of their mean arrival (sign-off bar) | 60.6 ps from the mean at the slow corner against 47.15 ps (sign-off clocks) | R7 |
 | | | 52.0 ps from the mean at the slow corner, 26.1 ps at the fast corner (own clock report, extracted) | R8 |
+| | | 32.0 ps slow, 26.2 ps typical, 23.1 ps fast from the mean (own clock report, extracted first routing pass) | R10 |
+| Clock-pin slew | <= 60 ps at the typical corner (sign-off bar) | 132.8 ps, 122 pins over (sign-off clocks) | R7 |
+| | | 128.6 ps, 83 pins over (own report, extracted one-pass layout) | R8 |
+| | | 64.6 ps, 1 pin over (own report, extracted first routing pass) | R10 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
 | Candidate latency | <= 250 cycles | 242 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
@@ -41,6 +48,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Global route overflow | 0 | 0 | R7 |
 | Detailed route | no marker | 45,476 markers after the router's one pass, saved, filled and streamed to GDS | R7 |
 | | | 44,696 after the first pass, 32,672 at 30% of the second when stopped; the saved one-pass route went to GDS | R8 |
+| | | 0 after the full route of the ECO stage, in eight passes (no GDS, machine shut down in the final stage) | R9 |
 | Scan chains | 16 | 15 of 1,929 or 1,930 flip-flops on clk, one of 82 on pclk, each shifting in exactly its length | R7 |
 | Idle power ratio | <= 15% | 1.7% (2.84 mW idle, 162.3 mW workload) with the slow-corner parasitics | R7 |
 | Static IR drop | <= 3% per rail | 6.49% on VDD, 6.08% on VSS (sign-off ir) | R7 |
@@ -76,34 +84,43 @@ Seventh Pass, Routed Database and Whole Sign-off).
 Open. Each failing sign-off check has a row in `signoff/pending`.
 
 The sign-off figures below are those of run R7, the last whole sign-off
-run. Run R8 (record Eighth Pass, Fixes From the Sign-off of Run R7)
+run. Runs R9 and R10 (records Ninth Pass, Hold ECO Before the Full Route,
+and Tenth Pass, Clock Leaves and the Full Route) were measured with the
+flow's own reports and the project's clock report only. Run R8 (record Eighth Pass, Fixes From the Sign-off of Run R7)
 carries a fix for each of items 2 to 5 and was measured with the flow's
 own reports only.
 
-1. The route is not clean. Runs R7 and R8 saved the router's first pass
-   (45,476 and 44,696 markers). In R7 sign-off's drc failed on 18 rules
-   (M4.S.2 136, V4.S.1-2-3 124, M4.S.1 114, M4.AUX.3 110 and smaller
-   counts) in the 173 of 861 windows that it checks, lvs on 2,723 shorts
-   and routing on 38 of its 42 items (13,752 M2 end-of-line keep-out
-   markers among them). In R8 the router with its own pass limit took
-   39.7 minutes for its first pass and stood at 30% of its second, with
-   32,672 markers, after 15.7 more, at 47 GB. It was stopped there, so a
-   converged route has not been seen.
+1. The route. Runs R7 and R8 saved the router's first pass (45,476 and
+   44,696 markers), and in R7 sign-off's drc failed on 18 rules, lvs on
+   2,723 shorts and routing on 38 of its 42 items. Run R9 took R8's first
+   pass through the ECO stage, whose full route of the whole design
+   converged to no markers in eight passes (140 minutes for the stage at
+   twelve threads, 47.8 GB at its peak). The machine running R9 was shut
+   down in its final stage, so R9 has no GDS and no sign-off. Run R10
+   repeats the flow from synthesis (record Tenth Pass, Clock Leaves and
+   the Full Route).
 2. Timing. R7 failed sign-off slack with setup -66.3 ps (89 endpoints,
    85 in the forward column pass) and hold -20.4 ps at the fast corner.
    After the forward column change, R8's extracted one-pass layout has
    setup -3.8 ps (TNS -9.1 ps) and hold -13.7 ps slow, -8.7 ps fast, on
-   east and motion-estimation port registers. The hold ECO stage, now in
-   the chain to GDS, placed 110 delay cells on R7's route in a trial of its
-   edit part, but has not yet run with its reroute.
+   east and motion-estimation port registers. The ECO stage placed 249
+   hold delay cells on R8's first pass in R9 and 224 on R10's, whose
+   extracted first pass had setup -2.4 ps and hold -24.4 ps slow, -20.7 ps
+   fast. Timing after the ECO's full route has not been read.
 3. Clocks. In R7 the port registers on `clk` lay up to 60.6 ps from their
    mean (sign-off), against 47.15 ps, and 122 clock pins had edges up to
    132.8 ps at the typical corner, against 60 ps. R8 delays early branches
-   to the latest and holds leaf clusters to 25 um. Its branch means lie
-   within 32 ps (78 ps in R7), but the farthest register is still 52.0 ps
-   from the mean in the own clock report (42.0 ps in R7 in the same
-   report), from spread inside the branches. Clock slew was not measured
-   on R8.
+   to the latest, but its farthest register was still 52.0 ps from the
+   mean in the own clock report. In R10 the tree stage splits leaves wider
+   than 30 um and moves leaf drivers to their sinks, which took the tree's
+   clock pins over 60 ps at the typical corner from 163 to 1 (largest
+   103.8 to 64.4 ps, estimated wires), and balances single port
+   registers, which put all 1,120 port registers on `clk` within 16.5 ps
+   of their mean at the typical corner and 18.8 ps at the slow corner on
+   the same wires. On the extracted first routing pass of R10 one clock
+   pin is over 60 ps at the typical corner (64.6 ps, on a second-level
+   net of the tree), and the farthest port register lies 32.0 ps from the
+   mean at the slow corner. Sign-off's clocks check has not run on it.
 4. Static IR drop of 6.49% on VDD and 6.08% on VSS in R7, against 3%. The
    cause was that no macro supply reached M8. The new grid stacks the macro
    straps to M8 and adds M8 straps. OpenROAD's static analysis on the R7
@@ -120,9 +137,11 @@ own reports only.
    and ties (section 3, `signoff/pending`).
 7. Three mutants of the frozen RTL's draw survive in control logic and one
    in a macro model, all above the bars. The cases README gives the reasons.
-8. A full detailed route of this design has not been run to its end, nor
-   the whole sign-off, the scan shift simulation or the idle power ratio on
-   run R8.
+8. No run since R7 has reached GDS with a full route. R9's full route
+   converged but its final stage was lost, and R10's full route was
+   stopped at half of its first pass for lack of time. The whole sign-off,
+   the scan shift simulation and the idle power ratio have not run on the
+   current flow.
 
 The design is not signed off.
 
@@ -180,4 +199,8 @@ were read from the flow's final reports and the project's clock report,
 not from sign-off. The IR figures of the new grid come from OpenROAD's
 static analysis of the R7 placement with that grid. Bench figures come
 from the RTL of commit c89ffe7, on which the bench gives the same figures
-as on f6cd0c6.
+as on f6cd0c6. Figures marked R9 come from the flow of commit c5e0e35 on
+R8's first routing pass. Figures marked R10 come from a rebuild of the RTL
+of commit c89ffe7 from an empty build folder with the flow of commit
+1d353ee, read from the stage reports and the project's clock report on
+the first routing pass and its extraction.
