@@ -146,8 +146,8 @@ first pass as the ECO stage read it, and the stage's edits.
      - 200,851
 
 The full route of the ECO stage was stopped at 50% of its first pass
-(16,735 markers after 27 minutes), since it could not end within the
-session's time. R10 therefore has no final stage, GDS or sign-off run.
+(16,735 markers after 27 minutes), as it could not have ended within the
+time left for this run. R10 therefore has no final stage, GDS or sign-off run.
 
 5 Clock report on the extracted first pass
 ==========================================
