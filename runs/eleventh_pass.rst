@@ -1,0 +1,93 @@
+=================================================
+Eleventh Pass, Full Route of the Tenth Pass
+=================================================
+
+1 Run
+=====
+
+Run R11 takes the databases of run R10 (RTL of commit c89ffe7, flow of
+commit 1d353ee) from the router's first pass onwards. It repeats R10's
+ECO stage at twelve threads, since the databases of R10 up to the first
+routing pass were still in the build folder, and runs the full route of
+the ECO stage to its end. No script of the stages up to the ECO changed
+between R10 and R11, so the ECO stage's inputs are those of R10.
+
+2 ECO edits
+===========
+
+The ECO stage read the extracted first pass as in R10 (setup -2.4 ps and
+TNS -2.4 ps at the slow corner, hold -24.4 ps slow and -20.7 ps fast) and
+made the same edits. Its repair found 17 slew misses with a 10% margin,
+inserted 19 buffers in 16 nets and resized one cell. Its hold rounds
+found 175, 37, 11 and 1 endpoints under 5 ps of hold and inserted 224
+delay cells, none refused for setup. It then removed the signal wires of
+200,851 nets for the full route.
+
+3 Full route
+============
+
+The following table gives the router's passes on the whole design with
+the ECO's edits, at twelve threads, against those of run R9 on the R8
+layout. The times are the router's own elapsed times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Pass
+     - R9 markers
+     - R9 time (min)
+     - R11 markers
+     - R11 time (min)
+   * - 0
+     - 44,450
+     - 32.7
+     - 44,685
+     - 91.1
+   * - 1
+     - 5,353
+     - 55.8
+     - 5,282
+     - 123.1
+   * - 2
+     - 2,959
+     - about 28
+     - 2,995
+     - 64.0
+   * - 3
+     - 69
+     - not recorded
+     - 55
+     - 31.2
+   * - 4
+     - 15
+     - not recorded
+     - 9
+     - 5.1
+   * - 5
+     - 9
+     - not recorded
+     - 9
+     - 2.2
+   * - 6
+     - 9
+     - not recorded
+     - 0
+     - 4.1
+   * - 7
+     - 0
+     - not recorded
+     - not run
+     - not run
+
+The router's memory peaked at 47.8 GB, as in R9, with up to 17 GB of
+swap, and a reading during the second pass found the machine swapping
+in and out at 10 and 42 MB/s. Passes 0 to 2 took 2.2 to 2.8 times as long
+as in R9. The first pass used 17.0 CPU hours, where R9's first pass of
+32.7 minutes at twelve threads could use at most 6.5.
+
+The full route converged to no markers in seven passes (0 to 6), against
+eight in R9, and took 321 minutes of the router's elapsed time. Pass 6 is
+the first of the router's stubborn passes. The ECO stage's antenna
+check after the route found no net and no pin violation. The whole ECO
+stage took 346 minutes.
