@@ -91,3 +91,39 @@ eight in R9, and took 321 minutes of the router's elapsed time. Pass 6 is
 the first of the router's stubborn passes. The ECO stage's antenna
 check after the route found no net and no pin violation. The whole ECO
 stage took 346 minutes.
+
+4 Final stage
+=============
+
+The final stage filled every row site (9,552 tap cells), wrote the
+netlist and extracted the parasitics, and the GDS was streamed from its
+DEF. Its own report on the extracted layout gives the following figures
+at the slow and fast corners, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - Slow
+     - +1.6
+     - 0
+     - +2.4
+     - 0
+   * - Fast
+     - +203.8
+     - 0
+     - -1.6
+     - -1.6
+
+The one hold miss at the fast corner is the scan input of
+``u_mem.g_org[1].u_bank.we_q``, already behind an ECO delay cell. The
+cell and macro area is 45,003 um2 at 56% utilization in the final
+stage's report. The slew report at the slow corner lists 10 pins over
+the 320 ps limit, up to 429.4 ps. Four are data inputs of the north
+motion-estimation slice (``u_me_north.slice.entry``), four are inputs of
+ECO hold cells and two are SE pins.

@@ -4,10 +4,10 @@ ciip_eval Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
-with placement-estimated wires and ideal clocks, except in runs C1, R1 to R10 and E1, which have a built tree and, in R1, R2,
+with placement-estimated wires and ideal clocks, except in runs C1, R1 to R11 and E1, which have a built tree and, in R1, R2,
 R3, R5 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
-the extracted layout at both corners, and runs R9 and R10 on the extracted
-first routing pass before the ECO, and run R6 after the tree with
+the extracted layout at both corners, runs R9 and R10 on the extracted
+first routing pass before the ECO, run R11 on the extracted full route, and run R6 after the tree with
 estimated wires. Area is the placed standard-cell and macro area.
 
 .. list-table::
@@ -164,6 +164,16 @@ estimated wires. Area is the placed standard-cell and macro area.
      - 44,251 after the router's first pass
      - not recorded
      - Tenth Pass, Clock Leaves and the Full Route
+   * - R11
+     - c89ffe7 (R10 databases)
+     - ECO on R10's first pass, full route, final stage and GDS
+     - +2
+     - 0
+     - -2 (fast)
+     - 0
+     - 0 after the full route, in seven passes
+     - 45,003
+     - Eleventh Pass, Full Route of the Tenth Pass
    * - S1 to S4
      - f6cd0c6
      - synthesis, rtl check only

@@ -9,9 +9,9 @@ at 1.06 GHz with 17 SRAM macros and a four-lane datapath.
 
 ![Routed layout](runs/pictures/routed.png)
 
-The picture shows the routed and filled layout of run R8, after one pass
-of the detailed router, the last run streamed to GDS (macros with their pins, power grid and signal
-wires by layer). The placed layout of run P4 is in
+The picture shows the routed and filled layout of run R11, after the full
+detailed route of the ECO stage, streamed to GDS (macros with their pins,
+power grid and signal wires by layer). The placed layout of run P4 is in
 `runs/pictures/placed.png`.
 
 ## 1 Targets and results
@@ -28,10 +28,12 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | WNS -3.8 ps, TNS -9.1 ps on the extracted layout after one routing pass (final stage report, not sign-off) | R8 |
 | | | WNS +4.4 ps, TNS 0 after the tree, global route and repair | R10 |
 | | | WNS -2.4 ps, TNS -2.4 ps on the extracted first routing pass (ECO stage report, not sign-off) | R10 |
+| | | WNS +1.6 ps, TNS 0 on the extracted full route (final stage report, not sign-off) | R11 |
 | Hold | >= 0 at every corner | +5.4 ps slow, +4.7 ps fast after global route and repair | R7 |
 | | | -7.1 ps slow, -13.8 ps typical, -20.4 ps fast on the extracted layout (sign-off slack) | R7 |
 | | | -13.7 ps slow, -8.7 ps fast on the extracted layout, no hold ECO (final stage report, not sign-off) | R8 |
 | | | -24.4 ps slow, -20.7 ps fast on the extracted first routing pass, before 224 hold delay cells (ECO stage report, not sign-off) | R10 |
+| | | +2.4 ps slow, -1.6 ps fast at one endpoint on the extracted full route (final stage report, not sign-off) | R11 |
 | Port registers on `clk` | within 5% of the period of their mean arrival (sign-off bar) | 60.6 ps from the mean at the slow corner against 47.15 ps (sign-off clocks) | R7 |
 | | | 52.0 ps from the mean at the slow corner, 26.1 ps at the fast corner (own clock report, extracted) | R8 |
 | | | 32.0 ps slow, 26.2 ps typical, 23.1 ps fast from the mean (own clock report, extracted first routing pass) | R10 |
@@ -49,6 +51,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Detailed route | no marker | 45,476 markers after the router's one pass, saved, filled and streamed to GDS | R7 |
 | | | 44,696 after the first pass, 32,672 at 30% of the second when stopped; the saved one-pass route went to GDS | R8 |
 | | | 0 after the full route of the ECO stage, in eight passes (no GDS, machine shut down in the final stage) | R9 |
+| | | 0 after the full route of the ECO stage, in seven passes, filled and streamed to GDS | R11 |
 | Scan chains | 16 | 15 of 1,929 or 1,930 flip-flops on clk, one of 82 on pclk, each shifting in exactly its length | R7 |
 | Idle power ratio | <= 15% | 1.7% (2.84 mW idle, 162.3 mW workload) with the slow-corner parasitics | R7 |
 | Static IR drop | <= 3% per rail | 6.49% on VDD, 6.08% on VSS (sign-off ir) | R7 |
@@ -98,7 +101,11 @@ own reports only.
    twelve threads, 47.8 GB at its peak). The machine running R9 was shut
    down in its final stage, so R9 has no GDS and no sign-off. Run R10
    repeats the flow from synthesis (record Tenth Pass, Clock Leaves and
-   the Full Route).
+   the Full Route), and run R11 takes R10's first pass through the ECO
+   stage, whose full route converged to no markers in seven passes
+   (321 minutes at twelve threads, with up to 17 GB of swap), then the
+   final stage and GDS (record Eleventh Pass, Full Route of the Tenth
+   Pass). Sign-off's drc, lvs and routing have not run on it.
 2. Timing. R7 failed sign-off slack with setup -66.3 ps (89 endpoints,
    85 in the forward column pass) and hold -20.4 ps at the fast corner.
    After the forward column change, R8's extracted one-pass layout has
@@ -106,7 +113,10 @@ own reports only.
    east and motion-estimation port registers. The ECO stage placed 249
    hold delay cells on R8's first pass in R9 and 224 on R10's, whose
    extracted first pass had setup -2.4 ps and hold -24.4 ps slow, -20.7 ps
-   fast. Timing after the ECO's full route has not been read.
+   fast. The final stage's report on R11's extracted full route gives
+   setup +1.6 ps (TNS 0) at the slow corner and hold +2.4 ps slow and
+   -1.6 ps fast at one scan input, with 10 slew misses up to 429.4 ps at
+   the slow corner, four of them on the north motion-estimation slice.
 3. Clocks. In R7 the port registers on `clk` lay up to 60.6 ps from their
    mean (sign-off), against 47.15 ps, and 122 clock pins had edges up to
    132.8 ps at the typical corner, against 60 ps. R8 delays early branches
@@ -137,11 +147,9 @@ own reports only.
    and ties (section 3, `signoff/pending`).
 7. Three mutants of the frozen RTL's draw survive in control logic and one
    in a macro model, all above the bars. The cases README gives the reasons.
-8. No run since R7 has reached GDS with a full route. R9's full route
-   converged but its final stage was lost, and R10's full route was
-   stopped at half of its first pass for lack of time. The whole sign-off,
-   the scan shift simulation and the idle power ratio have not run on the
-   current flow.
+8. R11 is the first run to reach GDS with a full route. The whole
+   sign-off, the scan shift simulation and the idle power ratio have not
+   run on it.
 
 The design is not signed off.
 
@@ -203,4 +211,6 @@ as on f6cd0c6. Figures marked R9 come from the flow of commit c5e0e35 on
 R8's first routing pass. Figures marked R10 come from a rebuild of the RTL
 of commit c89ffe7 from an empty build folder with the flow of commit
 1d353ee, read from the stage reports and the project's clock report on
-the first routing pass and its extraction.
+the first routing pass and its extraction. Figures marked R11 come from
+the R10 databases taken on from the first routing pass with the same
+flow, read from the final stage's report on the extracted full route.
