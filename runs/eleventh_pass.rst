@@ -127,3 +127,41 @@ stage's report. The slew report at the slow corner lists 10 pins over
 the 320 ps limit, up to 429.4 ps. Four are data inputs of the north
 motion-estimation slice (``u_me_north.slice.entry``), four are inputs of
 ECO hold cells and two are SE pins.
+
+5 Clock report on the full route
+================================
+
+The project's clock report (``make clock_report``) ran on the final
+database with its extracted parasitics, one session for each corner. The
+typical corner reads the slow corner's parasitics, as the kit has one
+extraction rule set. The following table gives it against R10's report on
+the extracted first pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - R10 first pass
+     - R11 full route
+   * - Clock pins over 60 ps, slow, typical and fast corners
+     - 18, 1 and 1
+     - 18, 1 and 1
+   * - Largest clock-pin slew, typical corner (ps)
+     - 64.6
+     - 65.2
+   * - Farthest port register on ``clk`` from the mean, slow, typical and fast corners (ps)
+     - 32.0, 26.2 and 23.1
+     - 35.5, 29.2 and 25.8
+   * - Port registers on ``clk``, latency range at the slow corner (ps)
+     - 537.9 to 597.7 (mean 565.7)
+     - 537.3 to 599.4 (mean 563.9)
+   * - Farthest port register on ``pclk`` from the mean, slow corner (ps)
+     - not read
+     - 3.6
+
+The largest clock-pin slew at every corner is at
+``u_recon.order_q[7][1]``, the pin that R10's report found on the
+second-level net ``clknet_2_2_0_clk_mem_regs``. Every port register
+lies within the 47.15 ps of the specification at all three corners in
+this report.
