@@ -215,5 +215,5 @@ each check that ended.
      - 7 of 8 items, 720 s. The eighth item failed only because the pending row of the one-pass layouts was still listed. The check traced the GDS's metal and vias to the cells' pins, with the four macro types taken as their LEF pins, as the kit has no LVS deck
    * - drc
      - pass
-     - 3 of 4 items, 3,424 s. The fourth item failed only because the pending row of the one-pass layouts was still listed
+     - 3 of 4 items, 3,424 s. The fourth item failed only because the pending row of the one-pass layouts was still listed. The deck ran on 173 of the die's 861 windows, and the check's note gives 63,818 markers in 15 rules that it does not judge, as stock blocks break them too
 @SO@
