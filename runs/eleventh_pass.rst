@@ -188,7 +188,10 @@ The following table gives those that ended in this run.
    * - ``make xcheck``
      - pass
      - 559 cycles, 10 control outputs, no unknown value after reset
-@OWN@
+
+The scan shift simulation (``make scan_shift``) and the idle power ratio
+(``make idle_power``) had not ended when this record was written, and
+the hand-off views (``make views``) and the bus plan were not run on R11.
 
 Sign-off groups ran with ``--only`` on R11's final database and GDS, as a
 whole run could not end within the time left. The following table gives
@@ -216,4 +219,30 @@ each check that ended.
    * - drc
      - pass
      - 3 of 4 items, 3,424 s. The fourth item failed only because the pending row of the one-pass layouts was still listed. The deck ran on 173 of the die's 861 windows, and the check's note gives 63,818 markers in 15 rules that it does not judge, as stock blocks break them too
-@SO@
+   * - parasitics, corners
+     - pass
+     - 3 of 3 and 11 of 11 items. One set of RC rules serves the slow and the fast corner
+   * - electrical
+     - open
+     - 7 of 13 items. Slew over 320 ps on 10 pins at the slow corner (429.4 ps at ``u_me_north.slice.entry[1][5]``), 7 at the typical and 5 at the fast, in both modes. No capacitance miss
+   * - slack
+     - open
+     - 35 of 42 items. Internal setup and hold are met in both modes at every corner. Output setup misses by 15.1 ps at the slow corner (``u_east.cost_slice.rd_ptr`` to ``cost_data[49]``, 16 of 298 endpoints). Input hold misses by 16.1 ps at the slow corner (``me_n_data[24]`` into the north slice, 63 endpoints), 11.2 ps typical and 11.0 ps fast (``rec_ready`` into ``u_east.rec_slice.rd_ptr``)
+
+The checks clocks, power and ir of that run had not ended when this
+record was written. The checks lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, structure, crossings, frozen, macros, routing,
+sdc, constrained, exceptions, rebuilt, levels, goals, faults and record
+were not run on R11, so R11 has no whole sign-off run.
+
+7 Next
+======
+
+The remaining misses are at the ports and on a few nets. Hold at the
+input ports of the north motion-estimation slice and the east stage, and
+output setup at ``cost_data``, differ from the final stage's own report,
+which shows no miss there, so the next step is to trace the arrival that
+sign-off takes as the mean against the one the constraints use. The slew
+misses sit on the north slice's input nets and on ECO hold cells, which
+need a slew repair after the full route. Then the whole sign-off run is
+made on the routed layout.
