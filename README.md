@@ -29,23 +29,27 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | WNS +4.4 ps, TNS 0 after the tree, global route and repair | R10 |
 | | | WNS -2.4 ps, TNS -2.4 ps on the extracted first routing pass (ECO stage report, not sign-off) | R10 |
 | | | WNS +1.6 ps, TNS 0 on the extracted full route (final stage report, not sign-off) | R11 |
+| | | internal paths met at +30.4 ps, output setup -15.1 ps at `cost_data[49]` on 16 of 298 endpoints (sign-off slack, partial run) | R11 |
 | Hold | >= 0 at every corner | +5.4 ps slow, +4.7 ps fast after global route and repair | R7 |
 | | | -7.1 ps slow, -13.8 ps typical, -20.4 ps fast on the extracted layout (sign-off slack) | R7 |
 | | | -13.7 ps slow, -8.7 ps fast on the extracted layout, no hold ECO (final stage report, not sign-off) | R8 |
 | | | -24.4 ps slow, -20.7 ps fast on the extracted first routing pass, before 224 hold delay cells (ECO stage report, not sign-off) | R10 |
 | | | +2.4 ps slow, -1.6 ps fast at one endpoint on the extracted full route (final stage report, not sign-off) | R11 |
+| | | internal paths met, input hold -16.1 ps slow (63 endpoints), -11.2 ps typical, -11.0 ps fast at port registers of the north motion-estimation slice and the east stage (sign-off slack, partial run) | R11 |
 | Port registers on `clk` | within 5% of the period of their mean arrival (sign-off bar) | 60.6 ps from the mean at the slow corner against 47.15 ps (sign-off clocks) | R7 |
 | | | 52.0 ps from the mean at the slow corner, 26.1 ps at the fast corner (own clock report, extracted) | R8 |
 | | | 32.0 ps slow, 26.2 ps typical, 23.1 ps fast from the mean (own clock report, extracted first routing pass) | R10 |
+| | | 35.5 ps slow, 29.2 ps typical, 25.8 ps fast from the mean (own clock report, extracted full route) | R11 |
 | Clock-pin slew | <= 60 ps at the typical corner (sign-off bar) | 132.8 ps, 122 pins over (sign-off clocks) | R7 |
 | | | 128.6 ps, 83 pins over (own report, extracted one-pass layout) | R8 |
 | | | 64.6 ps, 1 pin over (own report, extracted first routing pass) | R10 |
+| | | 65.2 ps, 1 pin over (own report, extracted full route) | R11 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
 | Candidate latency | <= 250 cycles | 242 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
 | Cells | about 50,000 | 173,400 (flat synthesis), 160,960 other than buffers and ties | S4, R7 |
 | Starting utilization | 52% | 51.7% of the fixed core of 401.76 x 200.88 um with scan twins and hold room (floorplan report), 48.2% without them | R7 |
-| SLVT share | <= 32% of cells | 11.2% of the routed netlist's cells | R7 |
+| SLVT share | <= 32% of cells | 12.0% of the routed netlist's cells | R11 |
 | Signal layers | M1 to M7, M8 and M9 for power | signals M2 to M7, grid M1, M2, M5, M6, M8, M9, pins on M9 | R7 |
 | Global route overflow | 0 | 0 | R7 |
 | Detailed route | no marker | 45,476 markers after the router's one pass, saved, filled and streamed to GDS | R7 |
@@ -57,6 +61,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Static IR drop | <= 3% per rail | 6.49% on VDD, 6.08% on VSS (sign-off ir) | R7 |
 | | | 1.93% on VDD, 2.04% on VSS with the new grid on the R7 placement (OpenROAD static analysis with the sign-off check's powers, not sign-off) | R7 placement |
 | Sign-off at every corner | SIGNOFF PASS | SIGNOFF FAIL in the whole run, 18 checks passed, rtl, structure, routing, ir and clocks failed, size, drc, lvs, slack and electrical open | R7 |
+| | | partial run (`--only`): drc, lvs, placement, grid, parasitics and corners pass, slack and electrical open, no whole run | R11 |
 
 ## 2 Status
 
@@ -105,7 +110,8 @@ own reports only.
    stage, whose full route converged to no markers in seven passes
    (321 minutes at twelve threads, with up to 17 GB of swap), then the
    final stage and GDS (record Eleventh Pass, Full Route of the Tenth
-   Pass). Sign-off's drc, lvs and routing have not run on it.
+   Pass). Sign-off's drc and lvs pass on its GDS, the drc deck on 173 of
+   861 windows. Sign-off's routing check has not run on it.
 2. Timing. R7 failed sign-off slack with setup -66.3 ps (89 endpoints,
    85 in the forward column pass) and hold -20.4 ps at the fast corner.
    After the forward column change, R8's extracted one-pass layout has
@@ -117,6 +123,13 @@ own reports only.
    setup +1.6 ps (TNS 0) at the slow corner and hold +2.4 ps slow and
    -1.6 ps fast at one scan input, with 10 slew misses up to 429.4 ps at
    the slow corner, four of them on the north motion-estimation slice.
+   Sign-off's slack check on R11 (a partial run) finds every internal
+   path met, and misses only at ports. Output setup misses by 15.1 ps at
+   `cost_data[49]` (16 of 298 endpoints), and input hold by 16.1 ps at
+   the slow corner on the north slice and by 11 ps at the typical and
+   fast corners on `rec_ready` into the east stage. The final stage's
+   report shows no such miss, so the port reference of the two differs
+   (`signoff/pending`).
 3. Clocks. In R7 the port registers on `clk` lay up to 60.6 ps from their
    mean (sign-off), against 47.15 ps, and 122 clock pins had edges up to
    132.8 ps at the typical corner, against 60 ps. R8 delays early branches
