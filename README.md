@@ -92,7 +92,7 @@ Seventh Pass, Routed Database and Whole Sign-off).
 Open. Each failing sign-off check has a row in `signoff/pending`.
 
 The sign-off figures below are those of run R7, the last whole sign-off
-run. Runs R9 and R10 (records Ninth Pass, Hold ECO Before the Full Route,
+run, and of run R11's partial sign-off run where they name R11. Runs R9 and R10 (records Ninth Pass, Hold ECO Before the Full Route,
 and Tenth Pass, Clock Leaves and the Full Route) were measured with the
 flow's own reports and the project's clock report only. Run R8 (record Eighth Pass, Fixes From the Sign-off of Run R7)
 carries a fix for each of items 2 to 5 and was measured with the flow's
@@ -153,16 +153,18 @@ own reports only.
    and 262 ports with no buffer. R8 buffers every switching port and
    repairs with margins at the global route, and its extracted layout has
    11 slew misses up to 364.5 ps (nine on the north motion-estimation
-   slice) and no capacitance miss. Sign-off's electrical check has not run
-   on it.
+   slice) and no capacitance miss. Sign-off's electrical check on R11
+   finds 10 slew misses at the slow corner up to 429.4 ps (four on the
+   north slice, four on ECO hold cells, two on SE pins) and no
+   capacitance miss.
 6. The synthesized netlist holds about three times the first estimate of
    50,000 cells, over the sign-off size limit of 150,000 other than buffers
    and ties (section 3, `signoff/pending`).
 7. Three mutants of the frozen RTL's draw survive in control logic and one
    in a macro model, all above the bars. The cases README gives the reasons.
-8. R11 is the first run to reach GDS with a full route. The whole
-   sign-off, the scan shift simulation and the idle power ratio have not
-   run on it.
+8. R11 is the first run to reach GDS with a full route. Its sign-off run
+   was partial (`--only`, record Eleventh Pass, section 6), and the whole
+   sign-off, the hand-off views and the bus plan have not run on it.
 
 The design is not signed off.
 
