@@ -188,10 +188,14 @@ The following table gives those that ended in this run.
    * - ``make xcheck``
      - pass
      - 559 cycles, 10 control outputs, no unknown value after reset
+   * - ``make scan_shift``
+     - pass
+     - 16 chains, 15 of 1,929 or 1,930 flip-flops on ``clk`` and one of 82 on ``pclk``, 29,020 flip-flops in chains, every scan flop of the netlist
+   * - ``make idle_power``
+     - pass
+     - 2.0% (3.23 mW idle, 163.3 mW workload, cells only, slow-corner parasitics), limit 15%
 
-The scan shift simulation (``make scan_shift``) and the idle power ratio
-(``make idle_power``) had not ended when this record was written, and
-the hand-off views (``make views``) and the bus plan were not run on R11.
+The hand-off views (``make views``) and the bus plan were not run on R11.
 
 Sign-off groups ran with ``--only`` on R11's final database and GDS, as a
 whole run could not end within the time left. The following table gives

@@ -58,6 +58,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 0 after the full route of the ECO stage, in seven passes, filled and streamed to GDS | R11 |
 | Scan chains | 16 | 15 of 1,929 or 1,930 flip-flops on clk, one of 82 on pclk, each shifting in exactly its length | R7 |
 | Idle power ratio | <= 15% | 1.7% (2.84 mW idle, 162.3 mW workload) with the slow-corner parasitics | R7 |
+| | | 2.0% (3.23 mW idle, 163.3 mW workload) with the slow-corner parasitics | R11 |
 | Static IR drop | <= 3% per rail | 6.49% on VDD, 6.08% on VSS (sign-off ir) | R7 |
 | | | 1.93% on VDD, 2.04% on VSS with the new grid on the R7 placement (OpenROAD static analysis with the sign-off check's powers, not sign-off) | R7 placement |
 | Sign-off at every corner | SIGNOFF PASS | SIGNOFF FAIL in the whole run, 18 checks passed, rtl, structure, routing, ir and clocks failed, size, drc, lvs, slack and electrical open | R7 |
