@@ -84,7 +84,7 @@ RTL at four lanes, the self-checking testbench (twelve runs, all passing,
 with coverage of 99.6% of lines and 99.3% of branches and mutants caught as
 sign-off requires), the constraints of both modes, synthesis, the project's
 own stages from floorplan to GDS and the hand-off views, the own checks of
-the back end (all passing on run R7), the bus plan (`doc/bus_plan.rst`)
+the back end (all passing on runs R7 and R11), the bus plan (`doc/bus_plan.rst`)
 and the landing check, which runs coverage since the freeze. Run R7 took
 the current RTL from an empty build folder to GDS and made a whole
 sign-off run on it, in which every check printed a result (run record
