@@ -208,7 +208,10 @@ utl::info FLW 40 "$hung macro clock pins hung on the register tree"
 detailed_placement
 
 # Port budgets count from the mean register clock arrival, so the
-# constraints are read again now that the tree exists.
+# constraints are read again now that the tree exists, on the tree's
+# estimated wires.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

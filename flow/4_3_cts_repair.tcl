@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage 4_2_cts
+load_stage 4_2_cts {estimate_parasitics -placement}
 source flow/backend.tcl
 
 set_wire_rc -clock -layer M5

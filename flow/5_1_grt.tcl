@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage 4_3_cts_repair
+load_stage 4_3_cts_repair {estimate_parasitics -placement}
 source flow/backend.tcl
 
 # Signals on M2 to M7 and the tree from M4 up. M8 and M9 carry the grid.

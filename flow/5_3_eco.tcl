@@ -1,34 +1,30 @@
 # ============================================================================
-# 5_3_eco.tcl  Hold and slew ECO, then the full route
+# 5_3_eco.tcl  Slew and hold ECO on the routed database
 # ============================================================================
 
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage 5_2_route
+load_stage 5_2_route {extracted_parasitics 5_3_eco_routed}
 source flow/backend.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
-
 # The misses are found on the extracted wires, as sign-off sees them. In
 # run R7 the global route's estimate showed hold at +4.7 ps where the
 # extracted layout had -20.4 ps at the fast corner, on 34 endpoints.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_3_eco_routed.spef
-file delete -force [$block getName].totCap
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_3_eco_routed.spef
-}
 set_propagated_clock [all_clocks]
 report_corners "5_3_eco routed"
 
+# Placement and master of every cell before the edits, so that the nets
+# of new, resized and moved cells can be found afterwards.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
 # ----------------------------------------------------------------------------
-# Hold delay cells at the failing endpoints
+# Slew repair and hold delay cells
 # ----------------------------------------------------------------------------
 
 # Each endpoint under the margin at either corner gets one delay cell
@@ -90,38 +86,78 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 96 "$inserted hold delay cells inserted, $refused endpoint rounds refused for setup"
 
+# ----------------------------------------------------------------------------
+# Legalization of the new cells alone
+# ----------------------------------------------------------------------------
+
+# Every cell that was there before with its master is locked, so that
+# only new and resized cells move. A cell moved under another net's wires
+# can lose its pin access, and the incremental router then stops with
+# DRT-1231.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} { $inst setPlacementStatus LOCKED }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} { $inst setPlacementStatus [lindex [dict get $before $name] 2] }
+}
 check_placement -verbose
+
+# Nets of every new, resized or moved cell lose their wires, and the
+# router connects them again from the updated guides.
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+  }
+}
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# ----------------------------------------------------------------------------
-# Full route with the edits
-# ----------------------------------------------------------------------------
-
-# Every signal wire goes, and the router runs its whole search and repair
-# from the guides, which the incremental global route has updated for the
-# new nets. An incremental detailed route that keeps the first pass's wires
-# needed over 64 GB in run R9 (48 GB of memory and 16 GB of swap at 10% of
-# its first pass) and stopped on pins without an access point (DRT-1231)
-# where the legalizer had moved cells under other nets' wires.
 set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   odb::dbWire_destroy $wire
   incr destroyed
 }
-utl::info FLW 92 "$destroyed nets unrouted for the full route"
+utl::info FLW 92 "$changed cells new, resized or moved, $destroyed of their nets unrouted"
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
 
 set route_args [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
+set full 0
+if {$changed} {
+  if {[catch {detailed_route {*}$route_args} message]} {
+    # Where the router still finds a pin without an access point, every
+    # signal wire goes and the whole design is routed again from the
+    # guides, as runs R9 and R11 did.
+    utl::warn FLW 97 "incremental route stopped ($message), routing the whole design again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route {*}$route_args
+    set full 1
+  }
+}
 
-# Rerouted nets can break antenna rules again, so repair and route until
-# the check is clean or the rounds are spent.
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
 set round 0
-while {[check_antennas -report_file $reports/drt_antennas.log] && $round < $antenna_rounds} {
+while {[check_antennas -report_file $reports/eco_antennas.log] && $round < $antenna_rounds} {
   repair_antennas
   detailed_route {*}$route_args
   incr round
@@ -129,9 +165,10 @@ while {[check_antennas -report_file $reports/drt_antennas.log] && $round < $ante
 
 if {![design_is_routed]} { utl::error FLW 93 "unrouted nets remain after the ECO" }
 
-set markers [detailed_route_num_drvs]
+set markers [expr {$changed ? [detailed_route_num_drvs] : 0}]
 set summary [open $reports/backend_timing.txt a]
-puts $summary [format "%-24s hold cells %d, router markers %d, antenna rounds %d" "5_3_eco" $inserted $markers $round]
+puts $summary [format "%-24s hold cells %d, cells changed %d, router markers %d, full route %d, antenna rounds %d" \
+  "5_3_eco" $inserted $changed $markers $full $round]
 close $summary
 
 save_stage 5_3_eco

@@ -4,7 +4,10 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage 5_3_eco
+# The constraints are read on the extracted wires of the ECO stage, which
+# fill does not change, so that the port budgets' reference register is
+# picked as sign-off picks it.
+load_stage 5_3_eco {extracted_parasitics 6_1_final_routed}
 source flow/backend.tcl
 
 set block [ord::get_db_block]
@@ -67,7 +70,6 @@ write_verilog -remove_cells $physical $results/6_final.v
 
 # The kit has one extraction rule set, so both corners get the same
 # parasitics, each in its own file for the views of that corner.
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {slow fast} {
   write_spef $results/6_final_$corner.spef

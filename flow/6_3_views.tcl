@@ -4,10 +4,8 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage 6_final
-
 set corner $::env(LOAD_CORNER)
-read_spef $results/6_final_$corner.spef
+load_stage 6_final [list read_spef $results/6_final_$corner.spef]
 set_propagated_clock [all_clocks]
 
 # The model would otherwise count the port driving cell into every arc.

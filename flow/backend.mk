@@ -21,9 +21,8 @@ OPENROAD            ?= openroad -no_init -threads $(THREADS) -exit
 CONSTRAINTS         ?= $(wildcard constraints/*.sdc)
 
 # Passes of the route stage: ROUTE_END_ITER is the number of the last pass,
-# counted from 0, and an empty one leaves the router's own limit. The ECO
-# stage's router finishes the route.
-export ROUTE_END_ITER ?= 0
+# counted from 0, and an empty one leaves the router's own limit.
+export ROUTE_END_ITER ?=
 export ANTENNA_ROUNDS ?= 3
 
 # The last database of the placement stages.
@@ -136,10 +135,12 @@ clock_report: $(RESULTS_DIR)/6_final.odb
 	  $(OPENROAD) scripts/clock_report.tcl | tee $(REPORTS_DIR)/clock_$$corner.txt; \
 	done
 
-clock_report_cts: $(RESULTS_DIR)/4_2_cts.odb
+# CLOCK_STAGE names a placed stage after the tree, 4_2_cts by default.
+CLOCK_STAGE ?= 4_2_cts
+clock_report_cts: $(RESULTS_DIR)/$(CLOCK_STAGE).odb
 	for corner in slow fast; do \
-	  REPORT_DB=$(RESULTS_DIR)/4_2_cts.odb REPORT_CORNER=$$corner \
-	  $(OPENROAD) scripts/clock_report.tcl | tee $(REPORTS_DIR)/clock_cts_$$corner.txt; \
+	  REPORT_DB=$(RESULTS_DIR)/$(CLOCK_STAGE).odb REPORT_CORNER=$$corner \
+	  $(OPENROAD) scripts/clock_report.tcl | tee $(REPORTS_DIR)/clock_$(CLOCK_STAGE)_$$corner.txt; \
 	done
 
 # ----------------------------------------------------------------------------

@@ -54,12 +54,46 @@ foreach corner $corners {
 # The cells barred in synthesis stay barred: sub-x1 cells, and DFFHQx4,
 # which has no scan twin. Clock gates and scan flops are placed only on
 # purpose.
-proc load_stage {name} {
+proc load_stage {name {parasitics {}}} {
   global results platform
   read_db $results/$name.odb
   source $platform/setRC.tcl
   set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */SDF* */DFFHQx4_ASAP7_75t_*}]
+  if {$parasitics ne ""} { clock_parasitics $parasitics }
   read_constraints
+}
+
+# After the tree, at_mean_arrival picks its reference register when the
+# constraints are read, by the arrivals of that moment. Read without
+# parasitics, the pick rests on cell delays alone, and the flow's final
+# report on run R11 found none of the port misses that sign-off found,
+# which reads the SDC after the parasitics. The SDC's clocks are therefore
+# made first, the parasitics estimated or read, and only then is the whole
+# SDC read, which makes the clocks again. No port delay exists before that
+# read, so none is replaced.
+proc clock_parasitics {command} {
+  global sdc_file
+  set file [open $sdc_file]
+  set clocks [regexp -all -inline -line {^create_clock .*$} [read $file]]
+  close $file
+  if {![llength $clocks]} { utl::error FLW 11 "$sdc_file creates no clock" }
+  foreach line $clocks { eval $line }
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+  eval $command
+}
+
+# Parasitics extracted from the routed wires, written to a SPEF under
+# results and read at both corners. The kit has one rule set.
+proc extracted_parasitics {name} {
+  global results platform corners
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/$name.spef
+  file delete -force [[ord::get_db_block] getName].totCap
+  foreach corner $corners {
+    read_spef -corner $corner $results/$name.spef
+  }
 }
 
 proc save_stage {name} {

@@ -1,15 +1,31 @@
 # ============================================================================
-# port_balance.tcl  Port-register branches delayed to the latest
+# port_balance.tcl  Port-register branches held at the mean arrival
 # ============================================================================
 
-# Needs near_groups from clock_leaves.tcl.
+# Needs near_groups from clock_leaves.tcl, and the constraints read, which
+# source the sign-off helpers of the port budgets.
 
-# Port budgets count from the mean clock arrival of the port registers, and
-# each register must stay within 5% of the period of that mean. The tree
-# builder balances each gated branch on its own, so the branches' means
-# spread by the depth of the gates above them (78 ps in run R7, 490.8 to
-# 568.4 ps). A branch cannot be made earlier, so every early one is
-# delayed towards the latest.
+# Port budgets count from the mean clock arrival of every register on the
+# clock, macros and clock gates left out, each register taken midway
+# between its early and late arrival (at_mean_arrival). Every port register
+# must stay within 5% of the period of that mean at every corner. Run R11
+# delayed each branch to the latest port branch instead, which put the
+# port registers 62 ps after the mean of all registers at the slow corner
+# (563.9 against 501.4 ps), and sign-off's port slack missed on both edges.
+# Branches ahead of the mean are delayed towards it. A branch behind it
+# cannot be made earlier here and is only reported.
+
+# Mean of all registers and latency of each register clock pin on clk at
+# the slow corner, in ps, by the sign-off helpers' own measure.
+proc clock_arrivals {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict exists $means slow]} { utl::error FLW 47 "no propagated clock arrival on clk at the slow corner" }
+  set latencies {}
+  dict for {pin corners} $pins {
+    if {[dict exists $corners slow]} { dict set latencies [get_full_name $pin] [expr {1e12 * [dict get $corners slow]}] }
+  }
+  return [list [expr {1e12 * [dict get $means slow]}] $latencies]
+}
 
 # Clock pins of the registers on functional port paths, each as its timer
 # pin and its odb pin.
@@ -54,13 +70,15 @@ proc gate_of {iterm {through_gates 0}} {
   }
 }
 
-# Mean late arrival of the port registers below each gate on clk.
-proc branch_means {pins} {
+# Mean latency of the port registers below each gate on clk.
+proc branch_means {pins latencies} {
   set arrivals {}
   dict for {pin iterm} $pins {
     set gate [gate_of $iterm]
     if {$gate eq "" || [gate_of [$gate findITerm CLK] 1] ne "clk"} continue
-    dict lappend arrivals $gate [get_property $pin arrival_max_rise]
+    set name [get_full_name $pin]
+    if {![dict exists $latencies $name]} continue
+    dict lappend arrivals $gate [dict get $latencies $name]
   }
   set means {}
   dict for {gate values} $arrivals {
@@ -71,25 +89,30 @@ proc branch_means {pins} {
 
 # Each early branch is delayed at its leaves, so that gates nested below
 # it keep their time. Every leaf net that clocks a port register of a
-# branch more than tolerance ps ahead of the latest gets a buffer ahead of
-# its flip-flops, two where the branch is more than 60 ps ahead. A BUFx4
-# at a leaf adds about 30 ps at the slow corner. The target is the latest branch at
-# the start, and the caller's command estimates the parasitics again after
-# each round.
+# branch more than tolerance ps ahead of the mean of all registers gets a
+# buffer ahead of its flip-flops for about each 30 ps of the shortfall, up
+# to three. A BUFx4 at a leaf adds about 30 ps at the slow corner. The
+# caller's command estimates the parasitics again after each round.
 proc balance_port_branches {prefix tolerance rounds estimate {lift 1}} {
   set pins     [port_clock_pins]
   set inserted 0
   set target   ""
   for {set round 0} {$round < $rounds} {incr round} {
-    set means [branch_means $pins]
-    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+    lassign [clock_arrivals] target latencies
+    set means [branch_means $pins $latencies]
     set early {}
+    set late  {}
     dict for {gate mean} $means {
-      if {$mean < $target - $tolerance} { dict set early $gate [expr {$target - $mean > 60.0 ? 2 : 1}] }
+      if {$mean < $target - $tolerance} {
+        dict set early $gate [expr {max(1, min(3, round(($target - $mean) / 30.0)))}]
+      } elseif {$mean > $target + $tolerance} {
+        lappend late [$gate getName]
+      }
     }
-    utl::info FLW 43 [format "round %d, %d branches, target %.1f ps, earliest %.1f ps, latest %.1f ps, %d early" \
+    utl::info FLW 43 [format "round %d, %d branches, mean of all registers %.1f ps, earliest %.1f ps, latest %.1f ps, %d early, %d late" \
       $round [dict size $means] $target [tcl::mathfunc::min {*}[dict values $means]] \
-      [tcl::mathfunc::max {*}[dict values $means]] [dict size $early]]
+      [tcl::mathfunc::max {*}[dict values $means]] [dict size $early] [llength $late]]
+    foreach name $late { utl::info FLW 48 "branch below $name is behind the mean" }
     if {![dict size $early]} break
     set leaves {}
     dict for {pin iterm} $pins {
@@ -128,9 +151,11 @@ proc balance_port_branches {prefix tolerance rounds estimate {lift 1}} {
   # do not follow (EST-0104), so lift is 0 after the global route.
   set moved 0
   for {set round 0} {$lift && $round < 3 && $target ne ""} {incr round} {
+    lassign [clock_arrivals] target latencies
     set late {}
     dict for {pin iterm} $pins {
-      if {[get_property $pin arrival_max_rise] < $target + 2 * $tolerance} continue
+      set name [get_full_name $pin]
+      if {![dict exists $latencies $name] || [dict get $latencies $name] < $target + 2 * $tolerance} continue
       set driver [[$iterm getNet] getFirstOutput]
       if {$driver eq "NULL" || ![string match *_port_balance_* [[$driver getInst] getName]]} continue
       lappend late $iterm [[[$driver getInst] findITerm A] getNet]
@@ -152,31 +177,35 @@ proc balance_port_branches {prefix tolerance rounds estimate {lift 1}} {
 # ----------------------------------------------------------------------------
 
 # Sign-off holds every port register, not only each branch mean, within
-# 5% of the period of the mean of all of them (47.15 ps). After the branch
-# balancing the farthest register of run R8 stood 52.0 ps from the mean.
-# Groups of near registers on one leaf that are more than tolerance ps
-# ahead of the mean get a delay buffer for about each 30 ps of the
-# shortfall, up to three. Registers behind the mean are left alone.
+# 5% of the period of the mean of all registers (47.15 ps). Groups of near
+# registers on one leaf that are more than tolerance ps ahead of that mean
+# get a delay buffer for about each 30 ps of the shortfall, up to three.
+# Registers behind the mean are counted and left alone.
 proc balance_port_registers {prefix tolerance rounds estimate {step 30.0}} {
   set pins {}
   dict for {pin iterm} [port_clock_pins] {
-    if {[gate_of $iterm 1] eq "clk"} { dict set pins $pin $iterm }
+    if {[gate_of $iterm 1] eq "clk"} { dict set pins [get_full_name $pin] $iterm }
   }
   set inserted 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set arrivals [lmap pin [dict keys $pins] {get_property $pin arrival_max_rise}]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    lassign [clock_arrivals] mean latencies
+    set arrivals {}
     set early {}
     set over  0
-    dict for {pin iterm} $pins {
-      set short [expr {$mean - [get_property $pin arrival_max_rise]}]
+    set behind 0
+    dict for {name iterm} $pins {
+      if {![dict exists $latencies $name]} { utl::error FLW 49 "port register $name has no clock arrival" }
+      set arrival [dict get $latencies $name]
+      lappend arrivals $arrival
+      set short [expr {$mean - $arrival}]
       if {abs($short) > 47.15} { incr over }
+      if {$short < -$tolerance} { incr behind }
       if {$short <= $tolerance} continue
       dict lappend early [[$iterm getNet] getName] [list $iterm $short]
     }
-    utl::info FLW 45 [format "round %d, %d port registers on clk, mean %.1f ps, min %.1f, max %.1f, %d over 47.15 ps, %d leaves early" \
+    utl::info FLW 45 [format "round %d, %d port registers on clk, mean of all registers %.1f ps, min %.1f, max %.1f, %d over 47.15 ps, %d behind, %d leaves early" \
       $round [dict size $pins] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-      $over [dict size $early]]
+      $over $behind [dict size $early]]
     if {![dict size $early]} break
     dict for {net members} $early {
       set by_iterm {}

@@ -167,6 +167,38 @@ dict for {cell value} $registers {
 foreach clock [lsort [dict keys $by_clock]] {
   puts [row "port registers on $clock" [dict get $by_clock $clock]]
 }
+
+# Port budgets and sign-off's port skew count from the mean of every
+# register on the clock, macros and clock gates left out, not from the
+# port registers' own mean.
+set all_by_clock {}
+dict for {cell value} $registers {
+  set master [[[dict get $clock_pins $cell] getInst] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  dict lappend all_by_clock [clock_parent $cell 1] $value
+}
+set port_names {}
+dict for {cell value} $registers {
+  if {[dict exists $port_registers $cell]} { dict lappend port_names [clock_parent $cell 1] $cell }
+}
+foreach clock [lsort [dict keys $by_clock]] {
+  set values [dict get $all_by_clock $clock]
+  set mean   [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set limit  [expr {$clock eq "clk" ? 47.15 : 500.0}]
+  set far    0.0
+  set far_name ""
+  set over   0
+  foreach cell [dict get $port_names $clock] {
+    set off [expr {[dict get $registers $cell] - $mean}]
+    if {abs($off) > $limit} { incr over }
+    if {abs($off) > abs($far)} {
+      set far $off
+      set far_name $cell
+    }
+  }
+  puts [format "port registers on %s against the mean of all %d registers (%.1f ps): farthest %+.1f ps at %s, %d over %.2f ps" \
+          $clock [llength $values] $mean $far $far_name $over $limit]
+}
 set values {}
 dict for {cell value} $registers {
   if {[dict exists $scan_registers $cell]} { lappend values $value }

@@ -191,11 +191,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Yosys with
 | `make synth` | ORFS synthesis at the slow corner |
 | `make place` | floorplan, macros, pins, taps, power grid, scan flops, global placement, repair at both corners, detailed placement |
 | `make scan`, `make cts` | sixteen scan chains stitched by location, then the clock tree under the root gates and repair at both corners |
-| `make grt`, `make route` | global route with repair, then the detailed router's first pass, which the ECO stage extracts (`ROUTE_END_ITER=N` gives passes 0 to N) |
-| `make eco` | ECO on the extracted first pass, in the chain to GDS: slew and capacitance repair, a delay cell at each endpoint under 5 ps of hold at either corner where setup allows, then the full detailed route of the whole design and the antenna check |
+| `make grt`, `make route` | global route with repair, then the whole detailed route and the antenna check (`ROUTE_END_ITER=N` stops after pass N) |
+| `make eco` | ECO on the extracted route, in the chain to GDS: slew and capacitance repair, a delay cell at each endpoint under 5 ps of hold at either corner where setup allows, legalization of the new cells alone, and an incremental route of their nets (the whole design again where the router finds a pin without access) |
 | `make final`, `make gds` | fill, netlist and parasitics of both corners, final reports, GDS |
 | `make views` | timing models of both corners, each from its own session, and the LEF abstract |
-| `make clock_report`, `make clock_report_cts` | insertion delay and skew at the port registers and every gated branch, and the largest clock-pin slew, at the slow, typical and fast corners (the tree stage at slow and fast) |
+| `make clock_report`, `make clock_report_cts` | insertion delay and skew at the port registers and every gated branch, the port registers against the mean of all registers, and the largest clock-pin slew, at the slow, typical and fast corners (a placed stage after the tree, `CLOCK_STAGE`, at slow and fast) |
 | `make own_checks` | scan shift through every chain, four-state reset check, SLVT share, idle power ratio, utilization |
 | `scripts/equiv_change COMMIT MODULE` | sequential equivalence of a changed RTL module against its version at a commit |
 | `make bus_plan` | stations, layers and slack of each long bus on the extracted layout |
