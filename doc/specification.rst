@@ -278,13 +278,17 @@ stations across the die. The port registers of every interface, all three
 motion-estimation slices, the APB request synchronizer and the gate enable
 logic sit behind one more gate of the same kind, whose enable comes from a
 register that resets to 1 and stays at 1. Every port register is then one gate
-below the root, and the port registers are balanced as one group.
+below the root, and the port registers are held as one group at the mean
+clock arrival of all registers on ``clk``, from which the port budgets count.
+Macros and clock gates are not counted in that mean, and each register is
+taken midway between its early and late arrival. A branch ahead of the mean
+gets delay buffers at its leaves. A branch behind it is reported.
 
 Below the gates, a leaf whose registers fail setup at their data inputs while
 every path that they launch has at least 25 ps of slack gets one or two clock
 buffers of about 25 ps each ahead of its sinks, after global routing. Port
 registers never get such a buffer, since their arrivals are held near the
-group's mean.
+mean.
 
 Gate enables are registered. A unit's gate opens when work for it is queued and
 closes only when the unit is empty. Work includes a queued message of any kind,
