@@ -17,6 +17,43 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.25
 
 # ----------------------------------------------------------------------------
+# Registers on upper tree nets
+# ----------------------------------------------------------------------------
+
+# The leaf split leaves alone a net of the tree's upper levels that drives
+# registers beside its buffers. On such a net of runs R10 and R11
+# (clknet_2_2_0_clk_mem_regs, 99 um by 21 um) u_recon.order_q[7][1] had a
+# clock-pin slew of 65.2 ps at the typical corner against 60 ps. Registers
+# there over 62 ps at the slow corner get a BUFx4 of their own beside them.
+proc buffer_far_clock_sinks {prefix limit} {
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set buffers 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && [regexp {^BUF} [[[$other getInst] getMaster] getName]]} { incr buffers }
+    }
+    if {!$buffers} continue
+    dict lappend groups [$net getName] $pin
+  }
+  set inserted 0
+  dict for {name loads} $groups {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+      -buffer_name ${prefix}_clock_sink_$inserted -net_name ${prefix}_clock_sink_net_$inserted
+    incr inserted
+  }
+  utl::info FLW 58 "$inserted register groups on upper tree nets over $limit ps given a buffer of their own"
+  return $inserted
+}
+
+set_propagated_clock [all_clocks]
+detailed_placement
+buffer_far_clock_sinks grt 62.0
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
