@@ -4,8 +4,8 @@ ciip_eval Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
-with placement-estimated wires and ideal clocks, except in runs C1, R1 to R11 and E1, which have a built tree and, in R1, R2,
-R3, R5 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
+with placement-estimated wires and ideal clocks, except in runs C1, R1 to R12 and E1, which have a built tree and, in R1, R2,
+R3, R5, R12 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
 the extracted layout at both corners, runs R9 and R10 on the extracted
 first routing pass before the ECO, run R11 on the extracted full route, and run R6 after the tree with
 estimated wires. Area is the placed standard-cell and macro area.
@@ -174,6 +174,16 @@ estimated wires. Area is the placed standard-cell and macro area.
      - 0 after the full route, in seven passes
      - 45,003
      - Eleventh Pass, Full Route of the Tenth Pass
+   * - R12
+     - c89ffe7
+     - global route and repair, port registers at the mean, route started
+     - +5
+     - 0
+     - -4 (slow)
+     - 0
+     - route not finished
+     - not recorded
+     - Twelfth Pass, Port Registers at the Mean Arrival
    * - S1 to S4
      - f6cd0c6
      - synthesis, rtl check only
