@@ -29,6 +29,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | WNS +4.4 ps, TNS 0 after the tree, global route and repair | R10 |
 | | | WNS -2.4 ps, TNS -2.4 ps on the extracted first routing pass (ECO stage report, not sign-off) | R10 |
 | | | WNS +1.6 ps, TNS 0 on the extracted full route (final stage report, not sign-off) | R11 |
+| | | WNS +4.9 ps, TNS 0 after the tree, global route and repair, port registers at the mean of all registers | R12 |
 | | | internal paths met at +30.4 ps, output setup -15.1 ps at `cost_data[49]` on 16 of 298 endpoints (sign-off slack, partial run) | R11 |
 | Hold | >= 0 at every corner | +5.4 ps slow, +4.7 ps fast after global route and repair | R7 |
 | | | -7.1 ps slow, -13.8 ps typical, -20.4 ps fast on the extracted layout (sign-off slack) | R7 |
@@ -39,11 +40,13 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Port registers on `clk` | within 5% of the period of their mean arrival (sign-off bar) | 60.6 ps from the mean at the slow corner against 47.15 ps (sign-off clocks) | R7 |
 | | | 52.0 ps from the mean at the slow corner, 26.1 ps at the fast corner (own clock report, extracted) | R8 |
 | | | 32.0 ps slow, 26.2 ps typical, 23.1 ps fast from the mean (own clock report, extracted first routing pass) | R10 |
-| | | 35.5 ps slow, 29.2 ps typical, 25.8 ps fast from the mean (own clock report, extracted full route) | R11 |
+| | | 35.5 ps slow, 29.2 ps typical, 25.8 ps fast from the port registers' own mean (own clock report, extracted full route), about 62 ps after the mean of all registers that sign-off counts from | R11 |
+| | | 35.2 ps slow, 25.2 ps fast from the mean of all registers (own clock report on the global route stage, estimated wires) | R12 |
 | Clock-pin slew | <= 60 ps at the typical corner (sign-off bar) | 132.8 ps, 122 pins over (sign-off clocks) | R7 |
 | | | 128.6 ps, 83 pins over (own report, extracted one-pass layout) | R8 |
 | | | 64.6 ps, 1 pin over (own report, extracted first routing pass) | R10 |
 | | | 65.2 ps, 1 pin over (own report, extracted full route) | R11 |
+| | | 36.4 ps at the fast corner, 17 SRAM clock pins over 60 ps at the slow corner, typical not read (own report on the global route stage, estimated wires) | R12 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
 | Candidate latency | <= 250 cycles | 242 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
@@ -165,7 +168,18 @@ own reports only.
    in a macro model, all above the bars. The cases README gives the reasons.
 8. R11 is the first run to reach GDS with a full route. Its sign-off run
    was partial (`--only`, record Eleventh Pass, section 6), and the whole
-   sign-off, the hand-off views and the bus plan have not run on it.
+   sign-off, the hand-off views and the bus plan have not run on it. Its
+   databases were lost with its machine.
+9. The cause of R11's port misses (record Twelfth Pass, section 2). The
+   port budgets and sign-off's clocks check count from the mean arrival of
+   all registers on `clk`, and the flow had delayed the port registers to
+   the latest port branch, about 62 ps after that mean. Run R12 holds them
+   at the mean, within 36.3 ps at the tree and global route stages on
+   estimated wires, and repairs the global route to +4.9 ps of setup with
+   TNS 0 and no overflow. The route stage now runs the whole route once and
+   the ECO stage routes only the nets of its new cells. R12's route had
+   not finished when this was written, so neither change has been seen on
+   an extracted layout.
 
 The design is not signed off.
 
@@ -230,3 +244,7 @@ of commit c89ffe7 from an empty build folder with the flow of commit
 the first routing pass and its extraction. Figures marked R11 come from
 the R10 databases taken on from the first routing pass with the same
 flow, read from the final stage's report on the extracted full route.
+Figures marked R12 come from a rebuild of the RTL of commit c89ffe7 from
+an empty build folder with the flow of commit 4a8a7fd, read from the stage
+reports and the project's clock report on the tree and global route
+stages.
