@@ -165,6 +165,10 @@ registers for hold. After the global route's repair the slow corner's TNS
 is 0 and its hold TNS is -19.7 ps. The global route has no overflow on any
 layer (M2 48.2%, M3 44.0% of resources used).
 
+The picture ``runs/pictures/global_route_r12.png`` shows the global route
+stage's cells coloured by unit and the macros in black, drawn by
+``scripts/layout_picture.py`` from that database.
+
 6 Route
 =======
 
