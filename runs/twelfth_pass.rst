@@ -174,10 +174,60 @@ stage's cells coloured by unit and the macros in black, drawn by
 
 The route stage now runs the router's whole search and repair once, and
 the ECO stage routes only the nets of its new and resized cells, with
-every other cell locked while the new ones are legalized. The whole route
-started at twelve threads at 03:15 of the run's clock.
+every other cell locked while the new ones are legalized. Where the
+incremental route stops, the ECO stage routes the whole design again from
+the guides, as in runs R9 and R11.
 
-7 Not done
+The ECO stage's edits up to its route were tried on a copy of the global
+route stage's database, with placement-estimated wires in place of the
+extraction, which a database without detailed wires does not allow. Its
+repair inserted 33 buffers in 31 nets, its hold round 35 delay cells, and
+the legalization of the 68 new cells passed the placement check with every
+other cell locked. That database has no detailed wires, so no net was
+unrouted and the incremental route did not run.
+
+The whole route runs at twelve threads. Its first pass reached 30% in
+10.0 minutes with 9,207 markers, with the router at 40.4 GB.
+
+7 Stage times
+=============
+
+The following table gives each stage's elapsed time on this machine, from
+the write times of the stage databases, for a plan of the whole flow in one
+working day.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Stages
+     - Threads
+     - Elapsed (min)
+   * - Synthesis
+     - 8
+     - 13
+   * - Floorplan to detailed placement
+     - 8
+     - 37
+   * - Scan stitching
+     - 8
+     - 8
+   * - Tree
+     - 8
+     - 13
+   * - Post-tree repair
+     - 8
+     - 34
+   * - Global route and repair
+     - 8
+     - 55
+
+The flow from an empty build folder reaches the route in 2 hours 40
+minutes. The whole route took 140 and 321 minutes in runs R9 and R11, so a
+rebuild to GDS and a whole sign-off run of about two hours do not fit one
+working day of eight hours on this machine.
+
+8 Not done
 ==========
 
 R12 has no finished route, ECO, final stage, GDS, hand-off views, own
