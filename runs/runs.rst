@@ -176,12 +176,12 @@ estimated wires. Area is the placed standard-cell and macro area.
      - Eleventh Pass, Full Route of the Tenth Pass
    * - R12
      - c89ffe7
-     - global route and repair, port registers at the mean, route started
+     - global route and repair, port registers at the mean, router's first pass
      - +5
      - 0
      - -4 (slow)
      - 0
-     - route not finished
+     - 44,965 after the first pass, route stopped
      - not recorded
      - Twelfth Pass, Port Registers at the Mean Arrival
    * - S1 to S4

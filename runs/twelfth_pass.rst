@@ -186,8 +186,34 @@ the legalization of the 68 new cells passed the placement check with every
 other cell locked. That database has no detailed wires, so no net was
 unrouted and the incremental route did not run.
 
-The whole route runs at twelve threads. Its first pass reached 30% in
-10.0 minutes with 9,207 markers, with the router at 40.4 GB.
+The whole route ran at twelve threads. The following table gives its
+first pass against the first passes of the same placement in runs R10
+and R11, by the router's own count and elapsed time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - R10
+     - R11
+     - R12
+   * - Markers after pass 0
+     - 44,251
+     - 44,685
+     - 44,965
+   * - Pass 0 time (min)
+     - 81.1
+     - 91.1
+     - 72.3
+   * - Router memory at its peak (GB)
+     - 47.8
+     - 47.8
+     - 47.2, with 8.3 GB of swap
+
+The router was at 40.0 GB by 20% of the pass. The route was stopped in its
+second pass at the end of the working day, so no later pass, ECO or final
+stage ran on R12.
 
 7 Stage times
 =============
@@ -232,4 +258,5 @@ working day of eight hours on this machine.
 
 R12 has no finished route, ECO, final stage, GDS, hand-off views, own
 checks on the routed netlist or sign-off run. The port registers have been
-measured against the mean on estimated and global-route wires only.
+measured against the mean on estimated and global-route wires only, and
+the incremental ECO route has not run on a routed database.

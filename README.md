@@ -177,9 +177,9 @@ own reports only.
    at the mean, within 36.3 ps at the tree and global route stages on
    estimated wires, and repairs the global route to +4.9 ps of setup with
    TNS 0 and no overflow. The route stage now runs the whole route once and
-   the ECO stage routes only the nets of its new cells. R12's route had
-   not finished when this was written, so neither change has been seen on
-   an extracted layout.
+   the ECO stage routes only the nets of its new cells. R12's route was
+   stopped in its second pass (44,965 markers after the first, as in R10
+   and R11), so neither change has been seen on an extracted layout.
 
 The design is not signed off.
 
