@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Needs near_groups from clock_leaves.tcl, and the constraints read, which
-# source the sign-off helpers of the port budgets.
+# source sign-off's procedures for the port budgets.
 
 # Port budgets count from the mean clock arrival of every register on the
 # clock, macros and clock gates left out, each register taken midway
@@ -16,7 +16,7 @@
 # cannot be made earlier here and is only reported.
 
 # Mean of all registers and latency of each register clock pin on clk at
-# the slow corner, in ps, by the sign-off helpers' own measure.
+# the slow corner, in ps, by sign-off's own measuring procedure.
 proc clock_arrivals {} {
   lassign [::clock_arrival::measure clk] name pins means
   if {![dict exists $means slow]} { utl::error FLW 47 "no propagated clock arrival on clk at the slow corner" }

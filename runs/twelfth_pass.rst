@@ -16,10 +16,10 @@ fast corner), so the placement is theirs.
 =====================================
 
 Sign-off's slack check on run R11 missed only at ports, and the flow's own
-final report showed none of those misses. The sign-off helper that the
+final report showed none of those misses. The sign-off procedure that the
 constraints source (``at_mean_arrival``) counts the port budgets from the
 register nearest the mean clock arrival of every register on ``clk``,
-macros and clock gates left out, and its clocks check holds the port
+macros and clock gates left out, and sign-off's clocks check holds the port
 registers within 47.15 ps of that mean. The flow's port balancing instead
 delayed every port-register branch to the latest one, and the own clock
 report measured the port registers against their own mean. The following
@@ -43,7 +43,7 @@ any parasitics, so that the reference register was picked by cell delays
 alone. Sign-off reads the constraints after the extracted parasitics.
 
 The flow of commit 2ebbe33 changes three things. The port balancing holds
-the branches at the mean of all registers, measured by the helper's own
+the branches at the mean of all registers, measured by sign-off's own
 procedure (midway between early and late arrival, macros and gates left
 out), delays only the branches and registers ahead of it, and reports the
 branches behind it. Each stage after the tree makes the SDC's clocks,
