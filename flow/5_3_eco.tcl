@@ -110,6 +110,7 @@ check_placement -verbose
 # router connects them again from the updated guides.
 set touched {}
 set changed 0
+set changed_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -117,11 +118,47 @@ foreach inst [$block getInsts] {
     if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
   }
   incr changed
+  lappend changed_names $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
   }
 }
+# Cells within four sites of a new or moved cell in its row can lose the
+# access points that their wires end on. Their nets are unrouted too.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set bucket_width 10000
+set buckets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bucket_width}]} {$x <= [$box xMax] / $bucket_width} {incr x} {
+    dict lappend buckets "[$box yMin],$x" $inst
+  }
+}
+set neighbours 0
+foreach name $changed_names {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - 4 * $site_width}]
+  set x1 [expr {[$box xMax] + 4 * $site_width}]
+  for {set x [expr {$x0 / $bucket_width}]} {$x <= $x1 / $bucket_width} {incr x} {
+    if {![dict exists $buckets "[$box yMin],$x"]} continue
+    foreach other [dict get $buckets "[$box yMin],$x"] {
+      if {[$other getName] in $changed_names} continue
+      set obox [$other getBBox]
+      if {[$obox xMax] < $x0 || [$obox xMin] > $x1} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+utl::info FLW 98 "$neighbours nets of nearby cells added"
+
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 set destroyed 0
@@ -138,12 +175,46 @@ utl::info FLW 92 "$changed cells new, resized or moved, $destroyed of their nets
 # ----------------------------------------------------------------------------
 
 set route_args [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+
+# Nets of the instance or pin that a router error names, so that a pin
+# without an access point (DRT-1231) on an untouched net can be unrouted
+# and the incremental route tried again.
+proc named_nets {block message} {
+  set nets {}
+  foreach token [regexp -all -inline {[^\s(){}\[\],]+} $message] {
+    set inst [$block findInst $token]
+    if {$inst eq "NULL" && [string first / $token] > 0} {
+      set inst [$block findInst [string range $token 0 [expr {[string last / $token] - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      set net [$block findNet $token]
+      if {$net ne "NULL"} { dict set nets [$net getName] $net }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+    }
+  }
+  return $nets
+}
+
 set full 0
+set retries 0
 if {$changed} {
-  if {[catch {detailed_route {*}$route_args} message]} {
-    # Where the router still finds a pin without an access point, every
-    # signal wire goes and the whole design is routed again from the
-    # guides, as runs R9 and R11 did.
+  while {[catch {detailed_route {*}$route_args} message]} {
+    set named [named_nets $block $message]
+    if {$retries < 3 && [dict size $named]} {
+      incr retries
+      utl::warn FLW 99 "incremental route stopped ($message), [dict size $named] named nets unrouted, try [expr {$retries + 1}]"
+      dict for {name net} $named {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      }
+      continue
+    }
+    # Where the router still stops, every signal wire goes and the whole
+    # design is routed again from the guides, as runs R9 and R11 did.
     utl::warn FLW 97 "incremental route stopped ($message), routing the whole design again"
     foreach net [$block getNets] {
       if {[$net getSigType] ni {SIGNAL CLOCK}} continue
@@ -152,6 +223,7 @@ if {$changed} {
     }
     detailed_route {*}$route_args
     set full 1
+    break
   }
 }
 
@@ -167,8 +239,8 @@ if {![design_is_routed]} { utl::error FLW 93 "unrouted nets remain after the ECO
 
 set markers [expr {$changed ? [detailed_route_num_drvs] : 0}]
 set summary [open $reports/backend_timing.txt a]
-puts $summary [format "%-24s hold cells %d, cells changed %d, router markers %d, full route %d, antenna rounds %d" \
-  "5_3_eco" $inserted $changed $markers $full $round]
+puts $summary [format "%-24s hold cells %d, cells changed %d, nearby nets %d, router markers %d, retries %d, full route %d, antenna rounds %d" \
+  "5_3_eco" $inserted $changed $neighbours $markers $retries $full $round]
 close $summary
 
 save_stage 5_3_eco
