@@ -16,6 +16,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_propagated_clock [all_clocks]
 report_corners "5_3_eco routed"
 
+# ECO_EDITS=0 saves the routed database unchanged, for a variant that
+# takes the route to the final stage without edits.
+if {[info exists ::env(ECO_EDITS)] && !$::env(ECO_EDITS)} {
+  set summary [open $reports/backend_timing.txt a]
+  puts $summary [format "%-24s no edits (ECO_EDITS=0)" "5_3_eco"]
+  close $summary
+  save_stage 5_3_eco
+  exit
+}
+
 # Placement and master of every cell before the edits, so that the nets
 # of new, resized and moved cells can be found afterwards.
 set before {}
