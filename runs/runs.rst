@@ -7,7 +7,7 @@ its record. Timing is at the slow corner (setup) and the fast corner (hold)
 with placement-estimated wires and ideal clocks, except in runs C1, R1 to R12 and E1, which have a built tree and, in R1, R2,
 R3, R5, R12 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
 the extracted layout at both corners, runs R9 and R10 on the extracted
-first routing pass before the ECO, run R11 on the extracted full route, and run R6 after the tree with
+first routing pass before the ECO, runs R11 and R12 on the extracted full route, and run R6 after the tree with
 estimated wires. Area is the placed standard-cell and macro area.
 
 .. list-table::
@@ -176,13 +176,13 @@ estimated wires. Area is the placed standard-cell and macro area.
      - Eleventh Pass, Full Route of the Tenth Pass
    * - R12
      - c89ffe7
-     - global route and repair, port registers at the mean, router's first pass
-     - +5
+     - full route, ECO edits not routed, final stage and GDS of the variant route_only
+     - +11
      - 0
-     - -4 (slow)
+     - -15 (fast)
      - 0
-     - 44,965 after the first pass, route stopped
-     - not recorded
+     - 0 after the full route, in seven passes
+     - 44,975
      - Twelfth Pass, Port Registers at the Mean Arrival
    * - S1 to S4
      - f6cd0c6

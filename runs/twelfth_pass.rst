@@ -211,9 +211,95 @@ and R11, by the router's own count and elapsed time.
      - 47.8
      - 47.2, with 8.3 GB of swap
 
-The router was at 40.0 GB by 20% of the pass. The route was stopped in its
-second pass at the end of the working day, so no later pass, ECO or final
-stage ran on R12.
+The router was at 40.0 GB by 20% of the pass. That route was stopped in
+its second pass at the end of a working day. The whole route was then
+started again from the saved global route database at twelve threads,
+and converged to no markers in seven passes (0 to 6). The following table
+gives its passes by the router's own count and elapsed time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pass
+     - Markers after the pass
+     - Time (min)
+   * - 0
+     - 44,965
+     - 81.2
+   * - 1
+     - 5,311
+     - 88.1
+   * - 2
+     - 3,060
+     - 46.8
+   * - 3
+     - 81
+     - 32.4
+   * - 4
+     - 5
+     - 5.0
+   * - 5
+     - 5
+     - 0.4
+   * - 6
+     - 0
+     - 4.9
+
+The router's elapsed time was 258.9 minutes, with memory at 47.8 GB at
+its peak and up to 18.4 GB of swap. The antenna check after the route
+found nothing to repair.
+
+6.1 ECO on the routed database
+------------------------------
+
+The ECO stage's extraction of the full route gives the following timing
+in its own report, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - Slow
+     - +10.8
+     - 0
+     - -14.3
+     - -172.7
+   * - Fast
+     - +202.0
+     - 0
+     - -14.5
+     - -137.4
+
+Its slew repair found 16 slew misses, inserted 15 buffers and resized 2
+cells. Its hold rounds found 251, 88, 27 and then no endpoint under the
+margin of 5 ps, and inserted 366 delay cells, none refused for setup. The
+legalization moved the 383 new and resized cells by 2.6 um at most, with
+every other cell locked. The nets of those cells and 854 nets of cells
+within four sites of them lost their wires (853 nets had wires), and the
+router's pin access on the incremental route ended with no pin short of
+an access point.
+
+The incremental route's first pass reached 10% after 7.7 minutes with
+33.8 GB of memory, against 2.9 minutes and 21.0 GB in the whole route's
+first pass, and the machine was at 45.9 GB two minutes later. Its first
+pass alone would then have taken over an hour, with its later passes and
+the sign-off run still to come, so it was stopped. The incremental route
+loads every wire of the design into each window of its first pass, which
+on this block costs more time and memory than a fresh pass.
+
+6.2 Route without edits
+-----------------------
+
+The variant ``route_only`` takes the whole route to the final stage and
+GDS with the ECO stage's edits left out (``ECO_EDITS=0``), so that the
+port registers and the constraints can be judged on an extracted full
+route. Its hold misses of section 6.1 are known and not repaired.
 
 7 Stage times
 =============
@@ -253,10 +339,88 @@ minutes. The whole route took 140 and 321 minutes in runs R9 and R11, so a
 rebuild to GDS and a whole sign-off run of about two hours do not fit one
 working day of eight hours on this machine.
 
-8 Not done
-==========
+8 Final stage of the route without edits
+=========================================
 
-R12 has no finished route, ECO, final stage, GDS, hand-off views, own
-checks on the routed netlist or sign-off run. The port registers have been
-measured against the mean on estimated and global-route wires only, and
-the incremental ECO route has not run on a routed database.
+The final stage of ``route_only`` filled every row site (9,552 tap
+cells), extracted the filled layout and streamed the GDS. Its own report
+gives setup +10.8 ps (TNS 0) and hold -14.3 ps (TNS -172.7 ps) at the
+slow corner, and setup +202.0 ps and hold -14.5 ps (TNS -137.4 ps) at the
+fast corner, as the ECO stage read before its edits. The worst hold
+endpoints are the macro enable of ``u_mem.g_mrg[0].u_bank``, the north
+motion-estimation slice from ``me_n_data[5]`` and ``u_east.cmd_msg`` from
+``cmd_data[57]``. The slow corner's slew report lists 11 pins over
+320 ps, up to 371.7 ps, eight of them data inputs of the north slice.
+Cells and macros take 44,975 um2, 56% of the core. These misses are the
+ones that the ECO stage's edits of section 6.1 repair.
+
+The picture ``runs/pictures/routed_r12.png`` shows this GDS, drawn by
+``scripts/gds_picture.py`` (signal wires M2 to M7 by layer).
+
+9 Clock report on the extracted full route
+==========================================
+
+The project's clock report (``make clock_report FLOW_VARIANT=route_only``)
+ran on the final database with its extracted parasitics, one session for
+each corner. The following table gives the port registers on ``clk``
+against the mean of all 28,940 registers on ``clk``, in ps, and the
+largest clock-pin slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Corner
+     - Mean of all
+     - Port registers
+     - Farthest from mean
+     - Largest clock-pin slew
+   * - Slow
+     - 535.9
+     - 521.9 to 571.9
+     - +36.0
+     - 65.6 (17 SRAM pins over 60)
+   * - Typical
+     - 394.6
+     - 379.9 to 419.8
+     - +25.2
+     - 43.7 (none over 60)
+   * - Fast
+     - 316.7
+     - 301.6 to 338.5
+     - +21.8
+     - 35.8 (none over 60)
+
+Every port register on ``clk`` lies within the 47.15 ps of the
+specification at every corner, where run R11's lay about 62 ps after the
+mean of all registers at the slow corner. The port registers on ``pclk``
+lie within 3.5 ps of their mean. The pin that had 65.2 ps at the typical
+corner in run R11 is no longer the largest, and no clock pin is over
+60 ps at the typical corner, at which sign-off judges clock edges.
+
+10 Sign-off checks
+==================
+
+Sign-off groups ran with ``--only`` on the final database and GDS of
+``route_only`` (``-D variant=route_only``), in two runs side by side. The
+following table gives each check that ended before this record was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Check
+     - Result
+     - Figure
+   * - lvs
+     - fail
+     - 6 of 7 items, 852 s. The item gds/wires finds 44 wires, vias or pins of the database missing from the GDS, all on M2 (the first at 228.576, 20.637 um). The trace of the GDS's metal to the cells' pins passed. Run R11's GDS, streamed the same way, passed this item, and the cause has not been traced
+
+11 Not done
+===========
+
+The ECO stage's edits were not routed, so ``base`` has no final database.
+The hand-off views, the bus plan, the own checks on the routed netlist and
+a whole sign-off run were not made on R12. The checks drc, slack, clocks
+and electrical had not ended when this record was written.

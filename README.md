@@ -7,11 +7,12 @@ prediction, transforms, quantizes and reconstructs the residual, and reports
 the exact SSD and a lambda-weighted rate estimate. It is one flat ASAP7 block
 at 1.06 GHz with 17 SRAM macros and a four-lane datapath.
 
-![Routed layout](runs/pictures/routed.png)
+![Routed layout](runs/pictures/routed_r12.png)
 
-The picture shows the routed and filled layout of run R11, after the full
-detailed route of the ECO stage, streamed to GDS (macros with their pins,
-power grid and signal wires by layer). The placed layout of run P4 is in
+The picture shows the routed and filled layout of run R12, after the route
+stage's full detailed route, streamed to GDS without the ECO edits
+(signal wires M2 to M7 by layer). Run R11's routed layout is in
+`runs/pictures/routed.png` and the placed layout of run P4 in
 `runs/pictures/placed.png`.
 
 ## 1 Targets and results
@@ -30,23 +31,27 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | WNS -2.4 ps, TNS -2.4 ps on the extracted first routing pass (ECO stage report, not sign-off) | R10 |
 | | | WNS +1.6 ps, TNS 0 on the extracted full route (final stage report, not sign-off) | R11 |
 | | | WNS +4.9 ps, TNS 0 after the tree, global route and repair, port registers at the mean of all registers | R12 |
+| | | WNS +10.8 ps, TNS 0 on the extracted full route without the ECO edits (final stage report, not sign-off) | R12 |
 | | | internal paths met at +30.4 ps, output setup -15.1 ps at `cost_data[49]` on 16 of 298 endpoints (sign-off slack, partial run) | R11 |
 | Hold | >= 0 at every corner | +5.4 ps slow, +4.7 ps fast after global route and repair | R7 |
 | | | -7.1 ps slow, -13.8 ps typical, -20.4 ps fast on the extracted layout (sign-off slack) | R7 |
 | | | -13.7 ps slow, -8.7 ps fast on the extracted layout, no hold ECO (final stage report, not sign-off) | R8 |
 | | | -24.4 ps slow, -20.7 ps fast on the extracted first routing pass, before 224 hold delay cells (ECO stage report, not sign-off) | R10 |
 | | | +2.4 ps slow, -1.6 ps fast at one endpoint on the extracted full route (final stage report, not sign-off) | R11 |
+| | | -14.3 ps slow, -14.5 ps fast on the extracted full route, before the ECO edits (366 hold delay cells placed, their route stopped; final stage report, not sign-off) | R12 |
 | | | internal paths met, input hold -16.1 ps slow (63 endpoints), -11.2 ps typical, -11.0 ps fast at port registers of the north motion-estimation slice and the east stage (sign-off slack, partial run) | R11 |
 | Port registers on `clk` | within 5% of the period of their mean arrival (sign-off bar) | 60.6 ps from the mean at the slow corner against 47.15 ps (sign-off clocks) | R7 |
 | | | 52.0 ps from the mean at the slow corner, 26.1 ps at the fast corner (own clock report, extracted) | R8 |
 | | | 32.0 ps slow, 26.2 ps typical, 23.1 ps fast from the mean (own clock report, extracted first routing pass) | R10 |
 | | | 35.5 ps slow, 29.2 ps typical, 25.8 ps fast from the port registers' own mean (own clock report, extracted full route), about 62 ps after the mean of all registers that sign-off counts from | R11 |
 | | | 35.2 ps slow, 25.2 ps fast from the mean of all registers (own clock report on the global route stage, estimated wires) | R12 |
+| | | 36.0 ps slow, 25.2 ps typical, 21.8 ps fast from the mean of all registers (own clock report, extracted full route) | R12 |
 | Clock-pin slew | <= 60 ps at the typical corner (sign-off bar) | 132.8 ps, 122 pins over (sign-off clocks) | R7 |
 | | | 128.6 ps, 83 pins over (own report, extracted one-pass layout) | R8 |
 | | | 64.6 ps, 1 pin over (own report, extracted first routing pass) | R10 |
 | | | 65.2 ps, 1 pin over (own report, extracted full route) | R11 |
 | | | 36.4 ps at the fast corner, 17 SRAM clock pins over 60 ps at the slow corner, typical not read (own report on the global route stage, estimated wires) | R12 |
+| | | 43.7 ps, no pin over (own report, extracted full route) | R12 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
 | Candidate latency | <= 250 cycles | 242 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
@@ -59,6 +64,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 44,696 after the first pass, 32,672 at 30% of the second when stopped; the saved one-pass route went to GDS | R8 |
 | | | 0 after the full route of the ECO stage, in eight passes (no GDS, machine shut down in the final stage) | R9 |
 | | | 0 after the full route of the ECO stage, in seven passes, filled and streamed to GDS | R11 |
+| | | 0 after the route stage's full route, in seven passes (259 minutes), filled and streamed to GDS without the ECO edits | R12 |
 | Scan chains | 16 | 15 of 1,929 or 1,930 flip-flops on clk, one of 82 on pclk, each shifting in exactly its length | R7 |
 | Idle power ratio | <= 15% | 1.7% (2.84 mW idle, 162.3 mW workload) with the slow-corner parasitics | R7 |
 | | | 2.0% (3.23 mW idle, 163.3 mW workload) with the slow-corner parasitics | R11 |
@@ -176,10 +182,20 @@ own reports only.
    the latest port branch, about 62 ps after that mean. Run R12 holds them
    at the mean, within 36.3 ps at the tree and global route stages on
    estimated wires, and repairs the global route to +4.9 ps of setup with
-   TNS 0 and no overflow. The route stage now runs the whole route once and
-   the ECO stage routes only the nets of its new cells. R12's route was
-   stopped in its second pass (44,965 markers after the first, as in R10
-   and R11), so neither change has been seen on an extracted layout.
+   TNS 0 and no overflow. The route stage now runs the whole route once,
+   which converged to no markers in seven passes (259 minutes at twelve
+   threads). On that extracted full route every port register on `clk`
+   lies within 36.0 ps of the mean of all registers at every corner (own
+   clock report), and no clock pin is over 60 ps at the typical corner.
+10. The ECO stage's incremental route (record Twelfth Pass, section 6.1).
+   On R12's full route it placed 15 slew buffers and 366 hold delay cells
+   and unrouted their nets, but its first pass took 7.7 minutes and
+   33.8 GB for the first 10%, more than a fresh pass, and was stopped. The
+   variant `route_only` took the route to GDS without the edits, so its
+   hold misses (-14.3 ps slow, -14.5 ps fast) and 11 slew misses stand.
+   Sign-off's lvs on that GDS finds 44 M2 shapes of the database missing
+   from the GDS, a fault that run R11's GDS did not have and whose cause
+   has not been traced.
 
 The design is not signed off.
 
@@ -247,4 +263,6 @@ flow, read from the final stage's report on the extracted full route.
 Figures marked R12 come from a rebuild of the RTL of commit c89ffe7 from
 an empty build folder with the flow of commit 4a8a7fd, read from the stage
 reports and the project's clock report on the tree and global route
-stages.
+stages, and on the extracted full route of the variant `route_only`
+(flow of commit 3cb0d11, ECO edits left out), with sign-off's lvs on its
+GDS.
