@@ -419,6 +419,9 @@ written.
    * - slack, typical corner only
      - open
      - the typical corner's reports of both modes, read from the run's folder before the check ended. Setup is met everywhere, ports included (worst +156.1 ps in func, from ``rst_n`` to ``cmd_ready``). Hold misses by 8.5 ps from ``u_inv.u_col.fill[889]`` to ``u_seq.finished[2]`` and by 8.3 ps at ``cmd_data[57]`` into ``u_east.cmd_msg[57]``. The port budgets' reference register is ``u_nbr.corner_q[266]`` at 394.6 ps, the mean of all registers that the own clock report gives at this corner
+   * - slack, fast corner only
+     - open
+     - setup met in both modes (worst +221.7 ps in func). Hold misses by 14.5 ps in func at the macro enable of ``u_mem.g_mrg[0].u_bank`` and in shift at ``cmd_data[57]`` into ``u_east.cmd_msg[57]``, as the final stage's own report gives (-14.5 ps). No slew miss at this corner
    * - electrical, typical corner only
      - open
      - slew over 320 ps on the north motion-estimation slice's data inputs, up to 335.3 ps at ``u_me_north.slice.entry[1][72]``
@@ -429,5 +432,5 @@ written.
 The ECO stage's edits were not routed, so ``base`` has no final database.
 The hand-off views, the bus plan, the own checks on the routed netlist and
 a whole sign-off run were not made on R12. The checks drc, clocks and
-electrical, and slack at the slow and fast corners, had not ended when this
+electrical, and slack at the slow corner, had not ended when this
 record was written.
