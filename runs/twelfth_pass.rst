@@ -416,6 +416,18 @@ written.
    * - lvs
      - fail
      - 6 of 7 items, 852 s. The item gds/wires finds 44 wires, vias or pins of the database missing from the GDS, all on M2 (the first at 228.576, 20.637 um). The trace of the GDS's metal to the cells' pins passed. Run R11's GDS, streamed the same way, passed this item, and the cause has not been traced
+   * - slack
+     - open
+     - 36 of 42 items, 3,883 s. Setup is met in both modes at every corner (+10.8 ps at the slow corner). Hold misses by 15.3 ps at the slow corner at ``me_n_data[5]`` into the north slice (40 endpoints), by 8.5 ps typical and 14.5 ps fast, on paths that the ECO stage's 366 delay cells were placed for
+   * - clocks
+     - open
+     - 15 of 16 items, 7,372 s. Port skew at the slow corner is 60.1 ps against 47.15 ps at ``u_nbr.u_planar.p1_left_sel_q[14]`` (475.8 ps against the mean of 535.9 ps), 4 of 1,147 port registers over. These registers count as port registers in sign-off but not in the own clock report (1,120 registers), and lie early rather than late. Clock edges pass at every corner
+   * - electrical
+     - open
+     - 9 of 13 items, 3,879 s. Slew over 320 ps on 11 pins at the slow corner (371.7 ps at ``u_me_north.slice.entry[1][72]``) and 6 at the typical corner
+   * - drc
+     - fail
+     - 50,383 markers of V1.M2.EN.2 (enclosure of V1 by M2) and 21 of V1.S.3 on 173 of 861 windows, where run R11's GDS passed. The probable cause, not yet confirmed, is that the ECO stage extracts its parasitics before it saves, which drops the router's patches, and that ``route_only`` saves that database without routing again. The same would hold for the incremental ECO route outside its own nets
    * - slack, typical corner only
      - open
      - the typical corner's reports of both modes, read from the run's folder before the check ended. Setup is met everywhere, ports included (worst +156.1 ps in func, from ``rst_n`` to ``cmd_ready``). Hold misses by 8.5 ps from ``u_inv.u_col.fill[889]`` to ``u_seq.finished[2]`` and by 8.3 ps at ``cmd_data[57]`` into ``u_east.cmd_msg[57]``. The port budgets' reference register is ``u_nbr.corner_q[266]`` at 394.6 ps, the mean of all registers that the own clock report gives at this corner
@@ -431,6 +443,4 @@ written.
 
 The ECO stage's edits were not routed, so ``base`` has no final database.
 The hand-off views, the bus plan, the own checks on the routed netlist and
-a whole sign-off run were not made on R12. The checks drc, clocks and
-electrical, and slack at the slow corner, had not ended when this
-record was written.
+a whole sign-off run were not made on R12.
