@@ -65,6 +65,7 @@ module ciip_eval
   logic rst_n_sync;
   logic presetn_sync;
   logic core_rst_n_pclk;
+  logic core_rst_n_apb;
 
   ciip_reset_sync u_rst_core (
     .clk       (clk_port),
@@ -82,6 +83,14 @@ module ciip_eval
     .clk       (pclk),
     .rst_n_in  (rst_n),
     .rst_n_out (core_rst_n_pclk)
+  );
+
+  // The bridge uses the core reset as data, so it sees it only through
+  // plain pclk flops, which change at pclk edges in both directions.
+  ciip_sync u_core_rst_sync (
+    .clk (pclk),
+    .d   (core_rst_n_pclk),
+    .q   (core_rst_n_apb)
   );
 
   // ==========================================================================
@@ -348,7 +357,7 @@ module ciip_eval
     .pclk        (pclk),
     .presetn     (presetn_sync),
     .presetn_raw (presetn),
-    .core_rst_n  (core_rst_n_pclk),
+    .core_rst_n  (core_rst_n_apb),
     .paddr       (paddr),
     .psel        (psel),
     .penable     (penable),
@@ -450,6 +459,7 @@ module ciip_eval
   logic [59:0]       bd_data;
   logic              nbr_busy;
   logic [15:0]       mrg_cnt_done;
+  logic [15:0]       mrg_drop_pend;
   logic              mlen_valid;
   logic [2:0]        mlen_cand;
   logic              md_valid;
@@ -523,6 +533,7 @@ module ciip_eval
     .nbr_busy        (nbr_busy),
     .org_full        (org_full),
     .mrg_cnt_done    (mrg_cnt_done),
+    .mrg_drop_pend   (mrg_drop_pend),
     .mlen_valid      (mlen_valid),
     .mlen_cand       (mlen_cand),
     .md_valid        (md_valid),
@@ -600,6 +611,7 @@ module ciip_eval
     .md_mblk      (md_mblk),
     .md_lap       (md_lap),
     .mrg_cnt_done (mrg_cnt_done),
+    .mrg_drop_pend (mrg_drop_pend),
     .mlen_valid   (mlen_valid),
     .mlen_cand    (mlen_cand),
     .err_merge    (err_merge),

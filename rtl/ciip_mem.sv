@@ -440,9 +440,9 @@ module ciip_mem
       assert (!(stash_req && !(stash_prev_valid && stash_prev_rslot == stash_q_rslot
                                && stash_prev_k == stash_q_k - 6'd1)))
         else $error("ciip_mem: odd stash beat without its even beat");
-      assert (!(ssd_rd && ssd_full))
+      assert (!(ssd_rd && ssd_full && !ssd_grant))
         else $error("ciip_mem: SSD re-read queue overflow");
-      assert (!(ro_valid && ro_full))
+      assert (!(ro_valid && ro_full && !(ro_grant && ro_last)))
         else $error("ciip_mem: read-out queue overflow");
     end
   end

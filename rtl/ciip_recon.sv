@@ -571,9 +571,9 @@ module ciip_recon
         else $error("ciip_recon: write queue overflow");
       assert (acc_base_q == (c_first ? 28'd0 : acc_q))
         else $error("ciip_recon: accumulator base out of step");
-      assert (!(c_valid && c_last && ssd_full))
+      assert (!(c_valid && c_last && ssd_full && !done_fire))
         else $error("ciip_recon: result queue overflow");
-      assert (!(rate_valid && rate_full))
+      assert (!(rate_valid && rate_full && !done_fire))
         else $error("ciip_recon: rate queue overflow");
       assert (!(done_fire && ssd_head[30:28] != rate_head[26:24]))
         else $error("ciip_recon: rate and SSD of different candidates");

@@ -66,6 +66,7 @@ module ciip_seq
   // Memories
   input  logic [1:0]        org_full,
   input  logic [15:0]       mrg_cnt_done,
+  input  logic [15:0]       mrg_drop_pend,
   input  logic              mlen_valid,
   input  logic [2:0]        mlen_cand,
   output logic              md_valid,
@@ -252,12 +253,17 @@ module ciip_seq
 
   // A boundary waits for the region load too, which would overwrite it. A
   // descriptor skips the cycle after a region, while the old slots are freed.
+  // A descriptor also waits while its ring block still has a drop pending
+  // from the previous lap, since one block holds one pending drop.
   logic can_take;
+  logic drop_wait;
+
+  assign drop_wait = mrg_drop_pend[mblk_next[3:0]];
 
   always_comb begin
     case (kind)
       KIND_REGION: can_take = start_count == 4'd0 && !rg_busy && retiring == 2'b00;
-      KIND_DESC:   can_take = rq_count != 5'(REC_QUEUE) && !region_step;
+      KIND_DESC:   can_take = rq_count != 5'(REC_QUEUE) && !region_step && !drop_wait;
       KIND_BHDR:   can_take = start_count == 4'd0 && !rg_busy;
       KIND_COMMIT: can_take = commit_bnd || ro_count != 3'(READOUTS);
       default:     can_take = 1'b1;
@@ -608,7 +614,8 @@ module ciip_seq
   end
 
   assign hold_all    = cu_count_next != 2'd0;
-  assign hold_desc   = rq_count + 5'(take_desc) == 5'(REC_QUEUE) || take_region;
+  assign hold_desc   = rq_count + 5'(take_desc) == 5'(REC_QUEUE) || take_region ||
+                       mrg_drop_pend[mblk_next[3:0]] || mrg_drop_pend[mblk_next[3:0] + 4'd1];
   assign hold_bhdr   = start_count != 4'd0 || take_desc || rg_busy || take_region;
   assign hold_region = hold_bhdr || retiring != 2'b00;
 

@@ -48,6 +48,7 @@ module ciip_west
   input  logic [3:0]   md_mblk,
   input  logic         md_lap,
   output logic [15:0]  mrg_cnt_done,
+  output logic [15:0]  mrg_drop_pend,
   output logic         mlen_valid,
   output logic [2:0]   mlen_cand,
   output logic         err_merge,
@@ -232,6 +233,7 @@ module ciip_west
   assign mrg_take     = ~mrg_empty & mrg_open & (~mrg_in_ring | mrg_wr_grant);
   assign wbeat_inc    = (&wbeat_q) ? wbeat_q : wbeat_q + 6'd1;
   assign mrg_cnt_done = done_q;
+  assign mrg_drop_pend = drop_q;
 
   // Block state
   logic [15:0] occ_next;
