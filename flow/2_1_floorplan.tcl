@@ -58,14 +58,16 @@ set hold_area [expr {5 * $macro_inputs * [area_um2 $hold_buffer]}]
 # their scan twins, the hold room and the macros needed 79,086 um2 at 52%
 # utilization. The height is a multiple of 2.16 um (eight rows, and the M4
 # pitch) so that macros on that grid meet both rows and tracks. A netlist
-# that needs more than 52% of this core stops the flow.
+# that needs more than 52% of this core stops the flow. The die is 2:1 as
+# well, so the east and west margins are twice the north and south ones.
 set utilization 0.52
 set needed      [expr {($cell_area + $scan_area + $hold_area + $macro_area) / $utilization}]
-set margin      2.16
+set margin_x    4.32
+set margin_y    2.16
 set core_width  401.76
 set core_height 200.88
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
 if {$needed > $core_width * $core_height} {
   utl::error FLW 14 "the netlist needs [format %.0f $needed] um2 at 52% utilization, more than the fixed core"
 }
@@ -98,7 +100,7 @@ puts [exec cat $reports/floorplan.txt]
 initialize_floorplan \
   -site      asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 source $platform/openRoad/make_tracks.tcl
 

@@ -28,13 +28,13 @@ proc clock_arrivals {} {
 }
 
 # Clock pins of the registers on functional port paths, each as its timer
-# pin and its odb pin.
+# pin and its odb pin. Function times the scan chain ends, so scan_in and
+# scan_out count, as they do in sign-off.
 proc port_clock_pins {} {
   set pins {}
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    if {[lsearch -exact {clk pclk rst_n presetn scan_en test_mode} $name] >= 0 ||
-        [string match scan_* $name]} continue
+    if {[lsearch -exact {clk pclk rst_n presetn scan_en test_mode} $name] >= 0} continue
     if {[get_property $port direction] eq "input"} {
       set found [get_fanout -from $port -flat -endpoints_only -trace_arcs enabled]
     } else {

@@ -30,13 +30,20 @@ proc um {value} {
 # Outline and utilization
 # ----------------------------------------------------------------------------
 
-# The core is 2:1. Its area must put the synthesized cells with their scan
-# twins, room for five hold buffers on every driven macro input, and the
-# macros at 50 to 52% (the outline snaps up to a 2.16 um grid). The placed
-# design, with taps and the placer's buffers, must stay under 65%.
+# The die and the core are 2:1. The core's area must put the synthesized
+# cells with their scan twins, room for five hold buffers on every driven
+# macro input, and the macros at 50 to 52% (the outline snaps up to a
+# 2.16 um grid). The placed design, with taps and the placer's buffers,
+# must stay under 65%.
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+verdict outline [expr {abs($die_width - 2.0 * $die_height) <= 0.01}] \
+  [format "die %.2f x %.2f um, width less twice height %.3f um" $die_width $die_height \
+     [expr {$die_width - 2.0 * $die_height}]]
+
 set width  [um [$core dx]]
 set height [um [$core dy]]
-verdict outline [expr {abs($width / $height - 2.0) < 0.01}] [format "core %.2f x %.2f um" $width $height]
+verdict core_outline [expr {abs($width - 2.0 * $height) <= 0.01}] [format "core %.2f x %.2f um" $width $height]
 
 proc area_um2 {master} {
   expr {[um [$master getWidth]] * [um [$master getHeight]]}

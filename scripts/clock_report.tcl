@@ -80,8 +80,9 @@ if {![dict size $registers]} { error "no register in $db_file has a clock arriva
 # ----------------------------------------------------------------------------
 
 # Port registers: the first stage after an input and the last stage before
-# an output, tracing only enabled arcs. Scan ports are reported apart,
-# because function times their chain ends too.
+# an output, tracing only enabled arcs. Function times the scan chain ends
+# too, so they count as port registers, as in sign-off, and also get a row
+# of their own.
 proc port_group {port} {
   set name [get_full_name $port]
   foreach {pattern group} {clk none pclk none rst_n none presetn none scan_en none test_mode none
@@ -93,21 +94,23 @@ proc port_group {port} {
 
 set port_registers {}
 set scan_registers {}
+proc add_port_register {group cell} {
+  global registers port_registers scan_registers
+  if {![dict exists $registers $cell]} return
+  dict set port_registers $cell 1
+  if {$group eq "scan"} { dict set scan_registers $cell 1 }
+}
 foreach port [all_inputs] {
   set group [port_group $port]
   if {$group eq "none"} continue
   set ends [get_fanout -from $port -flat -endpoints_only -trace_arcs enabled]
-  foreach cell [get_cells -quiet -of_objects [get_pins -quiet $ends]] {
-    if {[dict exists $registers [get_full_name $cell]]} { dict set ${group}_registers [get_full_name $cell] 1 }
-  }
+  foreach cell [get_cells -quiet -of_objects [get_pins -quiet $ends]] { add_port_register $group [get_full_name $cell] }
 }
 foreach port [all_outputs] {
   set group [port_group $port]
   if {$group eq "none"} continue
   set starts [get_fanin -to $port -flat -startpoints_only -trace_arcs enabled]
-  foreach cell [get_cells -quiet -of_objects [get_pins -quiet $starts]] {
-    if {[dict exists $registers [get_full_name $cell]]} { dict set ${group}_registers [get_full_name $cell] 1 }
-  }
+  foreach cell [get_cells -quiet -of_objects [get_pins -quiet $starts]] { add_port_register $group [get_full_name $cell] }
 }
 if {![dict size $port_registers]} { error "no port registers found" }
 

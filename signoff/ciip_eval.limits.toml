@@ -133,3 +133,15 @@ max    = 0
 [[goal]]
 figure = "bench_commit_latency"
 max    = 6
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# The die is a 2:1 rectangle, long east-west. Its width less twice its
+# height must be zero within 0.01 um (the die edges lie on a 2.16 um grid).
+[[goal]]
+figure = "outline_ratio_error_um"
+value  = "die_width_um - 2 * die_height_um"
+min    = -0.01
+max    = 0.01

@@ -86,10 +86,13 @@ the forward column pass after the sign-off setup report of run R7, whose
 89 failing endpoints ran through two carry chains in series in 85 cases.
 It is proven sequentially equivalent to the module it replaces
 (`scripts/equiv_change`). The bench, coverage and mutants pass on both.
-The outline was fixed at the freeze from
-run P4: a core of 401.76 x 200.88 um (80,705.5 um2) inside a die of
-406.08 x 205.20 um (83,327.6 um2), which the cells, their scan twins, the
-hold room and the macros fill to 51.0% (specification, section 6).
+Commit 73d5710 changes the west stage, the sequencer and the APB
+bridge's view of the core reset after failing bench runs and a crossings
+reading (run record Fourteenth Pass). The core was fixed at the freeze from
+run P4 at 401.76 x 200.88 um (80,705.5 um2), which the cells, their scan
+twins, the hold room and the macros fill to 51.0%. The die around it is
+2:1, 410.40 x 205.20 um (84,214.1 um2), with margins of 4.32 um east and
+west and 2.16 um north and south (specification, section 6).
 
 Closed: the specification (`doc/`), the bit-exact reference model, the full
 RTL at four lanes, the self-checking testbench (twelve runs, all passing,
