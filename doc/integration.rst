@@ -26,9 +26,10 @@ measures it with a mode decision that answers 50 cycles after the last record
 
 With six candidates for each dependent 16x16 CU the evaluator covers about
 0.4 luma samples a cycle, so the two pipelines of the encoder cover the 498
-million luma samples a second of 4K60 at 1.06 GHz. Independent CUs, whose
-neighbours are already committed, can be queued back to back and keep the
-pipeline full.
+million luma samples a second of 4K60 at 1.06 GHz. Independent 16x16 CUs of
+up to four candidates each, whose neighbours are already committed, can be
+queued back to back and keep the pipeline full when each is committed within
+50 cycles of its last cost record.
 
 3 Rules for the mode decision
 =============================
@@ -37,8 +38,9 @@ The block relies on the following rules, which the interface specification
 states in full:
 
 1. Reference samples of a CU that is not committed yet are marked unavailable
-   in every descriptor that could use them. A descriptor that is queued before
-   a commit may then read either value, and the result does not change.
+   in every descriptor that could use them, and CUs are committed in coding
+   order. A descriptor that is queued before a commit may then read either
+   value, and the result does not change.
 2. A commit by tag is sent only after that candidate's cost record has been
    received.
 3. The boundary of a CU of another mode is followed directly by its commit.

@@ -198,9 +198,12 @@ Bits     Field     Meaning
 
 The original stream carries one region at a time as 512 beats in raster order. Beat 8r + g holds row
 r (0 to 63), columns 8g to 8g + 7. Regions fill original buffer 0, 1, 0, 1 and so on in turn from
-the core reset. ``org_ready`` is low while the buffer to be written still holds a region in use. A
-region is in use from its REGION message until a later REGION has been decoded and every candidate
-of the older region has finished its last original read.
+the core reset. A region is in use from its REGION message until a later REGION has been decoded and
+every candidate of the older region has finished its last original read. Its buffer is released only
+when the region is no longer in use and its 512 beats have been written, so a REGION can wait at
+``cmd_ready`` for the original stream. While the buffer to be written still holds 512 beats of a
+region not yet released, up to two beats wait in the port register and ``org_ready`` is low after
+that.
 
 4.2 Merge predictions
 ---------------------
@@ -245,12 +248,18 @@ One read-out is issued for every COMMIT with bnd = 0 that takes effect, in commi
 candidate's w h / 8 reconstructed beats in raster order with the packing of the merge stream, and
 ``rec_last`` marks its last beat. ``rec_ready`` never depends on ``cmd_ready``.
 
+A read-out runs at two beats in five cycles at most. It reaches that rate while ``rec_ready`` is
+high and no candidate is running, so a 16x16 read-out then takes 80 cycles. Running candidates take
+up to three of every four cycles of each reconstruction macro ahead of the read-out, and its rate can
+then fall to one beat in four cycles (128 cycles for 16x16).
+
 4.5 Motion-estimation bus
 -------------------------
 
 The motion-estimation bus passes through three register slices with registered ready. A beat
 transferred at the north port at edge t is presented at the south port from edge t + 2 and, with
-``me_s_ready`` high, transfers there at edge t + 3. The bus runs at full throughput, never changes
+``me_s_ready`` high, transfers there at edge t + 3. ``me_n_ready`` is high whenever the north slice
+has room, so an idle bus takes a beat at once. The bus runs at full throughput, never changes
 the data and is independent of every other interface.
 
 5 Operation
@@ -334,7 +343,7 @@ that is neither committed nor cancelled. It has the following effects:
    flag 0 (section 5.2).
 2. Every other candidate that holds a slot, is not committed and whose CU overlaps the committed CU
    is cancelled. A cancelled candidate that is in flight or not yet started is evaluated to the end
-   and its record is issued normally with status OK. Its slot is freed after its record is
+   and its record is issued as for any other candidate. Its slot is freed after its record is
    transferred and its last internal write is done, or at once when its record was already
    transferred. The boundary of a cancelled candidate never reaches the neighbour registers.
 3. The reconstruction is queued for read-out and the candidate slot is freed. The reconstruction
@@ -364,12 +373,20 @@ flight.
 1. ``rst_n`` is low,
 2. the port register holds a message that cannot be decoded yet (a REGION or BHDR waiting as in
    sections 5.1 and 5.5, a COMMIT with bnd = 0 while 4 read-outs are outstanding, a DESC while
-   the record queue is full, or a DESC in the cycle after a REGION is decoded),
+   the record queue is full, a DESC in the cycle after a REGION is decoded, or a DESC while the
+   descriptor 16 places before it was dropped as NO_SLOT or BAD_DESC and its merge block has not
+   been received in full),
 3. a commit update is in progress.
 
+One merge-ring block holds one pending drop, so at most 16 dropped descriptors can run ahead of their
+merge blocks. The wait for a pending drop ends when the merge stream delivers the blocks of
+descriptors already decoded, and writing those blocks depends on no later command, so the wait
+cannot deadlock.
+
 Because ``cmd_ready`` is registered, it can also stay low for one cycle after such a condition has
-ended. A COMMIT with bnd = 0 that waits for a free read-out is not yet decoded, so its commit latency
-counts from its decode rather than from its transfer.
+ended, and for one cycle after a DESC is transferred while the descriptor 15 places before it has a
+drop pending. A COMMIT with bnd = 0 that waits for a free read-out is not yet decoded, so its commit
+latency counts from its decode rather than from its transfer.
 
 5.7 Commit latency
 ------------------
@@ -427,8 +444,8 @@ COMMIT against outstanding read-outs       A COMMIT with bnd = 0 waits at ``cmd_
                                            overwrites a reconstruction that is being read out.
 DESC against a commit update               A descriptor transferred after the commit sees the update. A descriptor accepted
                                            before the commit but not yet started may read either value. Because the mode
-                                           decision marks the samples of uncommitted CUs unavailable, the order is
-                                           immaterial to the result.
+                                           decision marks the samples of uncommitted CUs unavailable and commits CUs in
+                                           coding order, the order is immaterial to the result.
 Two streams on one memory macro            Internal arbitration affects ready timing and latency only, never data. The
                                            original stream writes only a buffer that holds no region in use.
 BHDR against earlier descriptors           The BHDR is decoded only after every earlier descriptor has started, so earlier
@@ -441,11 +458,14 @@ REGION against candidates of the           The REGION waits until every earlier 
 previous region                            done. Candidates still in flight finish and issue their records as cancelled
                                            candidates do.
 COMMIT against the named record            A COMMIT with bnd = 0 sent before the named record has been transferred sets
-                                           ERROR.COMMIT and is ignored.
+                                           ERROR.COMMIT and is ignored. A COMMIT transferred at the same edge as its record
+                                           takes effect.
 Error flag against a W1C write of ERROR    When a new error and a write that clears the same bit fall in the same cycle, the
                                            bit is set.
-APB access against an ``rst_n`` edge       The core reset reaches the APB side through a two-flop synchronizer, so an access
-                                           within two ``pclk`` cycles of an ``rst_n`` edge may see either state.
+APB access against an ``rst_n`` edge       An access that completes at one of the first four ``pclk`` rising edges after
+                                           ``rst_n`` falls, or one of the first six after it rises, may see either state,
+                                           but it sees one. It completes as before the reset or with ``pslverr`` = 1 and
+                                           ``prdata`` = 0 (section 8.1).
 =========================================  ================================================================================
 
 8 Registers
@@ -458,9 +478,13 @@ The APB3 slave decodes a 12-bit byte address, and every register is 32 bits wide
 is a multiple of 4. An access crosses from ``pclk`` to ``clk`` through a four-phase request and
 acknowledge handshake with two-flop synchronizers in both directions, and ``pready`` rises when it is
 done. An access to an unmapped or unaligned address, or a write to a read-only register, completes
-with ``pslverr`` = 1, the write is ignored and ``prdata`` is 0. While ``rst_n`` is low an access
-completes at once with ``pslverr`` = 1 and ``prdata`` = 0. While ``presetn`` is low ``pready`` stays
-0 and the core is untouched. Bits that a register does not define read 0 and ignore writes.
+with ``pslverr`` = 1, the write is ignored and ``prdata`` is 0. The bridge sees the core reset
+through the reset synchronizer of ``rst_n`` in the ``pclk`` domain and two more ``pclk`` flops. It
+sees ``rst_n`` low from the second ``pclk`` rising edge after ``rst_n`` falls and high again from the
+fourth after it rises, or one edge later when ``rst_n`` changes close to a ``pclk`` edge. While it
+sees ``rst_n`` low, an access completes after one wait state with ``pslverr`` = 1 and
+``prdata`` = 0. While ``presetn`` is low ``pready`` stays 0 and the core is untouched. Bits that a
+register does not define read 0 and ignore writes.
 
 8.2 Register map
 ----------------
@@ -487,15 +511,17 @@ core reset, so every entry that a candidate uses must be written after power-up.
 
 The STATUS fields are given in the following table. STATUS is a snapshot of the core.
 
-=======  ====================================================
+=======  ===========================================================================================
 Bits     Content
-=======  ====================================================
+=======  ===========================================================================================
 [3:0]    Candidate slots in use, 0 to 8
 [6:4]    Read-outs outstanding, 0 to 4
-[8]      Original buffer 0 holds 512 beats
-[9]      Original buffer 1 holds 512 beats
-[16]     Busy, any work in the core
-=======  ====================================================
+[8]      Original buffer 0 holds 512 beats of a region not yet released
+[9]      Original buffer 1 holds 512 beats of a region not yet released
+[16]     Busy: a candidate slot held (evaluated, uncommitted candidates included), a read-out, record
+         or message outstanding, a unit at work, an original buffer waiting to be released, or an
+         input beat waiting with room to be written
+=======  ===========================================================================================
 
 The ERROR flags are given in the following table. A flag is set by the rules of section 6 and cleared
 by writing 1 to it.
@@ -539,9 +565,15 @@ Reset        Effect
              the slots, the queues, the merge ring and the boundary state. Stream readies and output
              valids are low from the moment ``rst_n`` falls, and beats not yet transferred are lost.
              APB accesses complete with ``pslverr``. The lambda table and the top-line memory keep
-             their contents. The neighbour registers are not specified after the reset. The next
-             REGION counts as the first (no write-back, buffer 0), and the original and merge streams
-             start afresh.
+             their contents, and each top-line column holds what the last write-back into it stored.
+             After a reset in region (xctb, yctb) once its load is done, columns 0 to 64 xctb - 1
+             hold the bottom row of region row yctb and the others that of the row above, so the
+             mode decision can resume at region xctb, whose T[16] to T[79] are loaded from the
+             memory. A reset before that load is done can leave the columns of region xctb - 1 partly
+             written. The neighbour registers are not specified after the reset, so the first region
+             after it has L and T[-1] undefined, and T[0] to T[15] too when its xctb > 0, until a
+             commit or boundary writes them. The next REGION counts as the first (no write-back,
+             buffer 0), and the original and merge streams start afresh.
 ``presetn``  Only the APB bridge is reset. ``pready`` is 0 while ``presetn`` is low, and the core keeps
              running with its registers unchanged. An access in flight when ``presetn`` falls may or
              may not take effect.
@@ -550,9 +582,9 @@ Reset        Effect
 A stream port must not accept a transfer while the logic behind it is still in reset, so each ready
 rises only after the synchronized core reset is released. A beat offered from the first cycle after
 ``rst_n`` rises is transferred without loss when its ready rises. An APB access may start in the
-first ``pclk`` cycle after ``presetn`` rises. The APB bridge sees the core reset through a two-stage
-synchronizer in the ``pclk`` domain, so an access that completes within three ``pclk`` cycles after
-``rst_n`` rises can still end with ``pslverr``.
+first ``pclk`` cycle after ``presetn`` rises. The APB bridge sees the release of the core reset at
+the fourth or fifth ``pclk`` rising edge after ``rst_n`` rises (section 8.1), so an access that
+completes at one of the first six such edges can still end with ``pslverr``.
 
 10 Undefined results
 ====================
@@ -562,7 +594,8 @@ The results listed below are undefined, and the testbench must not compare them:
 1. ssd and wrate of a MERGE_LEN record, and the read-out data and boundary samples of a committed
    MERGE_LEN candidate,
 2. a candidate that uses an available reference sample or intra flag that has not been written since
-   power-up or the last core reset, or a lambda entry not written since power-up,
+   power-up or that section 9 leaves undefined after a core reset, or a lambda entry not written since
+   power-up,
 3. a descriptor sent before the first REGION after a core reset,
 4. a region whose REGION names the wrong original buffer,
 5. T[-1] of a region with xctb = 0, and T[-1] and T[0] to T[15] of a region whose previous region

@@ -220,8 +220,8 @@ registers at the points that a following CU needs as its above-left sample.
 
 The RTL was frozen at commit 5a5959d, and a later change needs a reason
 from a report, a review or a failing test. The outline is a 2:1 rectangle,
-long east-west, and was fixed at the freeze from the area that run P4
-measured. The following table gives it.
+long east-west, around a core that was fixed at the freeze from the area that
+run P4 measured. The following table gives both.
 
 .. list-table::
    :header-rows: 1
@@ -231,9 +231,9 @@ measured. The following table gives it.
      - Size (um)
      - Area (um2)
    * - Die
-     - 406.08 x 205.20
-     - 83,327.6
-   * - Core, 2.16 um inside the die
+     - 410.40 x 205.20
+     - 84,214.1
+   * - Core, 4.32 um inside the die east and west, 2.16 um north and south
      - 401.76 x 200.88
      - 80,705.5
    * - Synthesized cells (23,108.1), scan twins (2,074.0), hold room (754.2) and macros (15,188.4)
