@@ -129,11 +129,13 @@ early: $(PLACED)
 check_floorplan: $(PLACED)
 	PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The landing check: the model self-test, sign-off's lock, design, bench,
-# coverage and mutants, then the flow through global placement with its own checks, the
-# early sign-off of that database and the floorplan targets.
+# The landing check: the model self-test, the check of resets used as data,
+# sign-off's lock, design, bench, coverage and mutants, then the flow through
+# global placement with its own checks, the early sign-off of that database and
+# the floorplan targets.
 ci:
 	python3 model/test_ciip_model.py
+	scripts/reset_data
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) global_place
 	$(MAKE) early PLACED=$(RESULTS_DIR)/3_1_global_place.odb

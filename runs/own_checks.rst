@@ -148,3 +148,31 @@ utilization 48.2% with 55.7% at the final stage (``UTILIZATION PASS``), and
 the four-state check of the RTL of commit c89ffe7 found no unknown value on
 the 10 control outputs in 559 cycles (``XCHECK PASS``). The scan shift
 simulation and the idle power ratio were not run on R8.
+
+9 Resets used as data
+=====================
+
+``scripts/reset_data`` elaborates the RTL of ``design.json`` in Yosys and
+follows the output of every flip-flop with an asynchronous clear, and each
+raw reset, to the flip-flops, memories, macros and clock gates that it
+reaches. A stage output may reach the synchronous reset of flip-flops on its
+own clock whose domain takes that raw reset, the next stage of its chain, a
+plain two-flop synchronizer with no logic before it, and output ports. A raw
+reset may reach clear pins and output ports only. Where Yosys does not give a
+flip-flop's reset as a synchronous reset pin, the flip-flop passes only if a
+three-valued evaluation of its data and enable cones, with the reset asserted
+and every other input unknown, gives it a constant next state. The following
+table gives its runs, each about 11 s on one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Result
+   * - RTL of commit 73d5710, with two plain pclk flip-flops between ``u_rst_core_apb`` and the APB bridge
+     - 1,370 flip-flop bits at their synchronous reset and 5 reset through logic (``u_gate_ctrl.port_en``, ``u_recon.pred_limit_q``, ``u_seq.err_set[4]``), 4 next stages or synchronizer flip-flops, 8 masked output ports, 0 violations, ``RESET_DATA PASS``
+   * - RTL of commit a57fdf0, whose bridge takes ``u_rst_core_apb`` directly
+     - ``u_apb.req``, ``pready_q``, ``pslverr`` and ``prdata`` (35 bits) take it at their data or enable inputs, ``RESET_DATA FAIL``, exit 1
+   * - RTL of commit e344eb8, before the west stage change of commit f6cd0c6
+     - the same 35 bits, and the raw ``rst_n`` at the write enables, counts and write pointers of both west port FIFOs and at their two ready registers, ``RESET_DATA FAIL``, exit 1

@@ -230,7 +230,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Yosys with
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, the flow to global placement with its checks, `signoff run --early` and the floorplan check |
+| `make ci` | the test command: model self-test, `scripts/reset_data`, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, the flow to global placement with its checks, `signoff run --early` and the floorplan check |
 | `make synth` | ORFS synthesis at the slow corner |
 | `make place` | floorplan, macros, pins, taps, power grid, scan flops, global placement, repair at both corners, detailed placement |
 | `make scan`, `make cts` | sixteen scan chains stitched by location, then the clock tree under the root gates and repair at both corners |
@@ -241,6 +241,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Yosys with
 | `make clock_report`, `make clock_report_cts` | insertion delay and skew at the port registers and every gated branch, the port registers against the mean of all registers, and the largest clock-pin slew, at the slow, typical and fast corners (a placed stage after the tree, `CLOCK_STAGE`, at slow and fast) |
 | `make own_checks` | scan shift through every chain, four-state reset check, SLVT share, idle power ratio, utilization |
 | `scripts/equiv_change COMMIT MODULE` | sequential equivalence of a changed RTL module against its version at a commit |
+| `scripts/reset_data [DESIGN_JSON]` | every output of an asynchronously cleared reset stage and every raw reset followed in the elaborated RTL to the state it reaches, failing where one is used as data rather than as a synchronous reset of its own domain, a synchronizer input or an output mask |
 | `make bus_plan` | stations, layers and slack of each long bus on the extracted layout |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/ciip_eval.toml` |
 | `make units` | cell count by unit |
