@@ -31,7 +31,11 @@
       "+test=reset_apb",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=drop_bad",
+      "+test=drop_slot",
+      "+test=rate_queue",
+      "+test=rate_holds"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,6 +65,7 @@ module ciip_eval_tb;
   localparam logic [7:0] OP_CMD_BURST    = 8'h13;
   localparam logic [7:0] OP_WAIT_OFFER   = 8'h14;
   localparam logic [7:0] OP_CLEAR_SEND   = 8'h15;
+  localparam logic [7:0] OP_POST         = 8'h16;
 
   // ==========================================================================
   // Design under test
@@ -830,6 +831,9 @@ module ciip_eval_tb;
           end
         end
 
+        OP_POST:
+          cmd_allowed = cmd_allowed + int'(argument);
+
         OP_WAIT_COST:
           while (!abort_case && cost_count < int'(argument)) begin
             @(negedge clk);
@@ -1535,7 +1539,8 @@ module ciip_eval_tb;
     // Gap profile
     bursty      = 1'b0;
     gap_percent = 10;
-    if (test_name == "workload")
+    if (test_name == "workload" || test_name == "drop_bad" || test_name == "drop_slot" ||
+        test_name == "rate_queue" || test_name == "rate_holds")
       gap_percent = 0;
     if (test_name == "stalls") begin
       gap_percent = 45;
@@ -1555,6 +1560,10 @@ module ciip_eval_tb;
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();
       "extremes":   test_extremes();
+      "drop_bad":   test_case("drop_bad");
+      "drop_slot":  test_case("drop_slot");
+      "rate_queue": test_case("rate_queue");
+      "rate_holds": test_case("rate_holds");
       "stalls": begin
         if (bursty) begin
           test_case("errors");

@@ -40,6 +40,7 @@ OP_WAIT_APB     = 0x12
 OP_CMD_BURST    = 0x13
 OP_WAIT_OFFER   = 0x14
 OP_CLEAR_SEND   = 0x15
+OP_POST         = 0x16
 
 STATUS_SLOTS    = 0x0000F
 STATUS_READOUTS = 0x00070
@@ -137,6 +138,12 @@ class Case:
         """Messages since the last operation go back to back, each after the first decodable at once."""
         if self.unsent:
             self.script.append((OP_CMD_BURST << 56) | self.unsent)
+            self.unsent = 0
+
+    def post(self):
+        """Messages since the last operation are offered, and the script goes on without waiting for them."""
+        if self.unsent:
+            self.script.append((OP_POST << 56) | self.unsent)
             self.unsent = 0
 
     def op(self, code, argument=0):
@@ -1130,13 +1137,164 @@ def case_extremes():
     return case
 
 
+def drop_ahead(case, count, qp, following):
+    """8x8 descriptors at (0, 0) that are dropped, offered before any of their merge beats. The merge stream is
+    then released up to the following beats."""
+    case.op(OP_MRG_LIMIT, len(case.mrg_beats))
+    dropped = [case.candidate(0, 0, 8, 8, qp, avail=0, tag=k, noise=300) for k in range(count)]
+    case.post()
+
+    # A descriptor may wait at cmd_ready while the one 16 places earlier was dropped and its block is not in,
+    # so only the first 16 records can come before the merge stream is released.
+    case.wait_records(dropped[min(count, 16) - 1] + 1)
+    case.idle(50)
+    case.op(OP_MRG_LIMIT, len(case.mrg_beats) + following)
+    return dropped
+
+
+def case_drop_bad():
+    """Invalid descriptors ahead of their merge blocks, 16 and then 17 of them."""
+    case = Case("drop_bad", 909)
+    qp = 30
+    case.lambdas([qp])
+    case.op(OP_MRG_LIMIT, 0)
+    case.region(0, 0)
+    case.op(OP_WAIT_ORG, 512)
+
+    for count in (16, 17):
+        dropped = drop_ahead(case, count, -13, 32)
+        if any(case.record(i)[1] != model.ST_BAD_DESC for i in dropped):
+            raise CaseError("drop_bad: a descriptor with qp -13 is not rejected")
+
+        # Candidate behind the dropped blocks, with its own block
+        index = case.candidate(0, 0, 16, 16, qp, avail=0, tag=100)
+        if case.record(index)[1] != model.ST_OK:
+            raise CaseError("drop_bad: the candidate behind the dropped blocks is not evaluated")
+        case.commit(index)
+    case.finish()
+    return case
+
+
+def case_drop_slot():
+    """Descriptors with every slot held, ahead of their merge blocks, 16 and then 17 of them."""
+    case = Case("drop_slot", 910)
+    qp = 30
+    case.lambdas([qp])
+    case.op(OP_MRG_LIMIT, 0)
+    case.region(0, 0)
+    case.op(OP_WAIT_ORG, 512)
+
+    for count, x in ((16, 0), (17, 32)):
+        # Eight candidates evaluated and left uncommitted
+        case.op(OP_MRG_LIMIT, len(case.mrg_beats) + model.CAND_SLOTS * 32)
+        held = [case.candidate(x, 0, 16, 16, qp, avail=0, tag=200 + k, noise=4 + 6 * k)
+                for k in range(model.CAND_SLOTS)]
+        case.wait_records()
+        if case.ev.slots_in_use != model.CAND_SLOTS:
+            raise CaseError("drop_slot: the held candidates do not take every slot")
+
+        dropped = drop_ahead(case, count, qp, 32)
+        if any(case.record(i)[1] != model.ST_NO_SLOT for i in dropped):
+            raise CaseError("drop_slot: a descriptor finds a slot")
+
+        # The commit cancels the other held candidates, so the next descriptor finds a slot
+        case.commit(case.best(held))
+        index = case.candidate(0, 0, 16, 16, qp, avail=0, tag=100)
+        if case.record(index)[1] != model.ST_OK:
+            raise CaseError("drop_slot: the candidate behind the dropped blocks is not evaluated")
+        case.commit(index)
+    case.finish()
+    return case
+
+
+def queue_group(case, shapes, qp, streaming=False, cost_hold=0, readouts_held=0):
+    """Candidates sent back to back with their merge blocks released at the same time, then every live one
+    committed. With streaming each record is committed as it arrives and each freed slot takes the next
+    descriptor."""
+    if cost_hold:
+        case.op(OP_COST_HOLD, cost_hold)
+    if readouts_held:
+        case.op(OP_REC_HOLD, 1)
+    case.op(OP_MRG_LIMIT, len(case.mrg_beats) + sum(w * h // 8 for _, _, w, h in shapes))
+    waiting = list(shapes)
+    first = model.CAND_SLOTS if streaming else len(shapes)
+    indices = [case.candidate(x, y, w, h, qp, avail=0, noise=6 + 7 * k)
+               for k, (x, y, w, h) in enumerate(waiting[:first])]
+    del waiting[:first]
+    case.burst()
+    if not streaming:
+        case.wait_records()
+
+    # Commits, with rec_ready released before the commit that would wait for a free read-out
+    committed = 0
+    for index in indices:
+        if case.tag_of(index) in {c.tag for c in case.ev.candidates}:
+            if readouts_held and committed == readouts_held:
+                case.op(OP_REC_HOLD, 0)
+            case.commit(index, wait_all=not streaming)
+            committed += 1
+        if streaming and waiting:
+            x, y, w, h = waiting.pop(0)
+            indices.append(case.candidate(x, y, w, h, qp, avail=0, noise=6 + 7 * len(indices)))
+    if readouts_held and committed <= readouts_held:
+        case.op(OP_REC_HOLD, 0)
+    case.wait_readouts()
+    if any(case.record(i)[1] != model.ST_OK for i in indices):
+        raise CaseError("%s: a queued candidate is not evaluated" % case.name)
+
+
+QUEUE_FOUR  = [(0, 0, 16, 16)] + [(8 * x8, 0, 8, 8) for x8 in (2, 3, 4, 5)]
+QUEUE_SUB   = [(0, 0, 16, 16), (0, 0, 8, 8), (8, 0, 8, 8), (0, 8, 8, 8), (8, 8, 8, 8)]
+QUEUE_SEVEN = [(0, 0, 16, 16)] + [(16 + 8 * (k % 4), 8 * (k // 4), 8, 8) for k in range(7)]
+QUEUE_TWO   = [(0, 0, 16, 16), (16, 0, 16, 16)] + [(32 + 8 * k, 0, 8, 8) for k in range(4)]
+QUEUE_MIXED = [(0, 0, 16, 16), (16, 0, 16, 16), (32, 0, 16, 16), (48, 0, 8, 16), (56, 0, 8, 16), (0, 16, 8, 16),
+               (8, 16, 16, 8), (24, 16, 8, 8), (32, 16, 8, 8), (40, 16, 8, 8), (48, 16, 8, 8)]
+
+
+def queue_start(name, seed, qps):
+    """Region loaded, merge stream held, about 600 cycles from the REGION to the first descriptor."""
+    case = Case(name, seed)
+    case.lambdas(qps)
+    case.op(OP_MRG_LIMIT, 0)
+    case.region(0, 0)
+    case.op(OP_WAIT_ORG, 512)
+    case.idle(80)
+    return case
+
+
+def case_rate_queue():
+    """16x16 candidates followed back to back by smaller ones, every output ready."""
+    case = queue_start("rate_queue", 911, [30, 63])
+    queue_group(case, QUEUE_FOUR, 30)
+    queue_group(case, QUEUE_SUB, 63)
+    queue_group(case, QUEUE_SEVEN, 30)
+    queue_group(case, QUEUE_SEVEN, 63)
+    queue_group(case, QUEUE_TWO, 30)
+    queue_group(case, QUEUE_MIXED, 30, streaming=True)
+    case.finish()
+    return case
+
+
+def case_rate_holds():
+    """The queued groups of rate_queue with cost_ready and rec_ready held."""
+    case = queue_start("rate_holds", 912, [30, 63])
+    queue_group(case, QUEUE_FOUR, 30, cost_hold=400)
+    queue_group(case, QUEUE_SEVEN, 30, cost_hold=300, readouts_held=4)
+    queue_group(case, QUEUE_SEVEN, 63, cost_hold=150)
+    queue_group(case, QUEUE_TWO, 30, readouts_held=4)
+    queue_group(case, QUEUE_MIXED, 30, streaming=True, cost_hold=200, readouts_held=4)
+    queue_group(case, QUEUE_MIXED, 63, streaming=True, readouts_held=3)
+    case.finish()
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 def main():
     cases = [case_workload(), case_sizes(), case_errors(), case_slots(), case_corner(), case_qp(), case_idle(),
-             case_extremes()]
+             case_extremes(), case_drop_bad(), case_drop_slot(), case_rate_queue(), case_rate_holds()]
     for case in cases:
         case.write()
 
