@@ -46,7 +46,8 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 32.0 ps slow, 26.2 ps typical, 23.1 ps fast from the mean (own clock report, extracted first routing pass) | R10 |
 | | | 35.5 ps slow, 29.2 ps typical, 25.8 ps fast from the port registers' own mean (own clock report, extracted full route), about 62 ps after the mean of all registers that sign-off counts from | R11 |
 | | | 35.2 ps slow, 25.2 ps fast from the mean of all registers (own clock report on the global route stage, estimated wires) | R12 |
-| | | 36.0 ps slow, 25.2 ps typical, 21.8 ps fast from the mean of all registers (own clock report, extracted full route) | R12 |
+| | | 36.0 ps slow, 25.2 ps typical, 21.8 ps fast from the mean of all registers over 1,120 functional port registers, without the scan chain ends (own clock report, extracted full route) | R12 |
+| | | 60.1 ps from the mean at the slow corner against 47.15 ps, 4 of 1,147 port registers over, the farthest driving `scan_out[10]` (sign-off clocks) | R12 `route_only` |
 | Clock-pin slew | <= 60 ps at the typical corner (sign-off bar) | 132.8 ps, 122 pins over (sign-off clocks) | R7 |
 | | | 128.6 ps, 83 pins over (own report, extracted one-pass layout) | R8 |
 | | | 64.6 ps, 1 pin over (own report, extracted first routing pass) | R10 |
@@ -74,7 +75,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 1.93% on VDD, 2.04% on VSS with the new grid on the R7 placement (OpenROAD static analysis with the sign-off check's powers, not sign-off) | R7 placement |
 | Sign-off at every corner | SIGNOFF PASS | SIGNOFF FAIL in the whole run, 18 checks passed, rtl, structure, routing, ir and clocks failed, size, drc, lvs, slack and electrical open | R7 |
 | | | partial run (`--only`): drc, lvs, placement, grid, parasitics and corners pass, slack and electrical open, no whole run | R11 |
-| | | whole run on `route_only` not ended when recorded: 17 checks pass (drc and lvs among them), slack (hold only), electrical (slew) and size open, 11 checks still running | R13 |
+| | | whole run on `route_only` not ended when recorded: 17 checks pass (drc and lvs among them), slack (hold only), electrical (slew) and size open, 11 checks still running, clocks among them (it failed on port skew in the partial run on R12 `route_only`) | R13 |
 
 ## 2 Status
 
