@@ -31,11 +31,7 @@
       "+test=reset_apb",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=extremes",
-      "+test=drop_bad",
-      "+test=drop_slot",
-      "+test=rate_queue",
-      "+test=rate_holds"
+      "+test=extremes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1539,8 +1539,7 @@ module ciip_eval_tb;
     // Gap profile
     bursty      = 1'b0;
     gap_percent = 10;
-    if (test_name == "workload" || test_name == "drop_bad" || test_name == "drop_slot" ||
-        test_name == "rate_queue" || test_name == "rate_holds")
+    if (test_name == "workload")
       gap_percent = 0;
     if (test_name == "stalls") begin
       gap_percent = 45;
@@ -1560,10 +1559,6 @@ module ciip_eval_tb;
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();
       "extremes":   test_extremes();
-      "drop_bad":   test_case("drop_bad");
-      "drop_slot":  test_case("drop_slot");
-      "rate_queue": test_case("rate_queue");
-      "rate_holds": test_case("rate_holds");
       "stalls": begin
         if (bursty) begin
           test_case("errors");

@@ -448,14 +448,34 @@ class Case:
         self.commit(winner, delay=delay)
         return indices
 
-    def finish(self):
+    def drain(self):
+        """Every stream drained, then ERROR and STATUS read."""
         self.wait_records()
         self.wait_readouts()
         self.op(OP_WAIT_ORG, len(self.org_words))
         self.op(OP_WAIT_MRG, len(self.mrg_beats))
         self.check_error()
         self.check_status()
+
+    def finish(self):
+        self.drain()
         self.op(OP_END)
+
+    def extend(self):
+        """Closing checks of the traffic so far, before a scenario appended to the case."""
+        self.drain()
+
+        # The merge stream stops at the last beat so far from the first cycle, so the earlier traffic runs
+        # exactly as before and the appended scenario releases its own blocks.
+        if any(word >> 56 == OP_MRG_LIMIT for word in self.script):
+            raise CaseError("%s: a case that limits its merge stream cannot be extended" % self.name)
+        self.script.insert(0, (OP_MRG_LIMIT << 56) | len(self.mrg_beats))
+
+    def lambdas_later(self, qps):
+        """Lambda entries that the set-up writes do not hold, written between candidates."""
+        for qp in sorted(set(qps)):
+            if self.ev.lam[qp + 12] != lambda_for(qp):
+                self.write_register(model.ADDR_LAMBDA + 4 * (qp + 12), lambda_for(qp))
 
     # ------------------------------------------------------------------
     # Files
@@ -708,6 +728,10 @@ def case_errors():
     case.ev.records_taken = None
     case.clear_error()
     case.commit(early)
+
+    # Invalid descriptors ahead of their merge blocks
+    case.extend()
+    drop_invalid(case)
     case.finish()
     return case
 
@@ -771,6 +795,10 @@ def case_slots():
     case.op(OP_REC_HOLD, 0)
     case.wait_readouts()
     case.cu(48, 32, 16, 16, qp, 2)
+
+    # Descriptors that find every slot held, ahead of their merge blocks
+    case.extend()
+    drop_no_slot(case)
     case.finish()
     return case
 
@@ -919,6 +947,10 @@ def case_corner():
             block[EDGE_ROW][column] = edge_merge(intra[EDGE_ROW][column], weight, step, block[EDGE_ROW][column])
         indices.append(case.candidate(x, y, w, h, qp, avail=avail, block=block))
     case.commit(case.best(indices), delay=DECISION_CYCLES)
+
+    # Queued candidates of both sizes with the outputs held
+    case.extend()
+    queue_held(case)
     case.finish()
     return case
 
@@ -1133,9 +1165,17 @@ def case_extremes():
 
     # Leaves KIND set for the reset that follows
     case.message((6 << 61) | 2)
+
+    # Queued candidates of both sizes, every output ready
+    case.extend()
+    queue_ready(case)
     case.finish()
     return case
 
+
+# ----------------------------------------------------------------------------
+# Scenarios appended to cases
+# ----------------------------------------------------------------------------
 
 def drop_ahead(case, count, qp, following):
     """8x8 descriptors at (0, 0) that are dropped, offered before any of their merge beats. The merge stream is
@@ -1152,38 +1192,26 @@ def drop_ahead(case, count, qp, following):
     return dropped
 
 
-def case_drop_bad():
+def drop_invalid(case):
     """Invalid descriptors ahead of their merge blocks, 16 and then 17 of them."""
-    case = Case("drop_bad", 909)
     qp = 30
-    case.lambdas([qp])
-    case.op(OP_MRG_LIMIT, 0)
-    case.region(0, 0)
-    case.op(OP_WAIT_ORG, 512)
-
+    case.lambdas_later([qp])
     for count in (16, 17):
         dropped = drop_ahead(case, count, -13, 32)
         if any(case.record(i)[1] != model.ST_BAD_DESC for i in dropped):
-            raise CaseError("drop_bad: a descriptor with qp -13 is not rejected")
+            raise CaseError("%s: a descriptor with qp -13 is not rejected" % case.name)
 
         # Candidate behind the dropped blocks, with its own block
         index = case.candidate(0, 0, 16, 16, qp, avail=0, tag=100)
         if case.record(index)[1] != model.ST_OK:
-            raise CaseError("drop_bad: the candidate behind the dropped blocks is not evaluated")
+            raise CaseError("%s: the candidate behind the dropped blocks is not evaluated" % case.name)
         case.commit(index)
-    case.finish()
-    return case
 
 
-def case_drop_slot():
+def drop_no_slot(case):
     """Descriptors with every slot held, ahead of their merge blocks, 16 and then 17 of them."""
-    case = Case("drop_slot", 910)
     qp = 30
-    case.lambdas([qp])
-    case.op(OP_MRG_LIMIT, 0)
-    case.region(0, 0)
-    case.op(OP_WAIT_ORG, 512)
-
+    case.lambdas_later([qp])
     for count, x in ((16, 0), (17, 32)):
         # Eight candidates evaluated and left uncommitted
         case.op(OP_MRG_LIMIT, len(case.mrg_beats) + model.CAND_SLOTS * 32)
@@ -1191,20 +1219,18 @@ def case_drop_slot():
                 for k in range(model.CAND_SLOTS)]
         case.wait_records()
         if case.ev.slots_in_use != model.CAND_SLOTS:
-            raise CaseError("drop_slot: the held candidates do not take every slot")
+            raise CaseError("%s: the held candidates do not take every slot" % case.name)
 
         dropped = drop_ahead(case, count, qp, 32)
         if any(case.record(i)[1] != model.ST_NO_SLOT for i in dropped):
-            raise CaseError("drop_slot: a descriptor finds a slot")
+            raise CaseError("%s: a descriptor finds a slot" % case.name)
 
         # The commit cancels the other held candidates, so the next descriptor finds a slot
         case.commit(case.best(held))
         index = case.candidate(0, 0, 16, 16, qp, avail=0, tag=100)
         if case.record(index)[1] != model.ST_OK:
-            raise CaseError("drop_slot: the candidate behind the dropped blocks is not evaluated")
+            raise CaseError("%s: the candidate behind the dropped blocks is not evaluated" % case.name)
         case.commit(index)
-    case.finish()
-    return case
 
 
 def queue_group(case, shapes, qp, streaming=False, cost_hold=0, readouts_held=0):
@@ -1251,41 +1277,26 @@ QUEUE_MIXED = [(0, 0, 16, 16), (16, 0, 16, 16), (32, 0, 16, 16), (48, 0, 8, 16),
                (8, 16, 16, 8), (24, 16, 8, 8), (32, 16, 8, 8), (40, 16, 8, 8), (48, 16, 8, 8)]
 
 
-def queue_start(name, seed, qps):
-    """Region loaded, merge stream held, about 600 cycles from the REGION to the first descriptor."""
-    case = Case(name, seed)
-    case.lambdas(qps)
-    case.op(OP_MRG_LIMIT, 0)
-    case.region(0, 0)
-    case.op(OP_WAIT_ORG, 512)
-    case.idle(80)
-    return case
-
-
-def case_rate_queue():
+def queue_ready(case):
     """16x16 candidates followed back to back by smaller ones, every output ready."""
-    case = queue_start("rate_queue", 911, [30, 63])
+    case.lambdas_later([30, 63])
     queue_group(case, QUEUE_FOUR, 30)
     queue_group(case, QUEUE_SUB, 63)
     queue_group(case, QUEUE_SEVEN, 30)
     queue_group(case, QUEUE_SEVEN, 63)
     queue_group(case, QUEUE_TWO, 30)
     queue_group(case, QUEUE_MIXED, 30, streaming=True)
-    case.finish()
-    return case
 
 
-def case_rate_holds():
-    """The queued groups of rate_queue with cost_ready and rec_ready held."""
-    case = queue_start("rate_holds", 912, [30, 63])
+def queue_held(case):
+    """The queued groups with cost_ready and rec_ready held."""
+    case.lambdas_later([30, 63])
     queue_group(case, QUEUE_FOUR, 30, cost_hold=400)
     queue_group(case, QUEUE_SEVEN, 30, cost_hold=300, readouts_held=4)
     queue_group(case, QUEUE_SEVEN, 63, cost_hold=150)
     queue_group(case, QUEUE_TWO, 30, readouts_held=4)
     queue_group(case, QUEUE_MIXED, 30, streaming=True, cost_hold=200, readouts_held=4)
     queue_group(case, QUEUE_MIXED, 63, streaming=True, readouts_held=3)
-    case.finish()
-    return case
 
 
 # ----------------------------------------------------------------------------
@@ -1294,7 +1305,7 @@ def case_rate_holds():
 
 def main():
     cases = [case_workload(), case_sizes(), case_errors(), case_slots(), case_corner(), case_qp(), case_idle(),
-             case_extremes(), case_drop_bad(), case_drop_slot(), case_rate_queue(), case_rate_holds()]
+             case_extremes()]
     for case in cases:
         case.write()
 
