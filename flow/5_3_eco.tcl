@@ -248,9 +248,16 @@ proc named_nets {block message} {
   return $nets
 }
 
+# ECO_ROUTE=held routes the unrouted nets in a second session with every
+# other wire held as special wiring (flow/eco_route.tcl). The default is
+# the router's own incremental route.
+set held_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held"}]
 set full 0
 set retries 0
-if {$changed} {
+if {$changed && $held_route} {
+  source flow/eco_route.tcl
+  eco_route $block [dict keys $touched] $results/5_3_eco_route [ord::thread_count]
+} elseif {$changed} {
   while {[catch {detailed_route {*}$route_args} message]} {
     set named [named_nets $block $message]
     if {$retries < 3 && [dict size $named]} {
@@ -286,7 +293,8 @@ while {[check_antennas -report_file $reports/eco_antennas.log] && $round < $ante
 
 if {![design_is_routed]} { utl::error FLW 93 "unrouted nets remain after the ECO" }
 
-set markers [expr {$changed ? [detailed_route_num_drvs] : 0}]
+# The held route stops on any marker, and its count lives in its session.
+set markers [expr {$changed && !$held_route ? [detailed_route_num_drvs] : 0}]
 set summary [open $reports/backend_timing.txt a]
 puts $summary [format "%-24s scan skew buffers %d, hold cells %d, cells changed %d, nearby nets %d, router markers %d, retries %d, full route %d, antenna rounds %d" \
   "5_3_eco" $scan_buffers $inserted $changed $neighbours $markers $retries $full $round]

@@ -64,6 +64,7 @@ $(eval $(call backend_stage,5_2_route,5_1_grt,5_2_route))
 $(eval $(call backend_stage,5_3_eco,5_2_route,5_3_eco))
 $(eval $(call backend_stage,6_1_final,5_3_eco,6_final))
 $(RESULTS_DIR)/5_3_eco.odb $(RESULTS_DIR)/6_final.odb: $(call stamp,flow/extract.tcl)
+$(RESULTS_DIR)/5_3_eco.odb: $(call stamp,flow/eco_route.tcl)
 
 scan:  $(RESULTS_DIR)/4_1_scan.odb
 cts:   $(RESULTS_DIR)/4_3_cts_repair.odb
