@@ -1,0 +1,174 @@
+=====================================================
+Fourteenth Pass, New Layout After RTL and Outline Fixes
+=====================================================
+
+1 Run
+=====
+
+Run R14 takes the RTL of commit 73d5710 through the whole flow from an
+empty build folder, with the flow and floorplan of commit 29522b7. It is
+the first run with the 2:1 die. The stages up to the global route ran at
+ten threads and the route stage at twelve.
+
+2 Changes against run R12
+=========================
+
+The following table gives each change that this run carries, with the
+test that shows it. Each test fails on commit a57fdf0 and passes on the
+commit named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Change
+     - Cause
+     - Test
+   * - A DESC waits while its merge-ring block still has a drop pending from the previous lap (``ciip_seq``, ``ciip_west``, commit 73d5710)
+     - The 17th dropped descriptor ahead of the merge stream overwrote the pending drop of the first, whose block was then kept and never claimed, so the merge writes stopped
+     - bench ``test=errors`` and ``test=slots`` (second parts, 16 and 17 descriptors with BAD_DESC and NO_SLOT); on a57fdf0 the assertion ``second drop pending on one merge block`` fails, and without it the merge stream hangs
+   * - Queue-overflow assertions of ``ciip_recon`` and ``ciip_mem`` allow a push into a full queue in the cycle of a pop (commit 73d5710)
+     - The rate queue's assertion fired on a legal push that met a pop, which the FIFO accepts
+     - bench ``test=corner`` and ``test=extremes`` (second parts, 16x16 candidates followed by four and seven 8x8 ones); on a57fdf0 the assertion ``rate queue overflow`` fails
+   * - The APB bridge sees the core reset through two plain ``pclk`` flops (``u_core_rst_sync``) after its ``pclk`` reset synchronizer (commit 73d5710)
+     - 35 bridge flops used the asynchronously cleared synchronizer output as a synchronous select
+     - ``scripts/reset_data`` fails on a57fdf0 at ``u_apb.req``, ``pready_q``, ``pslverr`` and ``prdata`` (35 bits) and passes on 73d5710
+   * - The die is 2:1, 410.40 x 205.20 um, with the core unchanged (commit 29522b7)
+     - The die was 406.08 x 205.20 um (1.979:1), and the floorplan check judged the core only
+     - the floorplan check's ``outline`` item, section 3
+   * - The port balance at the tree and useful-skew stages counts the scan chain ends with the other port registers, and the own clock report judges the same set (commit 29522b7)
+     - Sign-off counted 1,147 port registers on ``clk`` and the flow 1,120, and four chain ends lay up to 60.1 ps ahead of the mean on run R12 ``route_only``
+     - the tree stage's own count and the clock report, section 5
+
+The bench keeps its 12 runs, the specification's limit, and passes all of
+them on commit 52ccee1 with line coverage of 99.79% and branch coverage of
+99.42% (``signoff run --only lock,design,bench,coverage,mutants``). The
+mutants check passes with the same four survivors as before, listed in
+the testbench cases' description.
+
+3 Floorplan
+===========
+
+The floorplan stage reports the following figures.
+
+.. code-block:: text
+
+   synthesized cells               23605.7 um2
+   scan twins, added                2115.7 um2
+   flip-flops                        29022
+   driven macro inputs                2069
+   hold room                         754.2 um2
+   macros                          15188.4 um2
+   core needed at 52%              80123.2 um2
+   core                             401.76 x 200.88 um
+   die                              410.40 x 205.20 um
+
+The floorplan check passes all of its items on the global placement,
+with the outline at ``die 410.40 x 205.20 um, width less twice height
+0.000 um``. On a copy of the same database with the die set back to
+406.08 x 205.20 um it fails with ``FAIL outline die 406.08 x 205.20 um,
+width less twice height -4.320 um``.
+
+4 Timing by stage
+=================
+
+The following table gives the flow's own timing report at each stage, in
+ps, at the slow corner for setup and at both corners for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+   * - Scan stitching (ideal clocks)
+     - -19.8
+     - +25.5 slow, -14.5 fast
+   * - Tree, before repair
+     - -228.7
+     - -168.0 slow, -116.0 fast
+   * - Post-tree repair
+     - -23.8
+     - -58.2 slow, -54.8 fast
+   * - Global route, before repair
+     - -45.7
+     - -56.1 slow, -61.1 fast
+   * - Global route, after useful skew
+     - -28.4
+     - -56.1 slow, -61.1 fast
+   * - Global route, repaired
+     - +4.7
+     - +3.5 slow, +1.1 fast
+
+The global route ends with no overflow. M2 is the fullest layer at 46.5%
+of its resource.
+
+5 Port registers
+================
+
+The tree stage now balances 1,148 port registers on ``clk``, the chain
+ends among them. Its balance reported the following, by its own
+estimate at the slow corner.
+
+.. code-block:: text
+
+   [INFO FLW-0042] 158 delay buffers put ahead of early port-register leaves
+   [INFO FLW-0045] round 1, 1148 port registers on clk, mean of all registers 606.6 ps,
+                   min 586.4, max 657.2, 1 over 47.15 ps, 1 behind, 0 leaves early
+
+The useful-skew stage after the global route found no early register and
+the same one register behind the mean (676.8 against 622.2 ps). The own
+clock report on the global route database, with wires estimated from the
+placement, gives the following lines.
+
+.. code-block:: text
+
+   port registers on clk against the mean of all 28940 registers (608.5 ps):
+     farthest +54.9 ps at u_seq.rec_sent[0]$_SDFFE_PP0P_, 10 over 47.15 ps    (slow)
+   port registers on clk against the mean of all 28940 registers (356.8 ps):
+     farthest +38.6 ps at u_inv.u_row.order[288]$_DFFE_PP_, 0 over 47.15 ps   (fast)
+
+Every register over the bar at this stage lies behind the mean. The
+balance delays early branches only, so a late one stays late. The figure
+that counts is sign-off's on the extracted route.
+
+6 Route of the ECO edits around held wiring
+===========================================
+
+Run R13's incremental route cost a full routing pass for each of its
+passes, because the router takes every routed wire for its own. The ECO
+stage can now route the unrouted nets in a second session in which every
+other net's wiring is held as special wiring (``ECO_ROUTE=held``,
+``flow/eco_route.tcl``), and splice the new wiring back. It was tried on
+two blocks of the flow's own kit set-up, not on this block. The following
+table gives the trials against the incremental route of the same edits,
+at four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Held route
+     - Incremental route
+   * - gcd, 20 new cells, 133 nets routed (s)
+     - 25
+     - 43
+   * - gcd, held nets changed
+     - 0 of 318
+     - 5
+   * - 18,001-cell block, 20 new cells, 155 nets routed (s)
+     - 209
+     - 320
+   * - 18,001-cell block, held nets changed
+     - 0 of 21,426
+     - 4
+   * - Router markers after the route
+     - 0 on both
+     - 0 on both
+
+Most of each pass is the router's own cost for every window of the die,
+not the held wires, so on this block the held route can be expected to
+save about a third of each pass, not to make the ECO small. Every error
+of the procedure (FLW 101 to 113) was seen to stop it on a bad input.

@@ -97,7 +97,7 @@ west and 2.16 um north and south (specification, section 6).
 
 Closed: the specification (`doc/`), the bit-exact reference model, the full
 RTL at four lanes, the self-checking testbench (twelve runs, all passing,
-with coverage of 99.6% of lines and 99.3% of branches and mutants caught as
+with coverage of 99.8% of lines and 99.4% of branches on commit 52ccee1 and mutants caught as
 sign-off requires), the constraints of both modes, synthesis, the project's
 own stages from floorplan to GDS and the hand-off views, the own checks of
 the back end (all passing on runs R7 and R11), the bus plan (`doc/bus_plan.rst`)
