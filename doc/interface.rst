@@ -249,9 +249,10 @@ candidate's w h / 8 reconstructed beats in raster order with the packing of the 
 ``rec_last`` marks its last beat. ``rec_ready`` never depends on ``cmd_ready``.
 
 A read-out runs at two beats in five cycles at most. It reaches that rate while ``rec_ready`` is
-high and no candidate is running, so a 16x16 read-out then takes 80 cycles. Running candidates take
-up to three of every four cycles of each reconstruction macro ahead of the read-out, and its rate can
-then fall to one beat in four cycles (128 cycles for 16x16).
+high and no candidate is running, so a 16x16 read-out then takes 80 cycles. Running candidates have
+priority at the reconstruction macros, and the read-out then gets at least one beat in 16 cycles. In
+the testbench's runs it never fell below one beat in four cycles (122 cycles for a 16x16 read-out in
+``test=extremes``).
 
 4.5 Motion-estimation bus
 -------------------------
