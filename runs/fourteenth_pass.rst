@@ -141,7 +141,8 @@ passes, because the router takes every routed wire for its own. The ECO
 stage can now route the unrouted nets in a second session in which every
 other net's wiring is held as special wiring (``ECO_ROUTE=held``,
 ``flow/eco_route.tcl``), and splice the new wiring back. It was tried on
-two blocks of the flow's own kit set-up, not on this block. The following
+the flow's gcd design for the kit and on an 18,001-cell block synthesized
+for the trial, not on this block. The following
 table gives the trials against the incremental route of the same edits,
 at four threads.
 
