@@ -4,8 +4,8 @@ ciip_eval Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
-with placement-estimated wires and ideal clocks, except in runs C1, R1 to R13 and E1, which have a built tree and, in R1, R2,
-R3, R5, R12 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
+with placement-estimated wires and ideal clocks, except in runs C1, R1 to R14 and E1, which have a built tree and, in R1, R2,
+R3, R5, R12, R14 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
 the extracted layout at both corners, runs R9 and R10 on the extracted
 first routing pass before the ECO, runs R11 to R13 on the extracted full route, and run R6 after the tree with
 estimated wires. Area is the placed standard-cell and macro area.
@@ -194,6 +194,16 @@ estimated wires. Area is the placed standard-cell and macro area.
      - 0 from the route, sign-off drc passes
      - 44,975
      - Thirteenth Pass, ECO on the Routed Database
+   * - R14
+     - 73d5710
+     - global route and repair of the 2:1 die, full route started
+     - +5
+     - 0
+     - +1 (fast)
+     - 0
+     - not recorded
+     - not recorded
+     - Fourteenth Pass, New Layout After RTL and Outline Fixes
    * - S1 to S4
      - f6cd0c6
      - synthesis, rtl check only

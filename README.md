@@ -32,6 +32,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | WNS +1.6 ps, TNS 0 on the extracted full route (final stage report, not sign-off) | R11 |
 | | | WNS +4.9 ps, TNS 0 after the tree, global route and repair, port registers at the mean of all registers | R12 |
 | | | WNS +10.8 ps, TNS 0 on the extracted full route without the ECO edits (final stage report, not sign-off) | R12 |
+| | | WNS +4.7 ps, TNS 0 after the tree, global route and repair, on the 2:1 die with the RTL of commit 73d5710 | R14 |
 | | | internal paths met at +30.4 ps, output setup -15.1 ps at `cost_data[49]` on 16 of 298 endpoints (sign-off slack, partial run) | R11 |
 | Hold | >= 0 at every corner | +5.4 ps slow, +4.7 ps fast after global route and repair | R7 |
 | | | -7.1 ps slow, -13.8 ps typical, -20.4 ps fast on the extracted layout (sign-off slack) | R7 |
@@ -40,6 +41,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | +2.4 ps slow, -1.6 ps fast at one endpoint on the extracted full route (final stage report, not sign-off) | R11 |
 | | | -14.3 ps slow, -14.5 ps fast on the extracted full route, before the ECO edits (366 hold delay cells placed, their route stopped; final stage report, not sign-off) | R12 |
 | | | 367 hold delay cells placed on the same route, their incremental route stopped in its second pass (6,456 markers after the first) | R13 |
+| | | +3.5 ps slow, +1.1 ps fast after global route and repair | R14 |
 | | | internal paths met, input hold -16.1 ps slow (63 endpoints), -11.2 ps typical, -11.0 ps fast at port registers of the north motion-estimation slice and the east stage (sign-off slack, partial run) | R11 |
 | Port registers on `clk` | within 5% of the period of their mean arrival (sign-off bar) | 60.6 ps from the mean at the slow corner against 47.15 ps (sign-off clocks) | R7 |
 | | | 52.0 ps from the mean at the slow corner, 26.1 ps at the fast corner (own clock report, extracted) | R8 |
@@ -48,6 +50,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 35.2 ps slow, 25.2 ps fast from the mean of all registers (own clock report on the global route stage, estimated wires) | R12 |
 | | | 36.0 ps slow, 25.2 ps typical, 21.8 ps fast from the mean of all registers over 1,120 functional port registers, without the scan chain ends (own clock report, extracted full route) | R12 |
 | | | 60.1 ps from the mean at the slow corner against 47.15 ps, 4 of 1,147 port registers over, the farthest driving `scan_out[10]` (sign-off clocks) | R12 `route_only` |
+| | | 54.9 ps behind the mean at the slow corner, 10 of 1,148 port registers over, all behind it, and 38.6 ps at the fast corner (own clock report on the global route stage, wires estimated from the placement) | R14 |
 | Clock-pin slew | <= 60 ps at the typical corner (sign-off bar) | 132.8 ps, 122 pins over (sign-off clocks) | R7 |
 | | | 128.6 ps, 83 pins over (own report, extracted one-pass layout) | R8 |
 | | | 64.6 ps, 1 pin over (own report, extracted first routing pass) | R10 |
@@ -62,6 +65,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | SLVT share | <= 32% of cells | 12.0% of the routed netlist's cells | R11, R13 |
 | Signal layers | M1 to M7, M8 and M9 for power | signals M2 to M7, grid M1, M2, M5, M6, M8, M9, pins on M9 | R7 |
 | Global route overflow | 0 | 0 | R7 |
+| | | 0 on the 2:1 die | R14 |
 | Detailed route | no marker | 45,476 markers after the router's one pass, saved, filled and streamed to GDS | R7 |
 | | | 44,696 after the first pass, 32,672 at 30% of the second when stopped; the saved one-pass route went to GDS | R8 |
 | | | 0 after the full route of the ECO stage, in eight passes (no GDS, machine shut down in the final stage) | R9 |
