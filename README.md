@@ -284,4 +284,6 @@ an empty build folder with the flow of commit 4a8a7fd, read from the stage
 reports and the project's clock report on the tree and global route
 stages, and on the extracted full route of the variant `route_only`
 (flow of commit 3cb0d11, ECO edits left out), with sign-off's lvs on its
-GDS.
+GDS. Figures marked R14 come from a rebuild of the RTL of commit 73d5710
+from an empty build folder with the flow and floorplan of commit 29522b7,
+read from the stage reports and the project's clock report.
