@@ -173,3 +173,65 @@ Most of each pass is the router's own cost for every window of the die,
 not the held wires, so on this block the held route can be expected to
 save about a third of each pass, not to make the ECO small. Every error
 of the procedure (FLW 101 to 113) was seen to stop it on a bad input.
+
+7 Full route
+============
+
+The route stage ran the whole route at twelve threads from the global
+route database, and it converged to no markers in eight passes (0 to 7).
+The following table gives its passes by the router's own count and
+elapsed time, against the same passes of run R12 on the earlier machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Pass
+     - R14 markers
+     - R14 time (min)
+     - R12 markers
+     - R12 time (min)
+   * - 0
+     - 44,892
+     - 38.5
+     - 44,965
+     - 81.2
+   * - 1
+     - 5,347
+     - 52.6
+     - 5,311
+     - 88.1
+   * - 2
+     - 3,237
+     - 26.8
+     - 3,060
+     - 46.8
+   * - 3
+     - 45
+     - 12.6
+     - 81
+     - 32.4
+   * - 4
+     - 7
+     - 1.9
+     - 5
+     - 5.0
+   * - 5
+     - 5
+     - 0.3
+     - 5
+     - 0.4
+   * - 6
+     - 5
+     - 0.3
+     - 0
+     - 4.9
+   * - 7
+     - 0
+     - 4.7
+     - not run
+     - not run
+
+The router's elapsed time was 137.9 minutes, with memory at 47.8 GB at
+its peak and up to 16 GB of swap from its second pass on. The antenna
+check after the route found no pin to repair.
