@@ -235,3 +235,70 @@ elapsed time, against the same passes of run R12 on the earlier machine.
 The router's elapsed time was 137.9 minutes, with memory at 47.8 GB at
 its peak and up to 16 GB of swap from its second pass on. The antenna
 check after the route found no pin to repair.
+
+8 ECO with the held route
+=========================
+
+The extraction of the full route gives the following timing in the ECO
+stage's own report, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - Slow
+     - +8.6
+     - 0
+     - -12.1
+     - -143.4
+   * - Fast
+     - +224.9
+     - 0
+     - -14.5
+     - -183.7
+
+The ECO stage ran at six threads with ``ECO_ROUTE=held``. It found no
+scan port register more than 25 ps ahead of the mean of all registers
+(``FLW-0091 32 scan port registers, mean of all registers 558.4 ps, 0
+delay buffers``), so its scan section made no edit. Its slew repair found
+14 slew misses, inserted 15 buffers and resized 1 cell, and its hold
+rounds found 233, 15, 5 and 1 endpoints under the margin of 5 ps and
+inserted 250 delay cells, 4 endpoint rounds refused for setup. 266 cells
+were new, resized or moved, and their nets and 781 nets of nearby cells
+lost their wires. The held route freed 1,457 pins of 574 cells and routed
+1,314 more nets whose wires lay over them, 2,587 nets in all, around
+199,603 held nets. The following table gives its passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Pass
+     - Markers after the pass
+     - Time (min)
+   * - Pin access and guides
+     - not counted
+     - 7.4
+   * - 0
+     - 2,946
+     - 13.0
+   * - 1
+     - 227
+     - 13.7
+   * - 2
+     - 103
+     - 0.7
+   * - 3 to 6
+     - 11, 1, 1, 0
+     - 0.7
+
+The router took 28.2 minutes in all with 39.6 GB at its peak, and ended
+with no marker. The whole ECO stage took 44 minutes, against 104 minutes
+for the first pass alone of run R13's incremental route on the earlier
+machine. The procedure's own check found every held wire unchanged, and
+the antenna check found no violation.
