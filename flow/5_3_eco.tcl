@@ -55,43 +55,6 @@ proc pin_setup_slack {pin} {
 # The global route follows the edits and guides the new nets.
 global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# Scan port registers
-# ----------------------------------------------------------------------------
-
-# Sign-off counts the registers at scan_in and scan_out among the port
-# registers, and holds them within 47.15 ps of the mean of all registers.
-# The tree stages balance only the functional ports. On run R12 route_only
-# four chain ends lay up to 60.1 ps ahead of the mean at the slow corner.
-# Each one more than 25 ps ahead gets a BUFx4 at its clock pin for about
-# each 30 ps, up to three.
-source flow/port_balance.tcl
-lassign [clock_arrivals] mean latencies
-set scan_pins {}
-foreach port [get_ports {scan_in* scan_out*}] {
-  if {[get_property $port direction] eq "input"} {
-    set found [get_fanout -from $port -flat -endpoints_only -trace_arcs enabled]
-  } else {
-    set found [get_fanin -to $port -flat -startpoints_only -trace_arcs enabled]
-  }
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects [get_pins -quiet $found]]] {
-    if {[get_property $pin is_register_clock]} { dict set scan_pins [get_full_name $pin] 1 }
-  }
-}
-set scan_buffers 0
-foreach name [dict keys $scan_pins] {
-  if {![dict exists $latencies $name]} continue
-  set short [expr {$mean - [dict get $latencies $name]}]
-  if {$short <= 25.0} continue
-  set count [expr {max(1, min(3, round($short / 30.0)))}]
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] \
-      -buffer_name eco_scan_skew_$scan_buffers -net_name eco_scan_skew_net_$scan_buffers
-    incr scan_buffers
-  }
-}
-utl::info FLW 91 [format "%d scan port registers, mean of all registers %.1f ps, %d delay buffers" \
-  [dict size $scan_pins] $mean $scan_buffers]
 
 # Slew and capacitance on the extracted wires. In run R8 the extracted
 # one-pass layout had 11 slew misses up to 364.5 ps that the global route's
@@ -248,10 +211,11 @@ proc named_nets {block message} {
   return $nets
 }
 
-# ECO_ROUTE=held routes the unrouted nets in a second session with every
-# other wire held as special wiring (flow/eco_route.tcl). The default is
-# the router's own incremental route.
-set held_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held"}]
+# The unrouted nets are routed in a second session with every other wire
+# held as special wiring (flow/eco_route.tcl), since the router's own
+# incremental route costs a whole pass of the block for each of its
+# passes. ECO_ROUTE=incremental selects that route instead.
+set held_route [expr {!([info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental")}]
 set full 0
 set retries 0
 if {$changed && $held_route} {
@@ -296,8 +260,8 @@ if {![design_is_routed]} { utl::error FLW 93 "unrouted nets remain after the ECO
 # The held route stops on any marker, and its count lives in its session.
 set markers [expr {$changed && !$held_route ? [detailed_route_num_drvs] : 0}]
 set summary [open $reports/backend_timing.txt a]
-puts $summary [format "%-24s scan skew buffers %d, hold cells %d, cells changed %d, nearby nets %d, router markers %d, retries %d, full route %d, antenna rounds %d" \
-  "5_3_eco" $scan_buffers $inserted $changed $neighbours $markers $retries $full $round]
+puts $summary [format "%-24s hold cells %d, cells changed %d, nearby nets %d, router markers %d, retries %d, full route %d, antenna rounds %d" \
+  "5_3_eco" $inserted $changed $neighbours $markers $retries $full $round]
 close $summary
 
 save_stage 5_3_eco
