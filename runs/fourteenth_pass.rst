@@ -302,3 +302,68 @@ with no marker. The whole ECO stage took 44 minutes, against 104 minutes
 for the first pass alone of run R13's incremental route on the earlier
 machine. The procedure's own check found every held wire unchanged, and
 the antenna check found no violation.
+
+9 Final stage and sign-off figures
+==================================
+
+The variant ``route_only`` takes the full route through the ECO stage
+without edits (``ECO_EDITS=0``) and the final stage, and the base takes
+it through the ECO edits of section 8. The final stage's own report on
+the extracted layout gives the following timing, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Layout
+     - Setup WNS slow
+     - Setup TNS slow
+     - Hold WNS slow
+     - Hold WNS fast
+   * - ``route_only``
+     - +8.6
+     - 0
+     - -12.1
+     - -14.5
+   * - base, with the ECO edits
+     - -2.6
+     - -2.6
+     - +1.0
+     - -7.2
+
+Sign-off's clocks, slack, electrical and goals checks ran on
+``route_only`` (``signoff run --only clocks,slack,electrical,goals -D
+variant=route_only -j 3``). Slack and electrical ended open on their
+pending rows and clocks on its own. The following lines are from its
+report.
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.012102 ns, u_inv.u_col.work[919]$_DFFE_PP_/QN to u_quant.dq_blk[6]$_DFF_P_/SI;
+        34 of 58545 endpoints miss
+   fail hold/func/FF: -0.014477 ns, u_nbr.u_planar.p1_sum_q[45]$_DFFE_PP_/QN to
+        u_west.u_org_port.store[0][79]$_DFFE_PP_/SI; 45 of 58545 endpoints miss
+   fail slew/func/SS: 10 pins over; worst u_me_north.slice.entry[0][28]$_DFFE_PP_/D 0.3586 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.05865 ns (at most 0.04715), u_seq.rec_sent[0]$_SDFFE_PP0P_/CLK at 0.6171,
+        mean 0.5584; 7 of 1148 port registers over
+
+Setup is met at every corner on ``route_only`` (+8.6 ps). The goals check
+found none of its figures in a partial run, which measures no die size or
+bench figure, so it ended with an error and judges nothing here.
+
+Sign-off now counts the same 1,148 port registers that the tree stage
+balances, and no chain end is ahead of the bar. Seven registers lie
+behind it, the latest ``u_seq.rec_sent[0]`` at 58.7 ps after the mean of
+all registers at the slow corner. The balance delays early branches only,
+so the port skew bar is missed by 11.5 ps on late registers. The own
+clock report on the base's extracted layout, over the same set, gives the
+following lines.
+
+.. code-block:: text
+
+   slow     farthest +64.0 ps at u_seq.rec_sent[0]$_SDFFE_PP0P_, 9 over 47.15 ps
+   typical  farthest +52.4 ps at u_regs.lambda[36][5]$_DFFE_PP_, 2 over 47.15 ps
+   fast     farthest +47.4 ps at u_regs.lambda[36][5]$_DFFE_PP_, 2 over 47.15 ps
+
+The largest clock-pin slew is 45.0 ps at the typical corner, with no pin
+over 60 ps.

@@ -214,6 +214,16 @@ own reports only.
    much as a pass of the whole route on this block, so the edits are not
    in the GDS, and the hold misses (-15.3 ps slow, -8.5 ps typical,
    -14.5 ps fast) and 11 slew misses of sign-off stand.
+11. Run R14 (record Fourteenth Pass, New Layout After RTL and Outline
+   Fixes) takes the RTL of commit 73d5710 and the 2:1 die from an empty
+   build folder to the final stage on this machine. The flow reached the
+   route in 76 minutes, and the whole route converged to no markers in
+   eight passes (138 minutes at twelve threads). The ECO stage now routes
+   its edits in a second session around the held wiring of every other
+   net (`flow/eco_route.tcl`), which put 250 hold delay cells and 15 slew
+   buffers into R14's full route with no marker in 28 minutes of routing.
+   The sign-off figures of this run are in section 1, and a whole
+   sign-off run has not been made on it.
 
 The design is not signed off.
 
