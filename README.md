@@ -7,13 +7,13 @@ prediction, transforms, quantizes and reconstructs the residual, and reports
 the exact SSD and a lambda-weighted rate estimate. It is one flat ASAP7 block
 at 1.06 GHz with 17 SRAM macros and a four-lane datapath.
 
-![Routed layout](runs/pictures/routed_r12.png)
+![Routed layout](runs/pictures/routed_r14.png)
 
-The picture shows the routed and filled layout of run R12, after the route
-stage's full detailed route, streamed to GDS without the ECO edits
-(signal wires M2 to M7 by layer). Run R11's routed layout is in
-`runs/pictures/routed.png` and the placed layout of run P4 in
-`runs/pictures/placed.png`.
+The picture shows the routed and filled layout of run R14 on the 2:1 die,
+after the full route and the ECO stage's hold and slew edits, streamed to
+GDS (signal wires M2 to M7 by layer, drawn by `scripts/gds_picture.py`).
+Run R12's routed layout is in `runs/pictures/routed_r12.png` and the
+placed layout of run P4 in `runs/pictures/placed.png`.
 
 ## 1 Targets and results
 
