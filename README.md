@@ -33,6 +33,8 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | WNS +4.9 ps, TNS 0 after the tree, global route and repair, port registers at the mean of all registers | R12 |
 | | | WNS +10.8 ps, TNS 0 on the extracted full route without the ECO edits (final stage report, not sign-off) | R12 |
 | | | WNS +4.7 ps, TNS 0 after the tree, global route and repair, on the 2:1 die with the RTL of commit 73d5710 | R14 |
+| | | setup met at every corner, WNS +8.6 ps at the slow corner, on the extracted full route without the ECO edits (sign-off slack) | R14 `route_only` |
+| | | WNS -2.6 ps, TNS -2.6 ps on the extracted route with the ECO edits (final stage report, not sign-off) | R14 |
 | | | internal paths met at +30.4 ps, output setup -15.1 ps at `cost_data[49]` on 16 of 298 endpoints (sign-off slack, partial run) | R11 |
 | Hold | >= 0 at every corner | +5.4 ps slow, +4.7 ps fast after global route and repair | R7 |
 | | | -7.1 ps slow, -13.8 ps typical, -20.4 ps fast on the extracted layout (sign-off slack) | R7 |
@@ -42,6 +44,8 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | -14.3 ps slow, -14.5 ps fast on the extracted full route, before the ECO edits (366 hold delay cells placed, their route stopped; final stage report, not sign-off) | R12 |
 | | | 367 hold delay cells placed on the same route, their incremental route stopped in its second pass (6,456 markers after the first) | R13 |
 | | | +3.5 ps slow, +1.1 ps fast after global route and repair | R14 |
+| | | -12.1 ps slow (34 endpoints), -11.1 ps typical (23), -14.5 ps fast (45) without the ECO edits (sign-off slack) | R14 `route_only` |
+| | | +1.0 ps slow, -7.2 ps fast with the ECO stage's 250 hold delay cells routed (final stage report, not sign-off) | R14 |
 | | | internal paths met, input hold -16.1 ps slow (63 endpoints), -11.2 ps typical, -11.0 ps fast at port registers of the north motion-estimation slice and the east stage (sign-off slack, partial run) | R11 |
 | Port registers on `clk` | within 5% of the period of their mean arrival (sign-off bar) | 60.6 ps from the mean at the slow corner against 47.15 ps (sign-off clocks) | R7 |
 | | | 52.0 ps from the mean at the slow corner, 26.1 ps at the fast corner (own clock report, extracted) | R8 |
@@ -51,12 +55,14 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 36.0 ps slow, 25.2 ps typical, 21.8 ps fast from the mean of all registers over 1,120 functional port registers, without the scan chain ends (own clock report, extracted full route) | R12 |
 | | | 60.1 ps from the mean at the slow corner against 47.15 ps, 4 of 1,147 port registers over, the farthest driving `scan_out[10]` (sign-off clocks) | R12 `route_only` |
 | | | 54.9 ps behind the mean at the slow corner, 10 of 1,148 port registers over, all behind it, and 38.6 ps at the fast corner (own clock report on the global route stage, wires estimated from the placement) | R14 |
+| | | 58.7 ps behind the mean at the slow corner against 47.15 ps, 7 of 1,148 port registers over, all behind it, the farthest `u_seq.rec_sent[0]`, and no chain end ahead of the bar (sign-off clocks) | R14 `route_only` |
 | Clock-pin slew | <= 60 ps at the typical corner (sign-off bar) | 132.8 ps, 122 pins over (sign-off clocks) | R7 |
 | | | 128.6 ps, 83 pins over (own report, extracted one-pass layout) | R8 |
 | | | 64.6 ps, 1 pin over (own report, extracted first routing pass) | R10 |
 | | | 65.2 ps, 1 pin over (own report, extracted full route) | R11 |
 | | | 36.4 ps at the fast corner, 17 SRAM clock pins over 60 ps at the slow corner, typical not read (own report on the global route stage, estimated wires) | R12 |
 | | | 43.7 ps, no pin over (own report, extracted full route) | R12 |
+| | | 45.0 ps, no pin over (own report, extracted route with the ECO edits); sign-off clocks passes its slew items | R14 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
 | Candidate latency | <= 250 cycles | 242 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
@@ -72,6 +78,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 0 after the full route of the ECO stage, in seven passes, filled and streamed to GDS | R11 |
 | | | 0 after the route stage's full route, in seven passes (259 minutes), filled and streamed to GDS without the ECO edits | R12 |
 | | | sign-off drc passes (173 of 861 windows) and lvs passes on the same route, with the router's patches kept | R13 |
+| | | 0 after the route stage's full route, in eight passes (138 minutes), and 0 after the ECO stage's route of 2,587 nets around the held wiring (28 minutes) | R14 |
 | Scan chains | 16 | 15 of 1,929 or 1,930 flip-flops on clk, one of 82 on pclk, each shifting in exactly its length | R7 |
 | Idle power ratio | <= 15% | 1.7% (2.84 mW idle, 162.3 mW workload) with the slow-corner parasitics | R7 |
 | | | 2.0% (3.23 mW idle, 163.3 mW workload) with the slow-corner parasitics | R11 |
@@ -80,6 +87,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Sign-off at every corner | SIGNOFF PASS | SIGNOFF FAIL in the whole run, 18 checks passed, rtl, structure, routing, ir and clocks failed, size, drc, lvs, slack and electrical open | R7 |
 | | | partial run (`--only`): drc, lvs, placement, grid, parasitics and corners pass, slack and electrical open, no whole run | R11 |
 | | | whole run on `route_only` not ended when recorded: 17 checks pass (drc and lvs among them), slack (hold only), electrical (slew) and size open, 11 checks still running, clocks among them (it failed on port skew in the partial run on R12 `route_only`) | R13 |
+| | | partial run (`--only`) on `route_only`: clocks fails on port skew, slack (hold only) and electrical (slew) open; no whole run on this layout | R14 |
 
 ## 2 Status
 
