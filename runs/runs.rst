@@ -7,7 +7,7 @@ its record. Timing is at the slow corner (setup) and the fast corner (hold)
 with placement-estimated wires and ideal clocks, except in runs C1, R1 to R14 and E1, which have a built tree and, in R1, R2,
 R3, R5, R12, R14 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
 the extracted layout at both corners, runs R9 and R10 on the extracted
-first routing pass before the ECO, runs R11 to R13 on the extracted full route, and run R6 after the tree with
+first routing pass before the ECO, runs R11 to R14 on the extracted full route, and run R6 after the tree with
 estimated wires. Area is the placed standard-cell and macro area.
 
 .. list-table::
@@ -196,13 +196,13 @@ estimated wires. Area is the placed standard-cell and macro area.
      - Thirteenth Pass, ECO on the Routed Database
    * - R14
      - 73d5710
-     - global route and repair of the 2:1 die, full route started
-     - +5
+     - full route, ECO edits routed around the held wiring, final stage and GDS of the 2:1 die; sign-off clocks, slack and electrical on the variant route_only
+     - -3
+     - -3
+     - -7 (fast)
      - 0
-     - +1 (fast)
-     - 0
-     - not recorded
-     - not recorded
+     - 0 from the route and the ECO route
+     - 45,075
      - Fourteenth Pass, New Layout After RTL and Outline Fixes
    * - S1 to S4
      - f6cd0c6
