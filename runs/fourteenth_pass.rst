@@ -367,3 +367,63 @@ following lines.
 
 The largest clock-pin slew is 45.0 ps at the typical corner, with no pin
 over 60 ps.
+
+10 Stage times
+==============
+
+The following table gives each stage's elapsed time on this machine,
+from the write times of the stage databases and the router's own times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Stages
+     - Threads
+     - Elapsed (min)
+   * - Synthesis
+     - 8
+     - 7
+   * - Floorplan to detailed placement
+     - 10
+     - 15
+   * - Scan stitching
+     - 10
+     - 3
+   * - Tree
+     - 10
+     - 7
+   * - Post-tree repair
+     - 10
+     - 13
+   * - Global route and repair
+     - 10
+     - 30
+   * - Route
+     - 12
+     - 144
+   * - ECO with the held route
+     - 6
+     - 44
+   * - Final stage
+     - 8
+     - 12
+
+The flow from an empty build folder reached the final stage in about
+4 hours 40 minutes, so on this machine a rebuild and a whole sign-off run
+of about two and a half hours fit one working day of eight hours, with
+little to spare.
+
+11 Not run and open
+===================
+
+No whole sign-off run was made on this layout, so drc, lvs, routing, ir,
+crossings, equiv, rtl and the other checks have not judged it, and the
+goals check, which needs the figures of a whole run, judged nothing. The
+hand-off views, the own checks of the back end and the bus plan were not
+run on it. The hold misses of ``route_only`` are left to the ECO stage,
+whose extracted result still misses hold by 7.2 ps at the fast corner and
+setup by 2.6 ps at one endpoint at the slow corner. The ECO's hold margin
+is 5 ps against its own estimate, which the extraction of the edited
+layout does not hold. The port skew bar is missed on late port registers
+(section 9), for which the flow has no repair yet.
