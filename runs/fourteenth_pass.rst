@@ -401,7 +401,7 @@ from the write times of the stage databases and the router's own times.
      - 30
    * - Route
      - 12
-     - 146
+     - 145
    * - ECO with the held route
      - 6
      - 44
