@@ -35,6 +35,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | WNS +4.7 ps, TNS 0 after the tree, global route and repair, on the 2:1 die with the RTL of commit 73d5710 | R14 |
 | | | setup met at every corner, WNS +8.6 ps at the slow corner, on the extracted full route without the ECO edits (sign-off slack) | R14 `route_only` |
 | | | WNS -2.6 ps, TNS -2.6 ps on the extracted route with the ECO edits (final stage report, not sign-off) | R14 |
+| | | WNS -2.6 ps at one endpoint at the slow corner, with the ECO edits (sign-off slack) | R14 |
 | | | internal paths met at +30.4 ps, output setup -15.1 ps at `cost_data[49]` on 16 of 298 endpoints (sign-off slack, partial run) | R11 |
 | Hold | >= 0 at every corner | +5.4 ps slow, +4.7 ps fast after global route and repair | R7 |
 | | | -7.1 ps slow, -13.8 ps typical, -20.4 ps fast on the extracted layout (sign-off slack) | R7 |
@@ -46,6 +47,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | +3.5 ps slow, +1.1 ps fast after global route and repair | R14 |
 | | | -12.1 ps slow (34 endpoints), -11.1 ps typical (23), -14.5 ps fast (45) without the ECO edits (sign-off slack) | R14 `route_only` |
 | | | +1.0 ps slow, -7.2 ps fast with the ECO stage's 250 hold delay cells routed (final stage report, not sign-off) | R14 |
+| | | met at the slow corner, -4.8 ps typical (2 endpoints), -7.2 ps fast (7 endpoints) with the ECO edits (sign-off slack) | R14 |
 | | | internal paths met, input hold -16.1 ps slow (63 endpoints), -11.2 ps typical, -11.0 ps fast at port registers of the north motion-estimation slice and the east stage (sign-off slack, partial run) | R11 |
 | Port registers on `clk` | within 5% of the period of their mean arrival (sign-off bar) | 60.6 ps from the mean at the slow corner against 47.15 ps (sign-off clocks) | R7 |
 | | | 52.0 ps from the mean at the slow corner, 26.1 ps at the fast corner (own clock report, extracted) | R8 |
@@ -87,7 +89,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Sign-off at every corner | SIGNOFF PASS | SIGNOFF FAIL in the whole run, 18 checks passed, rtl, structure, routing, ir and clocks failed, size, drc, lvs, slack and electrical open | R7 |
 | | | partial run (`--only`): drc, lvs, placement, grid, parasitics and corners pass, slack and electrical open, no whole run | R11 |
 | | | whole run on `route_only` not ended when recorded: 17 checks pass (drc and lvs among them), slack (hold only), electrical (slew) and size open, 11 checks still running, clocks among them (it failed on port skew in the partial run on R12 `route_only`) | R13 |
-| | | partial run (`--only`) on `route_only`: clocks fails on port skew, slack (hold only) and electrical (slew) open; no whole run on this layout | R14 |
+| | | partial runs (`--only`): clocks fails on port skew on `route_only`, slack (hold 7.2 ps, setup 2.6 ps at one endpoint) and electrical (3 slew misses) open with the ECO edits; no whole run on this layout | R14 |
 
 ## 2 Status
 
