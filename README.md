@@ -94,7 +94,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 ## 2 Status
 
 The RTL is frozen at commit 5a5959d. Later RTL changes need a reason from a
-report, a review or a failing test. Two such changes followed. Commit f6cd0c6
+report, a review or a failing test. Three such changes followed. Commit f6cd0c6
 changes the west stage after the crossings check of run R4 found the raw
 `rst_n` at clock-gate enables there. Commit c89ffe7 changes the adders of
 the forward column pass after the sign-off setup report of run R7, whose
@@ -102,8 +102,8 @@ the forward column pass after the sign-off setup report of run R7, whose
 It is proven sequentially equivalent to the module it replaces
 (`scripts/equiv_change`). The bench, coverage and mutants pass on both.
 Commit 73d5710 changes the west stage, the sequencer and the APB
-bridge's view of the core reset after failing bench runs and a crossings
-reading (run record Fourteenth Pass). The core was fixed at the freeze from
+bridge's view of the core reset after bench runs and the own check of
+resets used as data failed on them (run record Fourteenth Pass). The core was fixed at the freeze from
 run P4 at 401.76 x 200.88 um (80,705.5 um2), which the cells, their scan
 twins, the hold room and the macros fill to 51.0%. The die around it is
 2:1, 410.40 x 205.20 um (84,214.1 um2), with margins of 4.32 um east and
