@@ -103,7 +103,7 @@ It is proven sequentially equivalent to the module it replaces
 (`scripts/equiv_change`). The bench, coverage and mutants pass on both.
 Commit 73d5710 changes the west stage, the sequencer and the APB
 bridge's view of the core reset after bench runs and the own check of
-resets used as data failed on them (run record Fourteenth Pass). The core was fixed at the freeze from
+resets used as data failed on the RTL before it (run record Fourteenth Pass). The core was fixed at the freeze from
 run P4 at 401.76 x 200.88 um (80,705.5 um2), which the cells, their scan
 twins, the hold room and the macros fill to 51.0%. The die around it is
 2:1, 410.40 x 205.20 um (84,214.1 um2), with margins of 4.32 um east and
