@@ -232,8 +232,12 @@ own reports only.
    its edits in a second session around the held wiring of every other
    net (`flow/eco_route.tcl`), which put 250 hold delay cells and 15 slew
    buffers into R14's full route with no marker in 28 minutes of routing.
-   The sign-off figures of this run are in section 1, and a whole
-   sign-off run has not been made on it.
+   The ECO stage's delay buffers for early scan port registers found no
+   register to delay on R14, since the tree stage now balances the chain
+   ends. They stand apart in `scripts/eco/scan_port_skew.tcl`, outside the
+   build and CI, and run in the ECO stage of commit 1778196. The sign-off
+   figures of this run are in section 1, and a whole sign-off run has not
+   been made on it.
 
 The design is not signed off.
 
