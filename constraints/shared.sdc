@@ -31,11 +31,13 @@ set_load 5 [all_outputs]
 # stream readies and valids directly. rst_n also clears u_rst_core_apb,
 # whose output the APB bridge sees only through the two plain pclk flops of
 # u_core_rst_sync, so its fall meets their first stage as an asynchronous
-# input. Bound every path from the pin to one core period, against which the
-# masked ports' output budgets count, so that the masks act in the cycle
-# after the pin falls and the first plain stage keeps most of a pclk cycle
-# to settle. Hold is dropped because every release is resynchronized. The
-# zero input delay only names the pin's clock.
+# input. The register file takes the core reset from the two plain clk
+# flops of u_regs_rst_sync in the same way. Bound every path from the pin
+# to one core period, against which the masked ports' output budgets
+# count, so that the masks act in the cycle after the pin falls and the
+# first plain stage keeps most of a pclk cycle to settle. Hold is dropped
+# because every release is resynchronized. The zero input delay only names
+# the pin's clock.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -465,8 +465,8 @@ Error flag against a W1C write of ERROR    When a new error and a write that cle
                                            bit is set.
 APB access against an ``rst_n`` edge       An access that completes at one of the first four ``pclk`` rising edges after
                                            ``rst_n`` falls, or one of the first six after it rises, may see either state,
-                                           but it sees one. It completes as before the reset or with ``pslverr`` = 1 and
-                                           ``prdata`` = 0 (section 8.1).
+                                           but it sees one. It is performed as outside the reset, or it is refused with
+                                           ``pslverr`` = 1 and ``prdata`` = 0 and has no effect (section 8.1).
 =========================================  ================================================================================
 
 8 Registers
@@ -479,13 +479,20 @@ The APB3 slave decodes a 12-bit byte address, and every register is 32 bits wide
 is a multiple of 4. An access crosses from ``pclk`` to ``clk`` through a four-phase request and
 acknowledge handshake with two-flop synchronizers in both directions, and ``pready`` rises when it is
 done. An access to an unmapped or unaligned address, or a write to a read-only register, completes
-with ``pslverr`` = 1, the write is ignored and ``prdata`` is 0. The bridge sees the core reset
-through the reset synchronizer of ``rst_n`` in the ``pclk`` domain and two more ``pclk`` flops. It
-sees ``rst_n`` low from the second ``pclk`` rising edge after ``rst_n`` falls and high again from the
-fourth after it rises, or one edge later when ``rst_n`` changes close to a ``pclk`` edge. While it
-sees ``rst_n`` low, an access completes after one wait state with ``pslverr`` = 1 and
-``prdata`` = 0. While ``presetn`` is low ``pready`` stays 0 and the core is untouched. Bits that a
-register does not define read 0 and ignore writes.
+with ``pslverr`` = 1, the write is ignored and ``prdata`` is 0. While ``presetn`` is low ``pready``
+stays 0 and the core is untouched. Bits that a register does not define read 0 and ignore writes.
+
+Each side of the handshake sees the core reset through its own flops, and the outcome of an access
+is decided on one side only. The bridge sees the core reset through the reset synchronizer of
+``rst_n`` in the ``pclk`` domain and two more ``pclk`` flops. It sees ``rst_n`` low from the second
+``pclk`` rising edge after ``rst_n`` falls and high again from the fourth after it rises, or one edge
+later when ``rst_n`` changes close to a ``pclk`` edge. While it sees ``rst_n`` low it raises no
+request, and an access completes after one wait state with ``pslverr`` = 1 and ``prdata`` = 0. A
+request that the bridge has raised ends only with the core's answer. The register file sees the core
+reset through two ``clk`` flops in the same way, from the second ``clk`` rising edge after ``rst_n``
+falls until the fourth after it rises. A request that reaches it in that time is answered with ``pslverr`` = 1 and
+``prdata`` = 0 and is not performed. An answer is held until the bridge drops the request, also
+through a core reset.
 
 8.2 Register map
 ----------------
@@ -583,9 +590,8 @@ Reset        Effect
 A stream port must not accept a transfer while the logic behind it is still in reset, so each ready
 rises only after the synchronized core reset is released. A beat offered from the first cycle after
 ``rst_n`` rises is transferred without loss when its ready rises. An APB access may start in the
-first ``pclk`` cycle after ``presetn`` rises. The APB bridge sees the release of the core reset at
-the fourth or fifth ``pclk`` rising edge after ``rst_n`` rises (section 8.1), so an access that
-completes at one of the first six such edges can still end with ``pslverr``.
+first ``pclk`` cycle after ``presetn`` rises. An APB access that completes at one of the first six
+``pclk`` rising edges after ``rst_n`` rises can still be refused (section 7).
 
 10 Undefined results
 ====================

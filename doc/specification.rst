@@ -304,7 +304,11 @@ registers reset synchronously, because no ASAP7 scan flip-flop has an
 asynchronous reset. Every gate is held open while the synchronized core reset
 is asserted, and a reset must last at least 16 cycles of its clock. The stream
 readies and output valids are also masked by the raw reset, so no stream port
-accepts or offers a transfer while ``rst_n`` is low.
+accepts or offers a transfer while ``rst_n`` is low. The APB bridge and the
+register file each take the core reset from two more plain flops on their own
+clock, never from an asynchronously cleared flop. The bridge refuses an access
+only before it raises the request, and the register file refuses a request
+that meets its reset without performing it.
 
 There are 16 scan chains. Fifteen are balanced over the ``clk`` registers and
 one holds the ``pclk`` registers, so no chain crosses a clock domain, and no

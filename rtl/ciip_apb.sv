@@ -42,8 +42,10 @@ module ciip_apb (
   assign pready = pready_q & presetn_raw;
 
   // Handshake
-  // A new request waits until the acknowledge of the previous one has
-  // dropped, which also covers a bridge reset in the middle of an access.
+  // The bridge refuses an access only before it raises the request. A raised
+  // request ends only with the core's answer, which is an error in core reset.
+  // A new request waits until the acknowledge of the previous one has dropped,
+  // which also covers a bridge reset in the middle of an access.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       req      <= 1'b0;
@@ -53,12 +55,7 @@ module ciip_apb (
     end else begin
       pready_q <= 1'b0;
       if (req) begin
-        if (!core_rst_n) begin
-          req      <= 1'b0;
-          pready_q <= 1'b1;
-          pslverr  <= 1'b1;
-          prdata   <= 32'd0;
-        end else if (ack_sync) begin
+        if (ack_sync) begin
           req      <= 1'b0;
           pready_q <= 1'b1;
           pslverr  <= ack_error;

@@ -66,6 +66,7 @@ module ciip_eval
   logic presetn_sync;
   logic core_rst_n_pclk;
   logic core_rst_n_apb;
+  logic regs_rst_n;
 
   ciip_reset_sync u_rst_core (
     .clk       (clk_port),
@@ -91,6 +92,15 @@ module ciip_eval
     .clk (pclk),
     .d   (core_rst_n_pclk),
     .q   (core_rst_n_apb)
+  );
+
+  // The register file answers APB requests in reset too, so it sees the core
+  // reset through plain flops on the ungated branch, and a request is either
+  // performed or refused against one view of it.
+  ciip_sync u_regs_rst_sync (
+    .clk (clk_port),
+    .d   (rst_n_sync),
+    .q   (regs_rst_n)
   );
 
   // ==========================================================================
@@ -403,7 +413,7 @@ module ciip_eval
 
   ciip_regs u_regs (
     .clk             (clk_seq),
-    .rst_n           (rst_n_sync),
+    .rst_n           (regs_rst_n),
     .req             (req_sync),
     .req_addr        (req_addr),
     .req_write       (req_write),

@@ -6,7 +6,7 @@ module ciip_regs
   import ciip_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,  // synchronous, from plain flops
 
   // Request from the bridge, held while req is high
   input  logic        req,
@@ -100,26 +100,27 @@ module ciip_regs
   logic       write_ok;
   logic [5:0] error_clear;
 
-  assign write_ok    = access & req_write & mapped & writable;
+  assign write_ok    = access & rst_n & req_write & mapped & writable;
   assign error_clear = (write_ok && req_addr == ADDR_ERROR) ? req_wdata[5:0] : 6'd0;
+
+  // Acknowledge, answered in reset too and held until the request drops
+  always_ff @(posedge clk) begin
+    if (access) begin
+      ack       <= 1'b1;
+      ack_error <= !rst_n || !mapped || (req_write && !writable);
+      ack_rdata <= (rst_n && mapped && !req_write) ? read_value : 32'd0;
+    end else if (!req) begin
+      ack <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack       <= 1'b0;
-      ack_rdata <= 32'd0;
-      ack_error <= 1'b0;
-      error_q   <= 6'd0;
-      qround_q  <= QROUND_RESET;
-      rate0_q   <= RATE0_RESET;
-      rate1_q   <= RATE1_RESET;
+      error_q  <= 6'd0;
+      qround_q <= QROUND_RESET;
+      rate0_q  <= RATE0_RESET;
+      rate1_q  <= RATE1_RESET;
     end else begin
-      if (access) begin
-        ack       <= 1'b1;
-        ack_error <= !mapped || (req_write && !writable);
-        ack_rdata <= (mapped && !req_write) ? read_value : 32'd0;
-      end else if (!req) begin
-        ack <= 1'b0;
-      end
       error_q <= (error_q & ~error_clear) | err_set;
       if (write_ok && !sel_lambda && req_addr == ADDR_QROUND)
         qround_q <= req_wdata[8:0];

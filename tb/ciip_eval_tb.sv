@@ -1426,6 +1426,9 @@ module ciip_eval_tb;
 
     // The write under reset was ignored
     apb_expect(REG_RATE0, case_register(REG_RATE0, RATE0_RESET), 32'hFFFF_FFFF);
+
+    // APB accesses swept across rst_n edges
+    test_reset_edges();
   endtask
 
   // APB reset in mid-traffic, with the core case checked to the end
@@ -1449,6 +1452,160 @@ module ciip_eval_tb;
         apb_expect(REG_QROUND, qround_expected, 32'hFFFF_FFFF);
       end
     join
+  endtask
+
+  // ==========================================================================
+  // APB accesses against rst_n edges
+  // ==========================================================================
+
+  localparam real         PCLK_NS       = 10.0;
+  localparam int          EDGE_STEPS    = 8;
+  localparam int          EDGE_LEAD     = 8;
+  localparam int          EDGE_TAIL     = 6;
+  localparam logic [31:0] QROUND_WRITE  = 32'd85;
+  localparam logic [31:0] QROUND_BEFORE = 32'd240;
+  localparam logic [11:0] LAMBDA_LAST   = REG_LAMBDA + 12'd300;
+  localparam logic [31:0] LAMBDA_WRITE  = 32'h0000_5A5A;
+  localparam logic [31:0] LAMBDA_BEFORE = 32'h0000_A5A5;
+
+  int reset_edge_accesses;
+  int reset_edge_refused;
+  int reset_edge_performed;
+  int reset_edge_misses;
+
+  // Kinds of access: 0 reads ID, 1 writes QROUND, which the reset restores,
+  // and 2 writes the last LAMBDA entry, which the reset keeps.
+  function automatic string reset_edge_name(input int kind, input real fall_ns, input real rise_ns);
+    string name;
+    case (kind)
+      0:       name = "ID read";
+      1:       name = "QROUND write";
+      default: name = "LAMBDA write";
+    endcase
+    return $sformatf("%s, rst_n low from %0.3f to %0.3f ns after E0 (%0.2f clk cycles)", name,
+                     fall_ns, rise_ns, (rise_ns - fall_ns) / period_ns);
+  endfunction
+
+  task automatic reset_edge_miss(input string what);
+    reset_edge_misses = reset_edge_misses + 1;
+    fail(what);
+  endtask
+
+  // One access started just after the pclk edge E0, with rst_n driven low and high again at fall_ns and
+  // rise_ns from E0. The bench starts EDGE_LEAD pclk cycles earlier, so rst_n can also fall before E0.
+  task automatic reset_edge_point(input int kind, input real fall_ns, input real rise_ns);
+    logic [31:0] value;
+    logic [31:0] qround;
+    logic [31:0] lambda;
+    bit          error_response;
+    bit          qround_error;
+    real         reference;
+    real         lateness;
+    string       point;
+
+    point = reset_edge_name(kind, fall_ns, rise_ns);
+
+    // Targets away from the allowed outcomes
+    if (kind == 1)
+      apb_write(REG_QROUND, QROUND_BEFORE, 1'b0);
+    if (kind == 2)
+      apb_write(LAMBDA_LAST, LAMBDA_BEFORE, 1'b0);
+
+    // Access and core reset together
+    @(posedge pclk);
+    reference = $realtime;
+    fork
+      begin
+        repeat (EDGE_LEAD)
+          @(posedge pclk);
+        lateness = $realtime - reference - real'(EDGE_LEAD) * PCLK_NS;
+        if (lateness > 0.001 || lateness < -0.001)
+          fail($sformatf("%s: E0 off its planned time by %0.3f ns", point, lateness));
+        case (kind)
+          0:       apb_access(1'b0, REG_ID, 32'h0, value, error_response);
+          1:       apb_access(1'b1, REG_QROUND, QROUND_WRITE, value, error_response);
+          default: apb_access(1'b1, LAMBDA_LAST, LAMBDA_WRITE, value, error_response);
+        endcase
+      end
+      begin
+        #(real'(EDGE_LEAD) * PCLK_NS + fall_ns);
+        rst_n = 1'b0;
+        #(rise_ns - fall_ns);
+        rst_n = 1'b1;
+      end
+    join
+
+    reset_edge_accesses = reset_edge_accesses + 1;
+    if (error_response)
+      reset_edge_refused = reset_edge_refused + 1;
+    else
+      reset_edge_performed = reset_edge_performed + 1;
+
+    if (kind == 0 && (error_response ? value != 32'h0 : value != ID_VALUE))
+      reset_edge_miss($sformatf("%s: pslverr %0d prdata %08h", point, error_response, value));
+    if (kind != 0 && error_response && value != 32'h0)
+      reset_edge_miss($sformatf("%s: refused with prdata %08h", point, value));
+
+    // Until the bridge sees the release
+    apb_wait_core();
+
+    if (kind == 2) begin
+      apb_read(LAMBDA_LAST, lambda);
+      if (error_response && lambda != LAMBDA_BEFORE)
+        reset_edge_miss($sformatf("%s: refused, then LAMBDA %04h", point, lambda));
+      else if (!error_response && lambda != LAMBDA_WRITE)
+        reset_edge_miss($sformatf("%s: performed, then LAMBDA %04h", point, lambda));
+    end
+
+    if (kind == 1) begin
+      apb_access(1'b0, REG_QROUND, 32'h0, qround, qround_error);
+      if (qround_error)
+        reset_edge_miss($sformatf("%s: QROUND read after the reset got pslverr", point));
+      else if (error_response && qround != QROUND_RESET)
+        reset_edge_miss($sformatf("%s: refused, then QROUND %0d", point, qround));
+      else if (!error_response && qround != QROUND_WRITE && qround != QROUND_RESET)
+        reset_edge_miss($sformatf("%s: performed, then QROUND %0d", point, qround));
+    end
+  endtask
+
+  // The fall of rst_n is swept in eighths of a pclk period from EDGE_LEAD cycles before E0, early enough
+  // for the bridge to see a 40-cycle reset released before E2, up to E6, where an undisturbed access ends.
+  task automatic test_reset_edges();
+    int lengths [3];
+    real length_ns;
+    real fall_ns;
+
+    lengths = '{16, 24, 40};
+    case_name = "reset_edges";
+    reset_edge_accesses  = 0;
+    reset_edge_refused   = 0;
+    reset_edge_performed = 0;
+    reset_edge_misses    = 0;
+    me_source = 0;
+    me_sink   = 2;
+    power_up();
+
+    // rst_n falls while the acknowledge of a read is in the bridge's synchronizer, which it enters at E3.
+    // Every length is run, because a reset of exactly 16 cycles can end before the bridge takes the
+    // answer at E5.
+    foreach (lengths[i])
+      reset_edge_point(0, 30.8, 30.8 + real'(lengths[i]) * period_ns);
+
+    // The core leaves a 16-cycle reset just before E2, while the bridge still sees it in reset.
+    reset_edge_point(1, 1.8, 1.8 + 16.0 * period_ns);
+
+    // Sweep
+    foreach (lengths[i]) begin
+      length_ns = real'(lengths[i]) * period_ns;
+      for (int kind = 0; kind < 3; kind++)
+        for (int step = -EDGE_STEPS * EDGE_LEAD; step < EDGE_STEPS * EDGE_TAIL; step++) begin
+          fall_ns = real'(step) * PCLK_NS / real'(EDGE_STEPS);
+          reset_edge_point(kind, fall_ns, fall_ns + length_ns);
+        end
+    end
+
+    $display("RESET EDGES %0d accesses, %0d refused, %0d performed, %0d missed", reset_edge_accesses,
+             reset_edge_refused, reset_edge_performed, reset_edge_misses);
   endtask
 
   // ==========================================================================
