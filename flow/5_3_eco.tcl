@@ -27,17 +27,6 @@ if {[info exists ::env(ECO_EDITS)] && !$::env(ECO_EDITS)} {
   exit
 }
 
-# Placement and master of every cell before the edits, so that the nets
-# of new, resized and moved cells can be found afterwards.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-
-# ----------------------------------------------------------------------------
-# Slew repair and hold delay cells
-# ----------------------------------------------------------------------------
-
 # Each endpoint under the margin at either corner gets one delay cell
 # ahead of its pin per round, sized to the shortfall, and only where its
 # setup slack can pay about three times the fast delay. The new wires are
@@ -51,140 +40,6 @@ proc pin_setup_slack {pin} {
   if {$slack eq "" || $slack eq "INF"} { return 1e9 }
   return $slack
 }
-
-# The global route follows the edits and guides the new nets.
-global_route -start_incremental
-
-
-# Slew and capacitance on the extracted wires. In run R8 the extracted
-# one-pass layout had 11 slew misses up to 364.5 ps that the global route's
-# estimate, with its 20% margin, did not show.
-repair_design -slew_margin 10 -cap_margin 10
-report_check_types -max_slew -max_capacitance -violators
-
-set inserted 0
-set refused  0
-for {set round 0} {$round < 4} {incr round} {
-  set misses [find_timing_paths -path_delay min -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max $hold_margin]
-  utl::info FLW 95 "round $round, [llength $misses] endpoints under $hold_margin ps of hold"
-  if {![llength $misses]} break
-  # Path objects die with the next timing query, so they are read first.
-  set ends {}
-  foreach path $misses {
-    lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
-  }
-  set edits {}
-  foreach {name slack} $ends {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} continue
-    set short [expr {$hold_margin - $slack}]
-    foreach entry $delay_cells {
-      lassign $entry floor cell
-      if {$short > $floor} break
-    }
-    if {[pin_setup_slack $pin] < $setup_reserve + 3.0 * $short} {
-      incr refused
-      continue
-    }
-    lappend edits $name $cell
-  }
-  if {![llength $edits]} break
-  foreach {name cell} $edits {
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
-      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
-    incr inserted
-  }
-}
-utl::info FLW 96 "$inserted hold delay cells inserted, $refused endpoint rounds refused for setup"
-
-# ----------------------------------------------------------------------------
-# Legalization of the new cells alone
-# ----------------------------------------------------------------------------
-
-# Every cell that was there before with its master is locked, so that
-# only new and resized cells move. A cell moved under another net's wires
-# can lose its pin access, and the incremental router then stops with
-# DRT-1231.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} { $inst setPlacementStatus LOCKED }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} { $inst setPlacementStatus [lindex [dict get $before $name] 2] }
-}
-check_placement -verbose
-
-# Nets of every new, resized or moved cell lose their wires, and the
-# router connects them again from the updated guides.
-set touched {}
-set changed 0
-set changed_names {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] location master
-    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
-  }
-  incr changed
-  lappend changed_names $name
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
-  }
-}
-# Cells within four sites of a new or moved cell in its row can lose the
-# access points that their wires end on. Their nets are unrouted too.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set bucket_width 10000
-set buckets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bucket_width}]} {$x <= [$box xMax] / $bucket_width} {incr x} {
-    dict lappend buckets "[$box yMin],$x" $inst
-  }
-}
-set neighbours 0
-foreach name $changed_names {
-  set box [[$block findInst $name] getBBox]
-  set x0 [expr {[$box xMin] - 4 * $site_width}]
-  set x1 [expr {[$box xMax] + 4 * $site_width}]
-  for {set x [expr {$x0 / $bucket_width}]} {$x <= $x1 / $bucket_width} {incr x} {
-    if {![dict exists $buckets "[$box yMin],$x"]} continue
-    foreach other [dict get $buckets "[$box yMin],$x"] {
-      if {[$other getName] in $changed_names} continue
-      set obox [$other getBBox]
-      if {[$obox xMax] < $x0 || [$obox xMin] > $x1} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]]} {
-          dict set touched [$net getName] $net
-          incr neighbours
-        }
-      }
-    }
-  }
-}
-utl::info FLW 98 "$neighbours nets of nearby cells added"
-
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  odb::dbWire_destroy $wire
-  incr destroyed
-}
-utl::info FLW 92 "$changed cells new, resized or moved, $destroyed of their nets unrouted"
-
-# ----------------------------------------------------------------------------
-# Incremental route
-# ----------------------------------------------------------------------------
 
 set route_args [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
 
@@ -211,57 +66,231 @@ proc named_nets {block message} {
   return $nets
 }
 
-# The unrouted nets are routed in a second session with every other wire
-# held as special wiring (flow/eco_route.tcl), since the router's own
-# incremental route costs a whole pass of the block for each of its
-# passes. ECO_ROUTE=incremental selects that route instead.
-set held_route [expr {!([info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental")}]
-set full 0
-set retries 0
-if {$changed && $held_route} {
-  source flow/eco_route.tcl
-  eco_route $block [dict keys $touched] $results/5_3_eco_route [ord::thread_count]
-} elseif {$changed} {
-  while {[catch {detailed_route {*}$route_args} message]} {
-    set named [named_nets $block $message]
-    if {$retries < 3 && [dict size $named]} {
-      incr retries
-      utl::warn FLW 99 "incremental route stopped ($message), [dict size $named] named nets unrouted, try [expr {$retries + 1}]"
-      dict for {name net} $named {
+# A second pass starts from a fresh extraction of the first pass's route.
+# On run R14 the one pass left setup at -2.6 ps, hold at -7.2 ps at the
+# fast corner and three slew misses at hold cell inputs, where the ECO
+# route had moved a 177 um net from M6 to M2 and M4. The own final
+# extraction read the same figures as sign-off.
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 2}]
+for {set pass 0} {$pass < $passes} {incr pass} {
+  if {$pass > 0} {
+    save_stage 5_3_eco_pass$pass
+    routed_parasitics 5_3_eco_pass$pass 5_3_eco_pass${pass}_routed
+    report_corners "5_3_eco pass $pass"
+    set setup_misses 0
+    set hold_misses  0
+    foreach corner {slow fast} {
+      set scene [sta::find_scene $corner]
+      if {[sta::worst_slack_scene $scene max] < 0} { incr setup_misses }
+      if {[sta::worst_slack_scene $scene min] < 0} { incr hold_misses }
+    }
+    set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    utl::info FLW 115 "pass $pass starts with setup misses at $setup_misses corners, hold misses at $hold_misses corners, $slew_misses slew and capacitance misses"
+    if {!$setup_misses && !$hold_misses && !$slew_misses} break
+  }
+
+  # Placement and master of every cell before the edits, so that the nets
+  # of new, resized and moved cells can be found afterwards.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+
+  # The global route follows the edits and guides the new nets.
+  global_route -start_incremental
+
+
+  # Slew and capacitance on the extracted wires. In run R8 the extracted
+  # one-pass layout had 11 slew misses up to 364.5 ps that the global route's
+  # estimate, with its 20% margin, did not show.
+  repair_design -slew_margin 10 -cap_margin 10
+  report_check_types -max_slew -max_capacitance -violators
+
+  # Setup misses left by the first pass are mended by cells of the same
+  # footprint only, so that no neighbour moves.
+  if {$pass > 0 && $setup_misses} {
+    repair_timing -setup -setup_margin 2 -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal
+  }
+
+  set inserted 0
+  set refused  0
+  for {set round 0} {$round < 4} {incr round} {
+    set misses [find_timing_paths -path_delay min -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $hold_margin]
+    utl::info FLW 95 "pass $pass, round $round, [llength $misses] endpoints under $hold_margin ps of hold"
+    if {![llength $misses]} break
+    # Path objects die with the next timing query, so they are read first.
+    set ends {}
+    foreach path $misses {
+      lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set edits {}
+    foreach {name slack} $ends {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      set short [expr {$hold_margin - $slack}]
+      foreach entry $delay_cells {
+        lassign $entry floor cell
+        if {$short > $floor} break
+      }
+      if {[pin_setup_slack $pin] < $setup_reserve + 3.0 * $short} {
+        incr refused
+        continue
+      }
+      lappend edits $name $cell
+    }
+    if {![llength $edits]} break
+    foreach {name cell} $edits {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -buffer_name eco_hold_${pass}_$inserted -net_name eco_hold_net_${pass}_$inserted
+      incr inserted
+    }
+  }
+  utl::info FLW 96 "pass $pass, $inserted hold delay cells inserted, $refused endpoint rounds refused for setup"
+
+  # ----------------------------------------------------------------------------
+  # Legalization of the new cells alone
+  # ----------------------------------------------------------------------------
+
+  # Every cell that was there before with its master is locked, so that
+  # only new and resized cells move. A cell moved under another net's wires
+  # can lose its pin access, and the incremental router then stops with
+  # DRT-1231.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} { $inst setPlacementStatus [lindex [dict get $before $name] 2] }
+  }
+  check_placement -verbose
+
+  # Nets of every new, resized or moved cell lose their wires, and the
+  # router connects them again from the updated guides.
+  set touched {}
+  set changed 0
+  set changed_names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] location master
+      if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
+    }
+    incr changed
+    lappend changed_names $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+    }
+  }
+  # Cells within four sites of a new or moved cell in its row can lose the
+  # access points that their wires end on. Their nets are unrouted too.
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set bucket_width 10000
+  set buckets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bucket_width}]} {$x <= [$box xMax] / $bucket_width} {incr x} {
+      dict lappend buckets "[$box yMin],$x" $inst
+    }
+  }
+  set neighbours 0
+  foreach name $changed_names {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - 4 * $site_width}]
+    set x1 [expr {[$box xMax] + 4 * $site_width}]
+    for {set x [expr {$x0 / $bucket_width}]} {$x <= $x1 / $bucket_width} {incr x} {
+      if {![dict exists $buckets "[$box yMin],$x"]} continue
+      foreach other [dict get $buckets "[$box yMin],$x"] {
+        if {[$other getName] in $changed_names} continue
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 98 "$neighbours nets of nearby cells added"
+
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+  set destroyed 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  utl::info FLW 92 "$changed cells new, resized or moved, $destroyed of their nets unrouted"
+
+  # ----------------------------------------------------------------------------
+  # Incremental route
+  # ----------------------------------------------------------------------------
+
+
+
+  # The unrouted nets are routed in a second session with every other wire
+  # held as special wiring (flow/eco_route.tcl), since the router's own
+  # incremental route costs a whole pass of the block for each of its
+  # passes. ECO_ROUTE=incremental selects that route instead.
+  set held_route [expr {!([info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental")}]
+  set full 0
+  set retries 0
+  if {$changed && $held_route} {
+    source flow/eco_route.tcl
+    eco_route $block [dict keys $touched] $results/5_3_eco_route_$pass [ord::thread_count]
+  } elseif {$changed} {
+    while {[catch {detailed_route {*}$route_args} message]} {
+      set named [named_nets $block $message]
+      if {$retries < 3 && [dict size $named]} {
+        incr retries
+        utl::warn FLW 99 "incremental route stopped ($message), [dict size $named] named nets unrouted, try [expr {$retries + 1}]"
+        dict for {name net} $named {
+          set wire [$net getWire]
+          if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        continue
+      }
+      # Where the router still stops, every signal wire goes and the whole
+      # design is routed again from the guides, as runs R9 and R11 did.
+      utl::warn FLW 97 "incremental route stopped ($message), routing the whole design again"
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
       }
-      continue
+      detailed_route {*}$route_args
+      set full 1
+      break
     }
-    # Where the router still stops, every signal wire goes and the whole
-    # design is routed again from the guides, as runs R9 and R11 did.
-    utl::warn FLW 97 "incremental route stopped ($message), routing the whole design again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    detailed_route {*}$route_args
-    set full 1
-    break
   }
+
+  set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+  set round 0
+  while {[check_antennas -report_file $reports/eco_antennas.log] && $round < $antenna_rounds} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+  }
+
+  if {![design_is_routed]} { utl::error FLW 93 "unrouted nets remain after the ECO" }
+
+  # The held route stops on any marker, and its count lives in its session.
+  set markers [expr {$changed && !$held_route ? [detailed_route_num_drvs] : 0}]
+  set summary [open $reports/backend_timing.txt a]
+  puts $summary [format "%-24s hold cells %d, cells changed %d, nearby nets %d, router markers %d, retries %d, full route %d, antenna rounds %d" \
+    "5_3_eco pass $pass" $inserted $changed $neighbours $markers $retries $full $round]
+  close $summary
 }
-
-set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
-set round 0
-while {[check_antennas -report_file $reports/eco_antennas.log] && $round < $antenna_rounds} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr round
-}
-
-if {![design_is_routed]} { utl::error FLW 93 "unrouted nets remain after the ECO" }
-
-# The held route stops on any marker, and its count lives in its session.
-set markers [expr {$changed && !$held_route ? [detailed_route_num_drvs] : 0}]
-set summary [open $reports/backend_timing.txt a]
-puts $summary [format "%-24s hold cells %d, cells changed %d, nearby nets %d, router markers %d, retries %d, full route %d, antenna rounds %d" \
-  "5_3_eco" $inserted $changed $neighbours $markers $retries $full $round]
-close $summary
 
 save_stage 5_3_eco
