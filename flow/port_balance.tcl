@@ -93,7 +93,7 @@ proc branch_means {pins latencies} {
 # buffer ahead of its flip-flops for about each 30 ps of the shortfall, up
 # to three. A BUFx4 at a leaf adds about 30 ps at the slow corner. The
 # caller's command estimates the parasitics again after each round.
-proc balance_port_branches {prefix tolerance rounds estimate {lift 1} {lift_margin 20.0}} {
+proc balance_port_branches {prefix tolerance rounds estimate {lift 1}} {
   set pins     [port_clock_pins]
   set inserted 0
   set target   ""
@@ -145,24 +145,19 @@ proc balance_port_branches {prefix tolerance rounds estimate {lift 1} {lift_marg
   }
   utl::info FLW 42 "$inserted delay buffers put ahead of early port-register leaves"
 
-  # A register more than lift_margin ps behind the target moves up to the
-  # input net of the buffer that drives it, one tree level nearer the
-  # gate. Sign-off's port skew on run R14 was missed only by such late
-  # registers, which the delay buffers above cannot reach, and the latest
-  # drifted 13 ps later from this estimate to the extracted route. The move
-  # is made in the database, which parasitics from the global route do not
-  # follow (EST-0104), so lift is 0 after the global route.
+  # A register far behind the target, usually the one remote sink of its
+  # leaf, moves up to the input of the delay buffer that drives it. The
+  # move is made in the database, which parasitics from the global route
+  # do not follow (EST-0104), so lift is 0 after the global route.
   set moved 0
   for {set round 0} {$lift && $round < 3 && $target ne ""} {incr round} {
     lassign [clock_arrivals] target latencies
     set late {}
     dict for {pin iterm} $pins {
       set name [get_full_name $pin]
-      if {![dict exists $latencies $name] || [dict get $latencies $name] < $target + $lift_margin} continue
+      if {![dict exists $latencies $name] || [dict get $latencies $name] < $target + 2 * $tolerance} continue
       set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set master [[$driver getInst] getMaster]
-      if {[string match ICG* [$master getName]] || [$master findMTerm A] eq "NULL"} continue
+      if {$driver eq "NULL" || ![string match *_port_balance_* [[$driver getInst] getName]]} continue
       lappend late $iterm [[[$driver getInst] findITerm A] getNet]
     }
     if {![llength $late]} break
@@ -173,7 +168,7 @@ proc balance_port_branches {prefix tolerance rounds estimate {lift 1} {lift_marg
     }
     {*}$estimate
   }
-  utl::info FLW 44 "$moved late port registers moved up one tree buffer"
+  utl::info FLW 44 "$moved late port registers moved up one delay buffer"
   return $inserted
 }
 

@@ -9,18 +9,23 @@
 # registers keep their tree, since their arrivals are held near the mean.
 # Hold repair after this pads the short paths into those registers.
 
+# Port registers by database name, the scan chain ends among them, as
+# sign-off counts them. Run R14 keyed them by the timer's names, which
+# differ from the database's in every bus index, so leaves holding such
+# registers (u_seq.rec_sent, and the chain end u_regs.lambda[36][5]) got
+# up to two of these buffers and missed sign-off's port skew by 11.5 ps.
 proc port_registers {} {
   set regs {}
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    if {$name in {clk pclk rst_n presetn scan_en test_mode} || [string match scan_* $name]} continue
+    if {$name in {clk pclk rst_n presetn scan_en test_mode}} continue
     if {[get_property $port direction] eq "input"} {
       set found [get_fanout -from $port -flat -endpoints_only -trace_arcs enabled]
     } else {
       set found [get_fanin -to $port -flat -startpoints_only -trace_arcs enabled]
     }
     foreach cell [get_cells -quiet -of_objects [get_pins -quiet $found]] {
-      dict set regs [get_full_name $cell] 1
+      dict set regs [[sta::sta_to_db_inst $cell] getName] 1
     }
   }
   return $regs
