@@ -66,6 +66,79 @@ proc named_nets {block message} {
   return $nets
 }
 
+# ----------------------------------------------------------------------------
+# Late port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every port register within 5% of the period (47.15 ps)
+# of the mean clock arrival of all registers. A port register more than
+# late_margin ps behind that mean at the slow corner moves up past the
+# buffer that drives its clock pin, onto the buffer's input net, where a
+# pin of that net lies within reach um and the estimate keeps it within
+# late_margin of the mean. A buffer left without loads is removed. The
+# tree stage cannot see these registers, since their lateness grows from
+# its estimate to the extracted route (run R14, +50.6 to +64.0 ps).
+source flow/port_balance.tcl
+
+proc lift_late_port_registers {late_margin reach} {
+  set block [ord::get_db_block]
+  lassign [clock_arrivals] target latencies
+  set lifted {}
+  set nets {}
+  set skipped 0
+  dict for {pin iterm} [port_clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $latencies $name]} continue
+    set late [expr {[dict get $latencies $name] - $target}]
+    if {$late <= $late_margin} continue
+    set net    [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      incr skipped
+      continue
+    }
+    set input    [[$driver getInst] findITerm A]
+    set upstream [$input getNet]
+    lassign [$iterm getAvgXY] found x y
+    set nearest 1e9
+    foreach other [$upstream getITerms] {
+      lassign [$other getAvgXY] found ox oy
+      set nearest [expr {min($nearest, (abs($ox - $x) + abs($oy - $y)) / 1000.0)}]
+    }
+    set arrival_pin   [get_property $pin arrival_max_rise]
+    set arrival_input [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+    # About 0.3 ps a micron of added clock wire at the slow corner.
+    set estimate [expr {$late - ($arrival_pin - $arrival_input) + 0.3 * $nearest}]
+    if {$nearest > $reach || $estimate < -$late_margin || $estimate >= $late} {
+      incr skipped
+      continue
+    }
+    lappend lifted $iterm $upstream
+    utl::info FLW 116 [format "%s %.1f ps late, moved up past %s, estimate %.1f ps" \
+      $name $late [[$driver getInst] getName] $estimate]
+  }
+  foreach {iterm upstream} $lifted {
+    set net [$iterm getNet]
+    dict set nets [$net getName] 1
+    dict set nets [$upstream getName] 1
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  set removed 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getITermCount] != 1} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    dict unset nets $name
+    incr removed
+  }
+  utl::info FLW 117 "[expr {[llength $lifted] / 2}] late port registers moved up, $removed buffers removed, $skipped left"
+  return [list [expr {[llength $lifted] / 2}] [dict keys $nets]]
+}
+
 # A second pass starts from a fresh extraction of the first pass's route.
 # On run R14 the one pass left setup at -2.6 ps, hold at -7.2 ps at the
 # fast corner and three slew misses at hold cell inputs, where the ECO
@@ -85,8 +158,14 @@ for {set pass 0} {$pass < $passes} {incr pass} {
       if {[sta::worst_slack_scene $scene min] < 0} { incr hold_misses }
     }
     set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    utl::info FLW 115 "pass $pass starts with setup misses at $setup_misses corners, hold misses at $hold_misses corners, $slew_misses slew and capacitance misses"
-    if {!$setup_misses && !$hold_misses && !$slew_misses} break
+    lassign [clock_arrivals] target latencies
+    set port_misses 0
+    dict for {pin iterm} [port_clock_pins] {
+      set name [get_full_name $pin]
+      if {[dict exists $latencies $name] && abs([dict get $latencies $name] - $target) > 47.15} { incr port_misses }
+    }
+    utl::info FLW 115 "pass $pass starts with setup misses at $setup_misses corners, hold misses at $hold_misses corners, $slew_misses slew and capacitance misses, $port_misses port registers over 47.15 ps"
+    if {!$setup_misses && !$hold_misses && !$slew_misses && !$port_misses} break
   }
 
   # Placement and master of every cell before the edits, so that the nets
@@ -98,6 +177,8 @@ for {set pass 0} {$pass < $passes} {incr pass} {
 
   # The global route follows the edits and guides the new nets.
   global_route -start_incremental
+
+  lassign [lift_late_port_registers 30.0 20.0] lifted lifted_nets
 
 
   # Slew and capacitance on the extracted wires. In run R8 the extracted
@@ -187,6 +268,10 @@ for {set pass 0} {$pass < $passes} {incr pass} {
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
     }
   }
+  foreach name $lifted_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
   # Cells within four sites of a new or moved cell in its row can lose the
   # access points that their wires end on. Their nets are unrouted too.
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -237,8 +322,6 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   # Incremental route
   # ----------------------------------------------------------------------------
 
-
-
   # The unrouted nets are routed in a second session with every other wire
   # held as special wiring (flow/eco_route.tcl), since the router's own
   # incremental route costs a whole pass of the block for each of its
@@ -246,10 +329,10 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   set held_route [expr {!([info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental")}]
   set full 0
   set retries 0
-  if {$changed && $held_route} {
+  if {[dict size $touched] && $held_route} {
     source flow/eco_route.tcl
     eco_route $block [dict keys $touched] $results/5_3_eco_route_$pass [ord::thread_count]
-  } elseif {$changed} {
+  } elseif {[dict size $touched]} {
     while {[catch {detailed_route {*}$route_args} message]} {
       set named [named_nets $block $message]
       if {$retries < 3 && [dict size $named]} {
@@ -286,10 +369,10 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   if {![design_is_routed]} { utl::error FLW 93 "unrouted nets remain after the ECO" }
 
   # The held route stops on any marker, and its count lives in its session.
-  set markers [expr {$changed && !$held_route ? [detailed_route_num_drvs] : 0}]
+  set markers [expr {[dict size $touched] && !$held_route ? [detailed_route_num_drvs] : 0}]
   set summary [open $reports/backend_timing.txt a]
-  puts $summary [format "%-24s hold cells %d, cells changed %d, nearby nets %d, router markers %d, retries %d, full route %d, antenna rounds %d" \
-    "5_3_eco pass $pass" $inserted $changed $neighbours $markers $retries $full $round]
+  puts $summary [format "%-24s port registers moved %d, hold cells %d, cells changed %d, nearby nets %d, router markers %d, retries %d, full route %d, antenna rounds %d" \
+    "5_3_eco pass $pass" $lifted $inserted $changed $neighbours $markers $retries $full $round]
   close $summary
 }
 

@@ -103,7 +103,11 @@ It is proven sequentially equivalent to the module it replaces
 (`scripts/equiv_change`). The bench, coverage and mutants pass on both.
 Commit 73d5710 changes the west stage, the sequencer and the APB
 bridge's view of the core reset after bench runs and the own check of
-resets used as data failed on the RTL before it (run record Fourteenth Pass). The core was fixed at the freeze from
+resets used as data failed on the RTL before it (run record Fourteenth Pass).
+Commit 80b832a changes the APB bridge and the register file so that an
+access that meets a core reset is performed or refused on one side of
+the handshake only, after a bench sweep of accesses across `rst_n` edges
+failed on the RTL before it (run record Fifteenth Pass). The core was fixed at the freeze from
 run P4 at 401.76 x 200.88 um (80,705.5 um2), which the cells, their scan
 twins, the hold room and the macros fill to 51.0%. The die around it is
 2:1, 410.40 x 205.20 um (84,214.1 um2), with margins of 4.32 um east and
@@ -264,7 +268,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Yosys with
 | `make place` | floorplan, macros, pins, taps, power grid, scan flops, global placement, repair at both corners, detailed placement |
 | `make scan`, `make cts` | sixteen scan chains stitched by location, then the clock tree under the root gates and repair at both corners |
 | `make grt`, `make route` | global route with repair, then the whole detailed route and the antenna check (`ROUTE_END_ITER=N` stops after pass N) |
-| `make eco` | ECO on the extracted route, in the chain to GDS: slew and capacitance repair, a delay cell at each endpoint under 5 ps of hold at either corner where setup allows, legalization of the new cells alone, and an incremental route of their nets (the whole design again where the router finds a pin without access) |
+| `make eco` | ECO on the extracted route, in the chain to GDS, in up to two passes (`ECO_PASSES`), the second on a fresh extraction and only where a miss remains: port registers more than 30 ps behind the mean of all registers moved up past their leaf buffer, slew and capacitance repair, same-footprint setup repair in the second pass, a delay cell at each endpoint under 5 ps of hold at either corner where setup allows, legalization of the new cells alone, and a route of their nets around the held wiring of every other net (`ECO_ROUTE=incremental` selects the router's incremental route) |
 | `make final`, `make gds` | fill, netlist and parasitics of both corners, final reports, GDS |
 | `make views` | timing models of both corners, each from its own session, and the LEF abstract |
 | `make clock_report`, `make clock_report_cts` | insertion delay and skew at the port registers and every gated branch, the port registers against the mean of all registers, and the largest clock-pin slew, at the slow, typical and fast corners (a placed stage after the tree, `CLOCK_STAGE`, at slow and fast) |
