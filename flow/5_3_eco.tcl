@@ -75,16 +75,15 @@ proc named_nets {block message} {
 # late_margin ps behind that mean at the slow corner moves up past the
 # buffer that drives its clock pin, onto the buffer's input net, where a
 # pin of that net lies within reach um and the estimate keeps it within
-# late_margin of the mean. A buffer left without loads is removed. The
-# tree stage cannot see these registers, since their lateness grows from
-# its estimate to the extracted route (run R14, +50.6 to +64.0 ps).
+# late_margin of the mean. Every buffer keeps at least its least late
+# sink, so that none is left without loads. The tree stage's estimate does
+# not show these registers (run R14, +50.6 ps there against +64.0 ps on
+# the extracted route).
 source flow/port_balance.tcl
 
 proc lift_late_port_registers {late_margin reach} {
-  set block [ord::get_db_block]
   lassign [clock_arrivals] target latencies
-  set lifted {}
-  set nets {}
+  set candidates {}
   set skipped 0
   dict for {pin iterm} [port_clock_pins] {
     set name [get_full_name $pin]
@@ -113,30 +112,31 @@ proc lift_late_port_registers {late_margin reach} {
       incr skipped
       continue
     }
-    lappend lifted $iterm $upstream
-    utl::info FLW 116 [format "%s %.1f ps late, moved up past %s, estimate %.1f ps" \
-      $name $late [[$driver getInst] getName] $estimate]
+    dict lappend candidates [$net getName] [list $late $iterm $upstream $name $estimate [[$driver getInst] getName]]
   }
-  foreach {iterm upstream} $lifted {
-    set net [$iterm getNet]
-    dict set nets [$net getName] 1
-    dict set nets [$upstream getName] 1
-    $iterm disconnect
-    $iterm connect $upstream
-  }
-  set removed 0
-  foreach name [dict keys $nets] {
+  set block [ord::get_db_block]
+  set lifted 0
+  set nets {}
+  dict for {name entries} $candidates {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getITermCount] != 1} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
-    dict unset nets $name
-    incr removed
+    set sinks [expr {[$net getITermCount] - 1}]
+    set entries [lsort -real -decreasing -index 0 $entries]
+    if {[llength $entries] >= $sinks} {
+      set entries [lrange $entries 0 end-1]
+      incr skipped
+    }
+    foreach entry $entries {
+      lassign $entry late iterm upstream pin_name estimate buffer
+      utl::info FLW 116 [format "%s %.1f ps late, moved up past %s, estimate %.1f ps" $pin_name $late $buffer $estimate]
+      dict set nets $name 1
+      dict set nets [$upstream getName] 1
+      $iterm disconnect
+      $iterm connect $upstream
+      incr lifted
+    }
   }
-  utl::info FLW 117 "[expr {[llength $lifted] / 2}] late port registers moved up, $removed buffers removed, $skipped left"
-  return [list [expr {[llength $lifted] / 2}] [dict keys $nets]]
+  utl::info FLW 117 "$lifted late port registers moved up, $skipped left"
+  return [list $lifted [dict keys $nets]]
 }
 
 # A second pass starts from a fresh extraction of the first pass's route.
