@@ -282,7 +282,9 @@ below the root, and the port registers are held as one group at the mean
 clock arrival of all registers on ``clk``, from which the port budgets count.
 Macros and clock gates are not counted in that mean, and each register is
 taken midway between its early and late arrival. A branch ahead of the mean
-gets delay buffers at its leaves. A branch behind it is reported.
+gets delay buffers at its leaves. A branch behind it is reported, and on
+the extracted route the ECO stage moves each port register more than 30 ps
+behind the mean up past the buffer that drives its clock pin.
 
 Below the gates, a leaf whose registers fail setup at their data inputs while
 every path that they launch has at least 25 ps of slack gets one or two clock

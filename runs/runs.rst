@@ -4,10 +4,10 @@ ciip_eval Run Table
 
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
-with placement-estimated wires and ideal clocks, except in runs C1, R1 to R14 and E1, which have a built tree and, in R1, R2,
-R3, R5, R12, R14 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
+with placement-estimated wires and ideal clocks, except in runs C1, R1 to R15 and E1 to E3, which have a built tree and, in R1, R2,
+R3, R5, R12, R14, R15 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
 the extracted layout at both corners, runs R9 and R10 on the extracted
-first routing pass before the ECO, runs R11 to R14 on the extracted full route, and run R6 after the tree with
+first routing pass before the ECO, runs R11 to R14, E2 and E3 on the extracted full route, and run R6 after the tree with
 estimated wires. Area is the placed standard-cell and macro area.
 
 .. list-table::
@@ -204,6 +204,46 @@ estimated wires. Area is the placed standard-cell and macro area.
      - 0 from the route and the ECO route
      - 45,075
      - Fourteenth Pass, New Layout After RTL and Outline Fixes
+   * - R15a
+     - 80b832a
+     - tree with port registers moved up, global route; stopped in the route stage
+     - +2 (global route)
+     - 0
+     - +1 (slow)
+     - 0
+     - not routed
+     - not recorded
+     - Fifteenth Pass, APB Reset Fix, Useful Skew and ECO Passes
+   * - R15
+     - 80b832a
+     - tree, global route, full route (route stage running when recorded)
+     - -1 (global route)
+     - -1
+     - +2 (fast, global route)
+     - 0
+     - route stage running
+     - not recorded
+     - Fifteenth Pass, APB Reset Fix, Useful Skew and ECO Passes
+   * - E2
+     - 73d5710 (R14 ECO database)
+     - two ECO passes and the final stage; sign-off slack and electrical pass
+     - +8
+     - 0
+     - +4 (fast)
+     - not rerouted
+     - 0 from the ECO route
+     - not recorded
+     - Fifteenth Pass, APB Reset Fix, Useful Skew and ECO Passes
+   * - E3
+     - 73d5710 (R14 ECO database)
+     - ECO passes with port register moves, stopped in the second pass's route
+     - -3 (before the second pass)
+     - -3
+     - +4 (fast)
+     - not rerouted
+     - 0 from the first pass's ECO route
+     - not recorded
+     - Fifteenth Pass, APB Reset Fix, Useful Skew and ECO Passes
    * - S1 to S4
      - f6cd0c6
      - synthesis, rtl check only

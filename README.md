@@ -36,6 +36,8 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | setup met at every corner, WNS +8.6 ps at the slow corner, on the extracted full route without the ECO edits (sign-off slack) | R14 `route_only` |
 | | | WNS -2.6 ps, TNS -2.6 ps on the extracted route with the ECO edits (final stage report, not sign-off) | R14 |
 | | | WNS -2.6 ps at one endpoint at the slow corner, with the ECO edits (sign-off slack) | R14 |
+| | | WNS +7.6 ps, setup met at every corner, with two ECO passes on R14's route (sign-off slack, RTL of commit 73d5710) | E2 |
+| | | WNS -0.8 ps at one endpoint after the tree, global route and repair, RTL of commit 80b832a | R15 |
 | | | internal paths met at +30.4 ps, output setup -15.1 ps at `cost_data[49]` on 16 of 298 endpoints (sign-off slack, partial run) | R11 |
 | Hold | >= 0 at every corner | +5.4 ps slow, +4.7 ps fast after global route and repair | R7 |
 | | | -7.1 ps slow, -13.8 ps typical, -20.4 ps fast on the extracted layout (sign-off slack) | R7 |
@@ -48,6 +50,8 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | -12.1 ps slow (34 endpoints), -11.1 ps typical (23), -14.5 ps fast (45) without the ECO edits (sign-off slack) | R14 `route_only` |
 | | | +1.0 ps slow, -7.2 ps fast with the ECO stage's 250 hold delay cells routed (final stage report, not sign-off) | R14 |
 | | | met at the slow corner, -4.8 ps typical (2 endpoints), -7.2 ps fast (7 endpoints) with the ECO edits (sign-off slack) | R14 |
+| | | +5.0 ps slow, +6.3 ps typical, +3.8 ps fast with two ECO passes on R14's route (sign-off slack) | E2 |
+| | | +3.3 ps slow, +1.6 ps fast after global route and repair | R15 |
 | | | internal paths met, input hold -16.1 ps slow (63 endpoints), -11.2 ps typical, -11.0 ps fast at port registers of the north motion-estimation slice and the east stage (sign-off slack, partial run) | R11 |
 | Port registers on `clk` | within 5% of the period of their mean arrival (sign-off bar) | 60.6 ps from the mean at the slow corner against 47.15 ps (sign-off clocks) | R7 |
 | | | 52.0 ps from the mean at the slow corner, 26.1 ps at the fast corner (own clock report, extracted) | R8 |
@@ -58,6 +62,8 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 60.1 ps from the mean at the slow corner against 47.15 ps, 4 of 1,147 port registers over, the farthest driving `scan_out[10]` (sign-off clocks) | R12 `route_only` |
 | | | 54.9 ps behind the mean at the slow corner, 10 of 1,148 port registers over, all behind it, and 38.6 ps at the fast corner (own clock report on the global route stage, wires estimated from the placement) | R14 |
 | | | 58.7 ps behind the mean at the slow corner against 47.15 ps, 7 of 1,148 port registers over, all behind it, the farthest `u_seq.rec_sent[0]`, and no chain end ahead of the bar (sign-off clocks) | R14 `route_only` |
+| | | no port register over 47.15 ps at the slow corner after the ECO stage moved ten late ones up past their useful-skew buffers on R14's route (ECO stage's extraction, not sign-off) | E3 |
+| | | 81.3 ps behind the mean at the slow corner, 4 of 1,148 over, all behind it (global route stage, estimated wires) | R15 |
 | Clock-pin slew | <= 60 ps at the typical corner (sign-off bar) | 132.8 ps, 122 pins over (sign-off clocks) | R7 |
 | | | 128.6 ps, 83 pins over (own report, extracted one-pass layout) | R8 |
 | | | 64.6 ps, 1 pin over (own report, extracted first routing pass) | R10 |
@@ -90,6 +96,8 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | partial run (`--only`): drc, lvs, placement, grid, parasitics and corners pass, slack and electrical open, no whole run | R11 |
 | | | whole run on `route_only` not ended when recorded: 17 checks pass (drc and lvs among them), slack (hold only), electrical (slew) and size open, 11 checks still running, clocks among them (it failed on port skew in the partial run on R12 `route_only`) | R13 |
 | | | partial runs (`--only`): clocks fails on port skew on `route_only`, slack (hold 7.2 ps, setup 2.6 ps at one endpoint) and electrical (3 slew misses) open with the ECO edits; no whole run on this layout | R14 |
+| | | partial run (`--only slack,electrical`) on trial E2, R14's route with two ECO passes: both pass at every corner | E2 |
+| | | not run on R15, whose route stage was running when recorded | R15 |
 
 ## 2 Status
 
@@ -242,6 +250,20 @@ own reports only.
    build and CI, and run in the ECO stage of commit 1778196. The sign-off
    figures of this run are in section 1, and a whole sign-off run has not
    been made on it.
+12. Run R15 (record Fifteenth Pass, APB Reset Fix, Useful Skew and ECO
+   Passes) takes the RTL of commit 80b832a from an empty build folder.
+   Every port register over sign-off's port skew bar on R14 sat behind
+   buffers of the useful-skew stage, which matched port registers by the
+   timer's names and so missed those with a bus index. That stage now
+   leaves every port register leaf alone. The ECO stage runs in up to two
+   passes on fresh extractions and moves a port register more than 30 ps
+   behind the mean of all registers up past its leaf buffer. On R14's
+   route, two ECO passes met sign-off's slack and electrical checks at
+   every corner (trial E2), and the moves left no port register over the
+   bar in the ECO stage's own extraction (trial E3). R15's first attempt,
+   which moved late port registers up at the tree stage instead, gained
+   nothing at the global route and was stopped there. R15 has no routed
+   result yet.
 
 The design is not signed off.
 
@@ -314,4 +336,9 @@ stages, and on the extracted full route of the variant `route_only`
 (flow of commit 3cb0d11, ECO edits left out), with sign-off's lvs on its
 GDS. Figures marked R14 come from a rebuild of the RTL of commit 73d5710
 from an empty build folder with the flow and floorplan of commit 29522b7,
-read from the stage reports and the project's clock report.
+read from the stage reports and the project's clock report. Figures
+marked R15 come from a rebuild of the RTL of commit 80b832a from an empty
+build folder with the flow of commit d86d9cd, read from the stage
+reports. Figures marked E2 and E3 come from the ECO stage of commits
+dd514e6 and b3fd33a run on R14's ECO database, read from the stage
+reports and, for E2, from sign-off's slack and electrical checks.
