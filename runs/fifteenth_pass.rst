@@ -233,10 +233,70 @@ tree and its repair, coloured by unit, with unnamed cells in grey
 (``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py`` on
 ``4_3_cts_repair.odb``).
 
-8 Open items
+8 Full route
 ============
 
-The route stage of R15b was running when this record was written. The
-ECO stage, the final stage, the GDS, the hand-off views and a whole
-sign-off run have not been made on R15, so the sign-off rows of
-``signoff/pending`` still give run R14's figures.
+The route stage ran the whole route of R15b at twelve threads from the
+global route database, and it converged to no markers in eight passes
+(0 to 7). The following table gives its passes by the router's own
+count and elapsed time, against the same passes of run R14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Pass
+     - R15 markers
+     - R15 time (min)
+     - R14 markers
+     - R14 time (min)
+   * - 0
+     - 45,410
+     - 35.3
+     - 44,892
+     - 38.5
+   * - 1
+     - 5,699
+     - 54.5
+     - 5,347
+     - 52.6
+   * - 2
+     - 3,110
+     - 29.3
+     - 3,237
+     - 26.8
+   * - 3
+     - 92
+     - 15.8
+     - 45
+     - 12.6
+   * - 4
+     - 4
+     - 2.2
+     - 7
+     - 1.9
+   * - 5 and 6
+     - 3, 3
+     - 0.1
+     - 5, 5
+     - 0.6
+   * - 7
+     - 0
+     - 3.9
+     - 0
+     - 4.7
+
+The router's elapsed time was 141.1 minutes, with 47.8 GB at its peak and
+up to 18 GB of swap. The antenna check after the route found no
+violation.
+
+9 Open items
+============
+
+The ECO stage, the final stage, the GDS, the hand-off views and a whole
+sign-off run have not been made on R15. The routed database
+(``5_2_route.odb``) is where the next stage starts, with the ECO stage of
+commit 786249f, whose port register moves ran in trial E3 only in the
+form of commit b3fd33a (the two differ only where a leaf buffer would
+lose every sink). The sign-off rows of ``signoff/pending`` still give
+run R14's figures.

@@ -216,12 +216,12 @@ estimated wires. Area is the placed standard-cell and macro area.
      - Fifteenth Pass, APB Reset Fix, Useful Skew and ECO Passes
    * - R15
      - 80b832a
-     - tree, global route, full route (route stage running when recorded)
+     - tree, global route, full route in eight passes (141 minutes); no ECO, final stage or sign-off yet
      - -1 (global route)
      - -1
      - +2 (fast, global route)
      - 0
-     - route stage running
+     - 0 from the route
      - not recorded
      - Fifteenth Pass, APB Reset Fix, Useful Skew and ECO Passes
    * - E2

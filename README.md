@@ -87,6 +87,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 0 after the route stage's full route, in seven passes (259 minutes), filled and streamed to GDS without the ECO edits | R12 |
 | | | sign-off drc passes (173 of 861 windows) and lvs passes on the same route, with the router's patches kept | R13 |
 | | | 0 after the route stage's full route, in eight passes (138 minutes), and 0 after the ECO stage's route of 2,587 nets around the held wiring (28 minutes) | R14 |
+| | | 0 after the route stage's full route, in eight passes (141 minutes), RTL of commit 80b832a | R15 |
 | Scan chains | 16 | 15 of 1,929 or 1,930 flip-flops on clk, one of 82 on pclk, each shifting in exactly its length | R7 |
 | Idle power ratio | <= 15% | 1.7% (2.84 mW idle, 162.3 mW workload) with the slow-corner parasitics | R7 |
 | | | 2.0% (3.23 mW idle, 163.3 mW workload) with the slow-corner parasitics | R11 |
@@ -262,8 +263,11 @@ own reports only.
    every corner (trial E2), and the moves left no port register over the
    bar in the ECO stage's own extraction (trial E3). R15's first attempt,
    which moved late port registers up at the tree stage instead, gained
-   nothing at the global route and was stopped there. R15 has no routed
-   result yet.
+   nothing at the global route and was stopped there. The second
+   attempt's whole route converged to no markers in eight passes (141
+   minutes at twelve threads). R15 has no ECO stage, final stage, GDS or
+   sign-off yet, so the sign-off rows of `signoff/pending` give R14's
+   figures.
 
 The design is not signed off.
 
