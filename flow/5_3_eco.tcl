@@ -331,7 +331,7 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   set retries 0
   if {[dict size $touched] && $held_route} {
     source flow/eco_route.tcl
-    eco_route $block [dict keys $touched] $results/5_3_eco_route_$pass [ord::thread_count]
+    set retries [eco_route $block [dict keys $touched] $results/5_3_eco_route_$pass [ord::thread_count]]
   } elseif {[dict size $touched]} {
     while {[catch {detailed_route {*}$route_args} message]} {
       set named [named_nets $block $message]
@@ -368,7 +368,7 @@ for {set pass 0} {$pass < $passes} {incr pass} {
 
   if {![design_is_routed]} { utl::error FLW 93 "unrouted nets remain after the ECO" }
 
-  # The held route stops on any marker, and its count lives in its session.
+  # The held route ends with no marker or stops, and counts its rounds.
   set markers [expr {[dict size $touched] && !$held_route ? [detailed_route_num_drvs] : 0}]
   set summary [open $reports/backend_timing.txt a]
   puts $summary [format "%-24s port registers moved %d, hold cells %d, cells changed %d, nearby nets %d, router markers %d, retries %d, full route %d, antenna rounds %d" \

@@ -150,10 +150,36 @@ proc wire_ops {wire} {
 # ECO route
 # ----------------------------------------------------------------------------
 
-proc eco_route {block nets workdir threads} {
+# Where the route leaves markers, the nets that they name lose their wires
+# and are routed again around all others, held or just routed, in a new
+# session. Returns the number of such extra rounds.
+proc eco_route {block nets workdir threads {rounds 3}} {
+  for {set round 0} {1} {incr round} {
+    set dir [expr {$round ? "${workdir}_$round" : $workdir}]
+    set markers [eco_route_round $block $nets $dir $threads]
+    if {!$markers} { return $round }
+    set nets {}
+    set file [open $dir/eco_route_drc.rpt]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getTermCount] < 2 || ![llength [$net getGuides]]} continue
+      if {$name in $nets} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      lappend nets $name
+    }
+    close $file
+    if {$round + 1 >= $rounds || ![llength $nets]} {
+      utl::error FLW 112 "ECO route left $markers markers after [expr {$round + 1}] rounds, see $dir/eco_route_drc.rpt"
+    }
+    utl::warn FLW 118 "ECO route round [expr {$round + 1}] left $markers markers, [llength $nets] named nets routed again"
+  }
+}
+
+proc eco_route_round {block nets workdir threads} {
   set tech [$block getTech]
   file mkdir $workdir
-  foreach name {eco.def eco.guide held.txt routed.txt} { file delete -force $workdir/$name }
+  foreach name {eco.def eco.guide held.txt routed.txt markers.txt eco_route_drc.rpt} { file delete -force $workdir/$name }
 
   # Nets to route
   set targets {}
@@ -287,7 +313,13 @@ proc eco_route {block nets workdir threads} {
   if {[catch {exec openroad -no_init -threads $threads -exit $workdir/route_session.tcl >@ stdout 2>@ stderr} message]} {
     utl::error FLW 105 "ECO route session failed: $message"
   }
-  if {![file exists $workdir/routed.txt]} { utl::error FLW 105 "ECO route session wrote no routed.txt" }
+  foreach name {routed.txt markers.txt} {
+    if {![file exists $workdir/$name]} { utl::error FLW 105 "ECO route session wrote no $name" }
+  }
+  set file [open $workdir/markers.txt]
+  set markers [string trim [read $file]]
+  close $file
+  if {![string is integer -strict $markers]} { utl::error FLW 105 "ECO route session wrote no marker count" }
 
   # Splice
   set encoder [odb::dbWireEncoder]
@@ -342,7 +374,8 @@ proc eco_route {block nets workdir threads} {
     if {[wire_digest [[$block findNet $name] getWire]] ne $digest} { incr changed }
   }
   if {$changed} { utl::error FLW 108 "$changed held nets changed their wires in the ECO route" }
-  utl::info FLW 109 "ECO route: $spliced nets routed around [dict size $digests] held nets"
+  utl::info FLW 109 "ECO route: $spliced nets routed around [dict size $digests] held nets, $markers markers"
+  return $markers
 }
 
 # ----------------------------------------------------------------------------
@@ -411,7 +444,6 @@ proc route_held {workdir lefs layers} {
   detailed_route -output_drc $workdir/eco_route_drc.rpt -verbose 1
 
   set markers [detailed_route_num_drvs]
-  if {$markers} { utl::error FLW 112 "ECO route left $markers markers, see $workdir/eco_route_drc.rpt" }
   set routed {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getTermCount] < 2} continue
@@ -424,4 +456,7 @@ proc route_held {workdir lefs layers} {
   puts $file [join $routed \n]
   close $file
   file rename -force $workdir/routed.part $workdir/routed.txt
+  set file [open $workdir/markers.txt w]
+  puts $file $markers
+  close $file
 }

@@ -294,7 +294,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Yosys with
 | `make place` | floorplan, macros, pins, taps, power grid, scan flops, global placement, repair at both corners, detailed placement |
 | `make scan`, `make cts` | sixteen scan chains stitched by location, then the clock tree under the root gates and repair at both corners |
 | `make grt`, `make route` | global route with repair, then the whole detailed route and the antenna check (`ROUTE_END_ITER=N` stops after pass N) |
-| `make eco` | ECO on the extracted route, in the chain to GDS, in up to two passes (`ECO_PASSES`), the second on a fresh extraction and only where a miss remains: port registers more than 30 ps behind the mean of all registers moved up past their leaf buffer, slew and capacitance repair, same-footprint setup repair in the second pass, a delay cell at each endpoint under 5 ps of hold at either corner where setup allows, legalization of the new cells alone, and a route of their nets around the held wiring of every other net (`ECO_ROUTE=incremental` selects the router's incremental route) |
+| `make eco` | ECO on the extracted route, in the chain to GDS, in up to two passes (`ECO_PASSES`), the second on a fresh extraction and only where a miss remains: port registers more than 30 ps behind the mean of all registers moved up past their leaf buffer, slew and capacitance repair, same-footprint setup repair in the second pass, a delay cell at each endpoint under 5 ps of hold at either corner where setup allows, legalization of the new cells alone, and a route of their nets around the held wiring of every other net, in up to three rounds, a later round rerouting only the nets that the last round's markers name (`ECO_ROUTE=incremental` selects the router's incremental route) |
 | `make final`, `make gds` | fill, netlist and parasitics of both corners, final reports, GDS |
 | `make views` | timing models of both corners, each from its own session, and the LEF abstract |
 | `make clock_report`, `make clock_report_cts` | insertion delay and skew at the port registers and every gated branch, the port registers against the mean of all registers, and the largest clock-pin slew, at the slow, typical and fast corners (a placed stage after the tree, `CLOCK_STAGE`, at slow and fast) |
