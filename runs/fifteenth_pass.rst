@@ -11,7 +11,7 @@ tree stage and everything after it ran twice. The first attempt (R15a)
 carried a lift of late port registers at the tree stage and was stopped
 at the route stage, and the second (R15b) runs with the flow of commit
 d86d9cd. The stages up to placement ran at eight threads, the global
-route at ten and the route stage at twelve.
+route at ten and the route stage at twelve, and the ECO, final and GDS stages at eight.
 
 2 Changes against run R14
 =========================
@@ -38,6 +38,9 @@ test or figure that shows it.
    * - Each ECO pass moves a port register more than 30 ps behind the mean of all registers up past the buffer that drives its clock pin (commit b3fd33a)
      - The tree stage's estimate does not show the registers that sign-off finds late, and the ECO stage reads the same extracted wires as sign-off
      - trial E3 on run R14's database, section 4
+   * - The held route of the ECO stage runs in up to three rounds, and a later round reroutes only the nets that the last round's markers name (commit 3b2b0b7)
+     - R15's first held route ended with one short between an ECO net and a held net, which the router may not move
+     - R15's ECO stage, section 9
 
 The bench keeps its twelve runs. Lock, design, bench, coverage and
 mutants pass on commit 80b832a
@@ -290,13 +293,137 @@ The router's elapsed time was 141.1 minutes, with 47.8 GB at its peak and
 up to 18 GB of swap. The antenna check after the route found no
 violation.
 
-9 Open items
-============
+9 ECO stage
+===========
 
-The ECO stage, the final stage, the GDS, the hand-off views and a whole
-sign-off run have not been made on R15. The routed database
-(``5_2_route.odb``) is where the next stage starts, with the ECO stage of
-commit 786249f, whose port register moves ran in trial E3 only in the
-form of commit b3fd33a (the two differ only where a leaf buffer would
-lose every sink). The sign-off rows of ``signoff/pending`` still give
-run R14's figures.
+The ECO stage ran on R15b's routed database at eight threads with the
+flow of commit 3b2b0b7, in 75 minutes. The first attempt, with the flow
+of commit 786249f, stopped at the end of its held route, which had left
+one M3 short between the ECO net ``_008015_`` and the held net
+``u_nbr.u_planar.edge_sum[52]`` after 64 router passes. Commit 3b2b0b7
+lets a further round reroute the nets that a round's markers name. The
+following table gives the two passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Pass 0
+     - Pass 1
+   * - Setup WNS at its start, slow and fast (ps)
+     - +2.0, +217.4
+     - +1.7, +201.1
+   * - Hold WNS at its start, slow and fast (ps)
+     - -21.8, -12.5
+     - -3.8, -26.7
+   * - Port registers moved up, left
+     - 7, 2
+     - 0, 8
+   * - Slew buffers
+     - 9 on 8 nets
+     - 0
+   * - Hold delay cells
+     - 351 (13 endpoint rounds refused for setup)
+     - 44
+   * - Nets routed around the held wiring
+     - 2,959 in round 1 (one marker), 2 in round 2 (none)
+     - 448 (none)
+
+The route session of round 1 peaked at 41.0 GB and routed for 32.3
+minutes. Round 2 read the same design and routed its two nets in 32
+seconds. Pass 1 began with 7 port registers over 47.15 ps by its own
+extraction and moved none of them.
+
+10 Final stage and port registers
+=================================
+
+The final stage's extraction reads setup +1.7 ps slow and +201.7 ps
+fast, and hold +5.0 ps slow and -3.9 ps fast at one endpoint
+(``u_mem.u_ssd_queue.store[2][8]`` from ``u_seq.ctx_y8[16]``). The own
+clock report (``make clock_report``) gives the following lines at the
+slow corner.
+
+.. code-block:: text
+
+   port registers on clk against the mean of all 28942 registers (530.4 ps):
+     farthest +104.1 ps at u_west.org_ready_q$_SDFF_PN0_, 7 over 47.15 ps
+   Clock-pin slew at corner slow, 29047 pins, largest 294.6 ps at
+     u_west.u_org_port.wr_ptr$_SDFFE_PN0P_/CLK, 23 over 60 ps
+
+The ECO stage's moves made the west port registers worse. The leaf net
+``clknet_2_0__leaf_clk_port_regs`` is driven by a BUFx12 at (149.6, 86.4)
+and reaches split buffers at x = 61 and x = 105. Two registers moved
+past ``cts_leaf_split_90`` now hang at its far end, 111 um from the
+driver, with 272 ps of clock-pin slew at the slow corner, and the
+register kept on that buffer became the latest port register. The
+move's estimate took the distance to the nearest pin of the upstream
+net, here the split buffer's own input, and not the upstream net's
+length and load.
+
+11 Sign-off
+===========
+
+A whole sign-off run (``signoff run signoff/ciip_eval.toml -j 14
+--record``) ran on R15's final database, GDS and netlist of the flow of
+commit 3b2b0b7 in 115 minutes, routing the longest check at 106
+minutes. It ended with the following line.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ciip_eval (not signed off): 22 passed; failed: routing, ir;
+   open: size, slack, clocks, electrical
+
+Routing and ir failed only on their rows of ``signoff/pending``, under
+which nothing failed any more, and both rows are removed. Drc passed in
+19 minutes and lvs passed. The static drop that ir reads is 13.5 mV on
+VDD and 14.3 mV on VSS (1.9% and 2.0% of 0.7 V). The following table
+gives the open checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Check
+     - Figure
+     - Cause
+   * - size
+     - about 160,450 cells other than buffers and ties, against 150,000
+     - the four-lane transforms
+   * - slack
+     - hold -3.9 ps at the fast corner at one endpoint, with setup met at every corner (+1.7 ps slow)
+     - the second ECO pass's hold cells are judged on its own estimate only
+   * - electrical
+     - slew 385.2 ps against 320 ps at the slow corner on 4 pins, 2 at the typical and 2 at the fast corner
+     - inputs of the second ECO pass's hold cells, with no extraction after them
+   * - clocks
+     - port skew 104.1 ps against 47.15 ps at the slow corner, 7 of 1,148 registers over (8 at the fast corner), and clock-pin slew 292.2 ps against 60 ps at the typical corner on 6 pins
+     - the ECO stage's port register moves, section 10
+
+12 Pictures
+===========
+
+The picture ``pictures/routed_r15.png`` shows the routed and filled
+layout streamed to GDS (``scripts/gds_picture.py`` on ``6_final.gds``,
+signal wires M2 to M7 by layer).
+
+13 Open items
+=============
+
+The four open checks of section 11 remain. Each has a row in
+``signoff/pending`` with its figure. The following items are known and
+not yet run.
+
+* The port register move of the ECO stage takes the distance to the
+  nearest pin of the upstream net as its cost. On R15 that pin was the
+  far split buffer's input, so the moved registers hung on the far end of
+  a 111 um leaf net. The late west port registers sit 90 um or more from
+  their leaf buffer, a placement of the port gate's tree that the tree
+  stage leaves and the ECO stage cannot mend by moves.
+* The last ECO pass inserts hold cells with no extraction after them, so
+  its own slew and hold misses reach sign-off. A third pass, or a check
+  of the last pass's cells on a fresh extraction, is not in the flow.
+* The keep-one-sink rule of commit 786249f ran on R15 (the registers on
+  ``cts_leaf_split_90`` and ``cts_leaf_split_91`` kept one sink each),
+  and the kept register on ``cts_leaf_split_90`` became the latest port
+  register.

@@ -5,9 +5,9 @@ ciip_eval Run Table
 Every run that decided something is listed in the following table, with
 its record. Timing is at the slow corner (setup) and the fast corner (hold)
 with placement-estimated wires and ideal clocks, except in runs C1, R1 to R15 and E1 to E3, which have a built tree and, in R1, R2,
-R3, R5, R12, R14, R15 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
+R3, R5, R12, R14 and E1, wires from the global route. Runs R4, R7 and R8 are timed on
 the extracted layout at both corners, runs R9 and R10 on the extracted
-first routing pass before the ECO, runs R11 to R14, E2 and E3 on the extracted full route, and run R6 after the tree with
+first routing pass before the ECO, runs R11 to R15, E2 and E3 on the extracted full route, and run R6 after the tree with
 estimated wires. Area is the placed standard-cell and macro area.
 
 .. list-table::
@@ -216,13 +216,13 @@ estimated wires. Area is the placed standard-cell and macro area.
      - Fifteenth Pass, APB Reset Fix, Useful Skew and ECO Passes
    * - R15
      - 80b832a
-     - tree, global route, full route in eight passes (141 minutes); no ECO, final stage or sign-off yet
-     - -1 (global route)
-     - -1
-     - +2 (fast, global route)
+     - full route, two ECO passes, final stage, GDS and a whole sign-off run, open on size, slack, clocks and electrical
+     - +2
      - 0
-     - 0 from the route
-     - not recorded
+     - -4 (fast)
+     - 0
+     - 0 from the route and the ECO route, sign-off drc passes
+     - 45,133
      - Fifteenth Pass, APB Reset Fix, Useful Skew and ECO Passes
    * - E2
      - 73d5710 (R14 ECO database)

@@ -7,12 +7,12 @@ prediction, transforms, quantizes and reconstructs the residual, and reports
 the exact SSD and a lambda-weighted rate estimate. It is one flat ASAP7 block
 at 1.06 GHz with 17 SRAM macros and a four-lane datapath.
 
-![Routed layout](runs/pictures/routed_r14.png)
+![Routed layout](runs/pictures/routed_r15.png)
 
-The picture shows the routed and filled layout of run R14 on the 2:1 die,
-after the full route and the ECO stage's hold and slew edits, streamed to
+The picture shows the routed and filled layout of run R15 on the 2:1 die,
+after the full route and the ECO stage's two passes, streamed to
 GDS (signal wires M2 to M7 by layer, drawn by `scripts/gds_picture.py`).
-Run R12's routed layout is in `runs/pictures/routed_r12.png` and the
+Run R14's routed layout is in `runs/pictures/routed_r14.png`, run R12's is in `runs/pictures/routed_r12.png` and the
 placed layout of run P4 in `runs/pictures/placed.png`.
 
 ## 1 Targets and results
@@ -38,6 +38,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | WNS -2.6 ps at one endpoint at the slow corner, with the ECO edits (sign-off slack) | R14 |
 | | | WNS +7.6 ps, setup met at every corner, with two ECO passes on R14's route (sign-off slack, RTL of commit 73d5710) | E2 |
 | | | WNS -0.8 ps at one endpoint after the tree, global route and repair, RTL of commit 80b832a | R15 |
+| | | setup met at every corner, WNS +1.7 ps at the slow corner, with two ECO passes (sign-off slack, whole run) | R15 |
 | | | internal paths met at +30.4 ps, output setup -15.1 ps at `cost_data[49]` on 16 of 298 endpoints (sign-off slack, partial run) | R11 |
 | Hold | >= 0 at every corner | +5.4 ps slow, +4.7 ps fast after global route and repair | R7 |
 | | | -7.1 ps slow, -13.8 ps typical, -20.4 ps fast on the extracted layout (sign-off slack) | R7 |
@@ -52,6 +53,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | met at the slow corner, -4.8 ps typical (2 endpoints), -7.2 ps fast (7 endpoints) with the ECO edits (sign-off slack) | R14 |
 | | | +5.0 ps slow, +6.3 ps typical, +3.8 ps fast with two ECO passes on R14's route (sign-off slack) | E2 |
 | | | +3.3 ps slow, +1.6 ps fast after global route and repair | R15 |
+| | | met at the slow and typical corners, -3.9 ps fast at one endpoint, with two ECO passes (sign-off slack, whole run) | R15 |
 | | | internal paths met, input hold -16.1 ps slow (63 endpoints), -11.2 ps typical, -11.0 ps fast at port registers of the north motion-estimation slice and the east stage (sign-off slack, partial run) | R11 |
 | Port registers on `clk` | within 5% of the period of their mean arrival (sign-off bar) | 60.6 ps from the mean at the slow corner against 47.15 ps (sign-off clocks) | R7 |
 | | | 52.0 ps from the mean at the slow corner, 26.1 ps at the fast corner (own clock report, extracted) | R8 |
@@ -64,13 +66,15 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 58.7 ps behind the mean at the slow corner against 47.15 ps, 7 of 1,148 port registers over, all behind it, the farthest `u_seq.rec_sent[0]`, and no chain end ahead of the bar (sign-off clocks) | R14 `route_only` |
 | | | no port register over 47.15 ps at the slow corner after the ECO stage moved ten late ones up past their useful-skew buffers on R14's route (ECO stage's extraction, not sign-off) | E3 |
 | | | 81.3 ps behind the mean at the slow corner, 4 of 1,148 over, all behind it (global route stage, estimated wires) | R15 |
+| | | 104.1 ps behind the mean at the slow corner against 47.15 ps, 7 of 1,148 over, all behind it, the farthest `u_west.org_ready_q`, after the ECO stage moved seven late ones up on a long leaf net (sign-off clocks, whole run) | R15 |
 | Clock-pin slew | <= 60 ps at the typical corner (sign-off bar) | 132.8 ps, 122 pins over (sign-off clocks) | R7 |
 | | | 128.6 ps, 83 pins over (own report, extracted one-pass layout) | R8 |
 | | | 64.6 ps, 1 pin over (own report, extracted first routing pass) | R10 |
 | | | 65.2 ps, 1 pin over (own report, extracted full route) | R11 |
 | | | 36.4 ps at the fast corner, 17 SRAM clock pins over 60 ps at the slow corner, typical not read (own report on the global route stage, estimated wires) | R12 |
 | | | 43.7 ps, no pin over (own report, extracted full route) | R12 |
-| | | 45.0 ps, no pin over (own report, extracted route with the ECO edits); sign-off clocks passes its slew items | R14 |
+| | | 45.0 ps, no pin over (own report, extracted route with the ECO edits), and sign-off clocks passes its slew items | R14 |
+| | | 292.2 ps, 6 pins over, the worst `u_west.u_org_port.wr_ptr`, a port register that the ECO stage moved (sign-off clocks, whole run) | R15 |
 | Candidate interval (16x16, back to back) | 256 / 4 = 64 cycles | 64 | bench `test=workload` |
 | Candidate latency | <= 250 cycles | 242 | bench `test=workload` |
 | Commit loop | <= 6 cycles | 4 | bench `test=workload` |
@@ -87,18 +91,19 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 0 after the route stage's full route, in seven passes (259 minutes), filled and streamed to GDS without the ECO edits | R12 |
 | | | sign-off drc passes (173 of 861 windows) and lvs passes on the same route, with the router's patches kept | R13 |
 | | | 0 after the route stage's full route, in eight passes (138 minutes), and 0 after the ECO stage's route of 2,587 nets around the held wiring (28 minutes) | R14 |
-| | | 0 after the route stage's full route, in eight passes (141 minutes), RTL of commit 80b832a | R15 |
+| | | 0 after the route stage's full route, in eight passes (141 minutes), RTL of commit 80b832a, and 0 after the ECO stage's route in two rounds, and sign-off drc and lvs pass | R15 |
 | Scan chains | 16 | 15 of 1,929 or 1,930 flip-flops on clk, one of 82 on pclk, each shifting in exactly its length | R7 |
 | Idle power ratio | <= 15% | 1.7% (2.84 mW idle, 162.3 mW workload) with the slow-corner parasitics | R7 |
 | | | 2.0% (3.23 mW idle, 163.3 mW workload) with the slow-corner parasitics | R11 |
 | Static IR drop | <= 3% per rail | 6.49% on VDD, 6.08% on VSS (sign-off ir) | R7 |
 | | | 1.93% on VDD, 2.04% on VSS with the new grid on the R7 placement (OpenROAD static analysis with the sign-off check's powers, not sign-off) | R7 placement |
+| | | 1.9% on VDD (13.5 mV), 2.0% on VSS (14.3 mV), sign-off ir passes | R15 |
 | Sign-off at every corner | SIGNOFF PASS | SIGNOFF FAIL in the whole run, 18 checks passed, rtl, structure, routing, ir and clocks failed, size, drc, lvs, slack and electrical open | R7 |
 | | | partial run (`--only`): drc, lvs, placement, grid, parasitics and corners pass, slack and electrical open, no whole run | R11 |
 | | | whole run on `route_only` not ended when recorded: 17 checks pass (drc and lvs among them), slack (hold only), electrical (slew) and size open, 11 checks still running, clocks among them (it failed on port skew in the partial run on R12 `route_only`) | R13 |
 | | | partial runs (`--only`): clocks fails on port skew on `route_only`, slack (hold 7.2 ps, setup 2.6 ps at one endpoint) and electrical (3 slew misses) open with the ECO edits; no whole run on this layout | R14 |
 | | | partial run (`--only slack,electrical`) on trial E2, R14's route with two ECO passes: both pass at every corner | E2 |
-| | | not run on R15, whose route stage was running when recorded | R15 |
+| | | SIGNOFF FAIL in the whole run, 22 checks passed (drc and lvs among them), routing and ir failed only on `signoff/pending` rows with nothing failing under them (rows removed), size, slack (hold 3.9 ps at one endpoint), clocks (port skew and clock-pin slew) and electrical (4 slew misses) open | R15 |
 
 ## 2 Status
 
@@ -136,9 +141,10 @@ Seventh Pass, Routed Database and Whole Sign-off).
 Open. Each failing sign-off check has a row in `signoff/pending`.
 
 The sign-off figures below are those of run R7 and of run R11's partial
-sign-off run where they name them. Run R13 made the latest whole
-sign-off run, on the variant `route_only` (record Thirteenth Pass,
-section 8). Runs R9 and R10 (records Ninth Pass, Hold ECO Before the Full Route,
+sign-off run where they name them. Run R15 made the latest whole
+sign-off run, on the variant `base` (record Fifteenth Pass, section 11),
+and run R13 the one before it, on the variant `route_only` (record
+Thirteenth Pass, section 8). Runs R9 and R10 (records Ninth Pass, Hold ECO Before the Full Route,
 and Tenth Pass, Clock Leaves and the Full Route) were measured with the
 flow's own reports and the project's clock report only. Run R8 (record Eighth Pass, Fixes From the Sign-off of Run R7)
 carries a fix for each of items 2 to 5 and was measured with the flow's
@@ -157,7 +163,8 @@ own reports only.
    (321 minutes at twelve threads, with up to 17 GB of swap), then the
    final stage and GDS (record Eleventh Pass, Full Route of the Tenth
    Pass). Sign-off's drc and lvs pass on its GDS, the drc deck on 173 of
-   861 windows. Sign-off's routing check has not run on it.
+   861 windows. Sign-off's routing check has not run on it. On R15 the
+   routing, drc and lvs checks all pass.
 2. Timing. R7 failed sign-off slack with setup -66.3 ps (89 endpoints,
    85 in the forward column pass) and hold -20.4 ps at the fast corner.
    After the forward column change, R8's extracted one-pass layout has
@@ -194,7 +201,8 @@ own reports only.
    cause was that no macro supply reached M8. The new grid stacks the macro
    straps to M8 and adds M8 straps. OpenROAD's static analysis on the R7
    placement with the sign-off check's powers gives 1.93% and 2.04% with
-   it. Sign-off's ir check has not run on it.
+   it. Sign-off's ir check has not run on it. On R15 it passes at 1.9%
+   on VDD and 2.0% on VSS.
 5. Electrical. R7 had 197 slew misses up to 422 ps, one capacitance miss
    and 262 ports with no buffer. R8 buffers every switching port and
    repairs with margins at the global route, and its extracted layout has
@@ -252,22 +260,24 @@ own reports only.
    figures of this run are in section 1, and a whole sign-off run has not
    been made on it.
 12. Run R15 (record Fifteenth Pass, APB Reset Fix, Useful Skew and ECO
-   Passes) takes the RTL of commit 80b832a from an empty build folder.
-   Every port register over sign-off's port skew bar on R14 sat behind
-   buffers of the useful-skew stage, which matched port registers by the
-   timer's names and so missed those with a bus index. That stage now
-   leaves every port register leaf alone. The ECO stage runs in up to two
-   passes on fresh extractions and moves a port register more than 30 ps
-   behind the mean of all registers up past its leaf buffer. On R14's
-   route, two ECO passes met sign-off's slack and electrical checks at
-   every corner (trial E2), and the moves left no port register over the
-   bar in the ECO stage's own extraction (trial E3). R15's first attempt,
-   which moved late port registers up at the tree stage instead, gained
-   nothing at the global route and was stopped there. The second
-   attempt's whole route converged to no markers in eight passes (141
-   minutes at twelve threads). R15 has no ECO stage, final stage, GDS or
-   sign-off yet, so the sign-off rows of `signoff/pending` give R14's
-   figures.
+   Passes) takes the RTL of commit 80b832a from an empty build folder to
+   GDS and a whole sign-off run. Every port register over sign-off's
+   port skew bar on R14 sat behind buffers of the useful-skew stage,
+   which matched port registers by the timer's names and so missed those
+   with a bus index. That stage now leaves every port register leaf
+   alone. The ECO stage runs in up to two passes on fresh extractions,
+   moves a port register more than 30 ps behind the mean of all
+   registers up past its leaf buffer, and routes its nets around the held
+   wiring in up to three rounds. R15's whole route converged to no
+   markers in eight passes (141 minutes at twelve threads), and the ECO
+   stage took 75 minutes. Sign-off passes 22 checks, among them drc, lvs,
+   routing and ir. Setup is met at every corner and hold misses by 3.9 ps
+   at one endpoint at the fast corner. Four slew misses up to 385.2 ps
+   sit at inputs of the second ECO pass's hold cells. The port register
+   moves made the clocks check worse than on R14. Two west port registers
+   moved onto the far end of a 111 um leaf net, with 292.2 ps of
+   clock-pin slew at the typical corner, and the register left on that
+   net's split buffer lies 104.1 ps behind the mean at the slow corner.
 
 The design is not signed off.
 
@@ -342,7 +352,8 @@ GDS. Figures marked R14 come from a rebuild of the RTL of commit 73d5710
 from an empty build folder with the flow and floorplan of commit 29522b7,
 read from the stage reports and the project's clock report. Figures
 marked R15 come from a rebuild of the RTL of commit 80b832a from an empty
-build folder with the flow of commit d86d9cd, read from the stage
-reports. Figures marked E2 and E3 come from the ECO stage of commits
+build folder with the flow of commit d86d9cd up to the route stage and
+of commit 3b2b0b7 from the ECO stage on, read from the stage reports, the
+project's clock report and a whole sign-off run. Figures marked E2 and E3 come from the ECO stage of commits
 dd514e6 and b3fd33a run on R14's ECO database, read from the stage
 reports and, for E2, from sign-off's slack and electrical checks.
