@@ -361,6 +361,12 @@ move's estimate took the distance to the nearest pin of the upstream
 net, here the split buffer's own input, and not the upstream net's
 length and load.
 
+The own checks on the final netlist (``make own_checks``) pass scan
+shift (16 chains, all 29,024 scan flops), the four-state reset check,
+the SLVT share (10.8% of 203,557 cells) and utilization (55.9% of the
+core at the final stage). The idle power check had not ended when this
+record was written.
+
 11 Sign-off
 ===========
 

@@ -81,6 +81,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | Cells | about 50,000 | 173,400 (flat synthesis), 160,960 other than buffers and ties | S4, R7 |
 | Starting utilization | 52% | 51.7% of the fixed core of 401.76 x 200.88 um with scan twins and hold room (floorplan report), 48.2% without them | R7 |
 | SLVT share | <= 32% of cells | 12.0% of the routed netlist's cells | R11, R13 |
+| | | 10.8% of the final netlist's 203,557 cells, macros aside (`make slvt_share`) | R15 |
 | Signal layers | M1 to M7, M8 and M9 for power | signals M2 to M7, grid M1, M2, M5, M6, M8, M9, pins on M9 | R7 |
 | Global route overflow | 0 | 0 | R7 |
 | | | 0 on the 2:1 die | R14 |
@@ -93,6 +94,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 0 after the route stage's full route, in eight passes (138 minutes), and 0 after the ECO stage's route of 2,587 nets around the held wiring (28 minutes) | R14 |
 | | | 0 after the route stage's full route, in eight passes (141 minutes), RTL of commit 80b832a, and 0 after the ECO stage's route in two rounds, and sign-off drc and lvs pass | R15 |
 | Scan chains | 16 | 15 of 1,929 or 1,930 flip-flops on clk, one of 82 on pclk, each shifting in exactly its length | R7 |
+| | | 15 chains of 1,929 or 1,930 flip-flops and one of 84, all 29,024 scan flops shifting through (`make own_checks`) | R15 |
 | Idle power ratio | <= 15% | 1.7% (2.84 mW idle, 162.3 mW workload) with the slow-corner parasitics | R7 |
 | | | 2.0% (3.23 mW idle, 163.3 mW workload) with the slow-corner parasitics | R11 |
 | Static IR drop | <= 3% per rail | 6.49% on VDD, 6.08% on VSS (sign-off ir) | R7 |
