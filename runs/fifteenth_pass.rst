@@ -364,8 +364,8 @@ length and load.
 The own checks on the final netlist (``make own_checks``) pass scan
 shift (16 chains, all 29,024 scan flops), the four-state reset check,
 the SLVT share (10.8% of 203,557 cells) and utilization (55.9% of the
-core at the final stage). The idle power check had not ended when this
-record was written.
+core at the final stage), and the idle power check passes at 2.0%
+(3.29 mW idle against 162.3 mW in the workload, slow-corner parasitics).
 
 11 Sign-off
 ===========

@@ -97,6 +97,7 @@ results and the run that gave each. Each run has a record in the run table of `r
 | | | 15 chains of 1,929 or 1,930 flip-flops and one of 84, all 29,024 scan flops shifting through (`make own_checks`) | R15 |
 | Idle power ratio | <= 15% | 1.7% (2.84 mW idle, 162.3 mW workload) with the slow-corner parasitics | R7 |
 | | | 2.0% (3.23 mW idle, 163.3 mW workload) with the slow-corner parasitics | R11 |
+| | | 2.0% (3.29 mW idle, 162.3 mW workload) with the slow-corner parasitics | R15 |
 | Static IR drop | <= 3% per rail | 6.49% on VDD, 6.08% on VSS (sign-off ir) | R7 |
 | | | 1.93% on VDD, 2.04% on VSS with the new grid on the R7 placement (OpenROAD static analysis with the sign-off check's powers, not sign-off) | R7 placement |
 | | | 1.9% on VDD (13.5 mV), 2.0% on VSS (14.3 mV), sign-off ir passes | R15 |
@@ -134,7 +135,7 @@ RTL at four lanes, the self-checking testbench (twelve runs, all passing,
 with coverage of 99.8% of lines and 99.4% of branches on commit 52ccee1 and mutants caught as
 sign-off requires), the constraints of both modes, synthesis, the project's
 own stages from floorplan to GDS and the hand-off views, the own checks of
-the back end (all passing on runs R7 and R11), the bus plan (`doc/bus_plan.rst`)
+the back end (all passing on runs R7, R11 and R15), the bus plan (`doc/bus_plan.rst`)
 and the landing check, which runs coverage since the freeze. Run R7 took
 the current RTL from an empty build folder to GDS and made a whole
 sign-off run on it, in which every check printed a result (run record
